@@ -172,3 +172,162 @@ is at most ``lowconf_threshold`` (0 to 7). It is a 32-bit counter that
 saturates at all ones. A read returns the count and clears it in the same
 ``dsp_clk`` cycle as the snapshot, and the increments of that cycle start
 the new count, so no count is lost.
+
+Partition microarchitecture
+---------------------------
+
+The partition holds the sequencer, the input corner turn, ``LANES`` detection
+lanes and the output corner turn. All schedules of a half are fixed offsets
+from its swap cycle ``E``, the cycle in which the input banks write the
+half's last pair of beats. The input banks write in even cycles, so ``E`` is
+even and follows the last beat's pin cycle ``e`` by one cycle (``e`` odd,
+an early half) or two (``e`` even, a late half).
+
+Schedule of a half
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ===============================
+event                                       cycle
+==========================================  ===============================
+last beat in the pin register               ``E - 1`` (early), ``E - 2`` (late)
+last pair written to the input banks        ``E``
+lanes copy their four seeds                 end of ``E``
+input read slot ``s`` (0 to 127)            ``E + 1 + 2s``
+lane buffer ``s mod 4`` loaded              end of ``E + 2 + 2s``
+stage 0 of processing step ``t`` (0 to 255) ``E + 6 + t``
+stage 1 (loop entry) of step ``t``          ``E + 7 + t``
+gain ``G(t / 4, F)`` looked up              ``E + 8 + t``
+soft symbol of step ``t`` registered        ``E + 11 + t``
+word ``(q, v)`` complete in its hold        end of ``E + 23 + 16v + q``
+output write slot ``k`` of window ``v``     ``E + 25 + 16v + 2k``
+output read slot ``p``                      ``E + 260 + 2p``
+first output beat driven                    ``E + 263`` (late), ``E + 264`` (early)
+==========================================  ===============================
+
+Step ``t`` processes symbol ``n = t / 4`` of the block in interleave slot
+``q = t mod 4`` in every lane. Because the first output beat is driven from
+``e + 265`` in both cases, the half latency does not depend on the parity of
+the last beat. The early half is delayed by one register at the output (the
+DR10 fix).
+
+Input corner turn
+~~~~~~~~~~~~~~~~~
+
+Eight banks of ``fakeram7_256x32`` hold two samples a word (the earlier
+sample in bits 15:0). Word ``w`` of block ``(L, q)`` is in bank
+``(L + w) mod 8`` at address ``{half, L, q, w[4:3]}``. The first beat of a
+pair is staged, and the second beat completes eight words of one block. They
+are written in one slot at one address to all eight banks, rotated by ``L``
+words, so the write side never conflicts. At read slot ``s`` every lane reads
+word ``s / 4`` of its block ``q = s mod 4``, so lane ``L`` reads bank
+``(L + s / 4) mod 8``. All lanes read different banks, and one rotator by
+``(s / 4) mod 8`` delivers the words. Each lane keeps one word per
+interleave slot.
+
+The seed of block ``j > 0`` is written into seed register ``j`` when the
+last beat of block ``j - 1`` arrives. The last sample of a half goes into
+the carry register, and at the same edge the carry moves into seed register
+0. The carry is cleared by reset, so the first half's block 0 is seeded with
+zero (DR12). Because the offset from the swap to stage 0 plus the read
+latency is seven cycles, more than the six that the next half's seed writes
+allow, every lane copies its four seeds at the swap (double-buffered seeds,
+DR1).
+
+========================================  ====================  ===========
+hazard                                    worst case            margin
+========================================  ====================  ===========
+bank read and write in one cycle          none: writes even,    by parity
+                                          reads odd
+input word overwritten by half ``H + 2``  lane 0, slot 0,       14 cycles
+before half ``H`` reads it                word 31
+seed ``j >= 1`` overwritten before the    block 1, continuous   6 cycles
+lanes copy it                             input, late half
+seed 0 overwritten before the copy        carry moves at the    253 cycles
+                                          last beat only
+lane word read before it is loaded        slot 3                0 cycles
+lane word overwritten before its second   slot 0                0 cycles
+sample is taken                           (same edge)
+========================================  ====================  ===========
+
+A margin of 0 cycles means that the reading register samples the old value
+at the same edge at which the new value is written, which is safe in a
+synchronous design but leaves no slack for an extra pipeline stage. The
+14-cycle margin of the input words holds because the input rule keeps the
+last beats of consecutive halves at least 256 edges apart (DR9).
+
+Detection lane
+~~~~~~~~~~~~~~
+
+The reference loop has exactly four register stages, so the four blocks of
+a lane circulate through it one cycle apart and no block's state is
+multiplexed. Stage 0 selects the sample, forms ``a`` and ``b`` and selects
+the seed. Stage 1 takes the seed instead of the loop state at a block's first
+symbol, splits the reference into a signed upper part (bits 12:7) and an
+unsigned lower part (bits 6:0), and forms the partial sums
+``Rhigh*a + Rhigh*b`` and ``Rlow*a + Rlow*b`` for ``u`` and ``v`` together
+with ``F * R``. Stage 2 completes ``u`` and ``v`` (23 bits). Stage 3
+decides the quadrant from their signs, rotates ``F * R`` and adds ``32x``
+and the rounding constant (19 bits). Stage 4 shifts, saturates to 13 bits
+and closes the loop. The soft bits are formed in two registers outside the
+loop from stage 2's ``u`` and ``v`` and the shared gain.
+
+======================  =========  ======================================
+quantity                width      range
+======================  =========  ======================================
+sample part             8          -128 to 127
+``a``, ``b``            9          -256 to 254
+reference part          13         -4,096 to 4,095
+``F * R`` part          18         -126,976 to 126,945
+``u``, ``v``            23         below 2^22 in magnitude
+loop sum before shift   19         below 2^17 in magnitude
+scaled soft value       10         -512 to 511
+soft bit                4          -7 to 7
+======================  =========  ======================================
+
+The gain table holds ``G(n, F)`` for all 2,048 pairs and is read once a
+cycle for all lanes, because every lane processes the same symbol index in
+the same cycle.
+
+Output corner turn
+~~~~~~~~~~~~~~~~~~
+
+Four banks hold four soft symbols of one block a word, double buffered.
+Word ``v`` of block ``j = 4L + q`` (symbols ``4v`` to ``4v + 3``) is in
+bank ``(v + L) mod 4`` at address ``{half, j, v[3:2]}``. All lanes complete
+word ``v`` of their four blocks within four cycles of every 16, so the words
+are held. Each lane packs three symbols per interleave slot and moves the
+completed word into a hold register. The eight write slots of each 16-cycle
+window write interleave slot ``q = k / 2`` of lanes 0 to 3 (``k`` even) or 4
+to 7 (``k`` odd). Those four lanes address four different banks. A read slot
+reads words ``4u`` to ``4u + 3`` of one block from all four banks at one
+address, which gives two output beats.
+
+The output banks write in odd cycles and read in even cycles. The read of
+slot ``p = 4j + u`` may start at ``E + o`` for any even ``o`` from 260 to
+302. At 260 the last word that it needs (lane 0, slot 0, word 15) was written
+one cycle earlier. At 302 the first write of half ``H + 2`` to the same
+address comes one cycle later. The plan starts at 260, for the shortest
+latency.
+
+The output corner turn holds 768 packing and 1,024 hold flip-flops, 168 for
+the bank pins and 195 for the output beat and its delay, about 2,155 in all.
+Staggering the lanes instead would have needed a delay line of about 900
+flip-flops in the lanes' inputs and a second bank map, and would not have
+removed the packing registers.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer counts accepted beats, toggles the write half at each half's
+last beat, derives ``E`` from the parity of that beat, and runs four
+counters of 256 cycles (stage 0, packing, output writes and output reads),
+each started from the previous one at its fixed offset. Each counter serves
+one half at a time, because swaps are at least 256 cycles apart. It samples
+the configuration with the half's last beat and loads the loop's forgetting
+factor at ``E + 6``, the gain table's at ``E + 7`` and the soft-bit shift at
+``E + 8``, so that a half's symbols all see its own configuration.
+
+Clock gates serve the lanes (enabled from ``E`` to ``E + 265``), the
+packing and hold registers (enabled while packing) and the configuration
+registers. The pin registers, the banks' pin registers and the output stage
+are not gated.
