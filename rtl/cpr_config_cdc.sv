@@ -36,7 +36,7 @@ module cpr_config_cdc (
   logic       config_load;
   logic       config_clk;
 
-  // fab side: start a transfer once the last one has fully returned
+  // start a transfer once the last has returned
   assign start = fab_link_rst_n & pending_q & ~request_q & ~acknowledge_sync;
   assign busy = fab_link_rst_n & (pending_q | request_q | acknowledge_sync);
 
@@ -79,7 +79,7 @@ module cpr_config_cdc (
     .q   (acknowledge_sync)
   );
 
-  // dsp side: acknowledge follows the synchronized request
+  // follow the synchronized request
   cpr_sync u_request_sync (
     .clk (dsp_clk),
     .d   (request_q),

@@ -26,7 +26,7 @@ module cpr_snapshot_cdc (
   logic        snapshot_clk;
   logic [31:0] snapshot_q;
 
-  // fab side: one request per read, raised once the last acknowledge has fallen
+  // raise one request per read, once the last acknowledge has fallen
   assign raise = fab_link_rst_n & read & ~request_q & ~acknowledge_sync;
   assign done = fab_link_rst_n & request_q & acknowledge_sync;
 
@@ -58,7 +58,7 @@ module cpr_snapshot_cdc (
     .q   (acknowledge_sync)
   );
 
-  // dsp side: acknowledge follows the synchronized request
+  // follow the synchronized request
   cpr_sync u_request_sync (
     .clk (dsp_clk),
     .d   (request_q),
