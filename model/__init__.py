@@ -1,0 +1,1 @@
+"""Kythnos-CPR reference model."""
