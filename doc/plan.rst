@@ -9,8 +9,7 @@ tributaries arrive from the equalizer, each as eight samples a cycle
 ``cpr_tributary``. The eight instances sit in two rows of four on either side
 of a central spine in the top level ``cpr_top``. This plan is the
 specification of both levels. The ports and registers are tabulated in the
-interface description (doc/interface.rst), and the review findings in the
-design review table (doc/design_review.rst).
+interface description, and the review findings in the design review table.
 
 Function
 --------

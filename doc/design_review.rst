@@ -1,0 +1,183 @@
+Design review table
+===================
+
+The plan was reviewed against the block implementation specification before
+design work, and reviewed a second time after it was written. Each finding
+below has a failing case, a severity, the fix or the reason for none, and
+the test or run that covers it. The test names are bench runs
+(``tributary:NAME`` for tb/cpr_tributary_tb.sv, ``top:NAME`` for
+tb/cpr_top_tb.sv), project scripts, or sign-off checks. A row whose cover is
+marked open has no passing cover yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At eight lanes with continuous input, the last write of half A puts
+       half B's block-0 seed into seed register 0 while half A's block 0
+       still waits for it, so block 0 is seeded from its own half.
+     - high
+     - A carry register for block 0 (``4 * LANES + 1`` seeds), and seed
+       copies in every lane at the swap because the swap-to-stage-0 offset
+       plus the read latency is seven cycles (plan, Input corner turn).
+     - ``tributary:seed_order`` (model comparison of every block's first
+       symbols over three half-frames at full rate) and
+       ``tributary:workload``.
+   * - DR2
+     - At ``alpha = 31/32`` and ``|x| = 90`` the soft values grow 28 times
+       along a block, and a 12-bit reference saturates and turns the phase
+       by 11 degrees.
+     - high
+     - A 13-bit reference, widths derived for full-scale input at every
+       ``cfg_forget``, a 3-bit ``cfg_soft_shift``, and soft bits normalized
+       by the gain table ``G(n, F)``. The seed is loaded unscaled (R2-1).
+     - ``python3 -m model.selftest`` (width sweep over every
+       ``cfg_forget`` and amplitude, and the soft-bit scale along the
+       block), ``tributary:forget_0`` and ``tributary:forget_31``.
+   * - DR3
+     - Reset and configuration reach all partitions at one depth while data
+       reach column ``c`` after ``c + 1`` stations, so tributaries leave out
+       of step.
+     - high
+     - One west capture register, one station on each side of each
+       partition and one east alignment register, with reset and
+       configuration at the same depth. The capture register drops
+       ``eq_valid`` until every partition is out of reset.
+     - ``top:gaps`` (all eight outputs aligned at equal latency after a DSP
+       reset in mid-traffic and with input gaps).
+   * - DR4
+     - A DSP reset alone loses the configuration, and a counter read open
+       at the reset ends OKAY or ERROR by phase.
+     - high
+     - Both sides of every crossing reset by both resets, the whole
+       configuration sent again when the DSP domain leaves reset, and a
+       counter read open or started during a DSP reset ends with ERROR.
+     - ``top:dsp_reset`` and ``top:reset_sweep``.
+   * - DR5
+     - Counting a macro power setting on top of the SRAM Liberty's own
+       3.2 mW gives 5.7 mW a SRAM, and even 3.2 mW gives 3 to 4 W/mm2.
+     - high
+     - No SRAM power is added to the Liberty's figure. Bumps near 35 um a
+       rail over the SRAM stacks, with wide M8 and M9 straps.
+     - Open: the sign-off ``ir`` check at both levels needs the routed
+       layouts.
+   * - DR6
+     - Clock gates in front of 1,552 spine and port registers leave gated
+       branches unbalanced, and shift hold behind them is not timed.
+     - medium
+     - No clock gates on spine or port registers. Gates only on the lanes,
+       the output packing, the configuration registers and the counter
+       snapshots. ``scan_en`` is left free in the flow's constraints.
+     - Open: sign-off ``clocks`` and shift-mode ``slack`` at the top need
+       the routed layouts.
+   * - DR7
+     - Pass-through stations on every column hop put the top at 15,000 to
+       19,000 cells.
+     - medium
+     - The DR3 structure with repeated wires.
+     - The first synthesis of the top (runs/).
+   * - DR8
+     - About 6,500 flip-flops need about 2,400 um2 as scan flip-flops
+       alone, against a 4,300 um2 estimate for all cells.
+     - medium
+     - Outline recomputed from the first synthesis in whole row pairs.
+     - scripts/check_floorplan.py (starting utilization).
+   * - DR9
+     - At six lanes two halves that each average six symbols a cycle can
+       end 192 cycles apart while a half takes 256 cycles to process, so
+       the third half overwrites words of the first before they are read.
+     - medium
+     - Any 256 consecutive edges accept at most ``32 * LANES`` beats. A
+       beat that breaks the rule is dropped and sets ``out_overflow``.
+     - scripts/bench_lanes.sh (six and seven lanes, worst legal pattern and
+       one illegal beat).
+   * - DR10
+     - The latency moves by one cycle with the parity of a half's last
+       beat, because the input banks write in even cycles.
+     - medium
+     - An early half is delayed by one register at the output.
+     - ``tributary:odd_gap`` (model comparison with the fixed half latency
+       of 265 edges).
+   * - DR11
+     - Configuration writes on consecutive fabric cycles change the held
+       data while the DSP side may be capturing it.
+     - medium
+     - A transfer copy that only the handshake loads, and a write that
+       meets a transfer in flight held with ``ahb_readyout`` low.
+     - ``top:ahb_back_to_back``.
+   * - DR12
+     - Seed registers have no reset, so the first block after a reset
+       depends on the power-up state.
+     - medium
+     - The carry register is cleared by reset, so the first half's block 0
+       is seeded with zero.
+     - ``tributary:reset_mid`` from a random start state, and
+       scripts/four_state.sh.
+   * - DR13
+     - Up to 16 counts a cycle saturate a 32-bit counter in 0.24 s with no
+       way to clear it.
+     - medium
+     - A read clears the counter in the same DSP cycle as its snapshot, and
+       a read that ends in ERROR clears nothing.
+     - ``top:counter_sum``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With ``cfg_forget = 31`` a seed scaled by ``32 / (32 - F)`` weights
+       one noisy sample like a whole averaged reference. After 8 symbols
+       the reference keeps 0.61 of a single sample's noise power, against
+       0.11 with the seed loaded as it is, and 0.26 against 0.045 after 22.
+     - high
+     - The seed is loaded unscaled, and the soft bits are normalized by the
+       gain ``G(n, F)`` selected by symbol index and ``cfg_forget``.
+     - ``python3 -m model.selftest`` (noise-averaging figure).
+   * - R2-2
+     - A reset asserted just before a clock edge reaches synchronous-reset
+       registers of a running domain through a synchronizer that clears
+       asynchronously, so some registers act a cycle late or go metastable
+       and a handshake can hang.
+     - high
+     - Every reset that drives synchronous-reset logic is synchronized in
+       assertion and release by two stages in its destination clock, and
+       those cycles are part of the minimum reset length.
+     - ``top:reset_sweep``. The structure is held by the sign-off
+       ``crossings`` check, which needs the final netlist (open).
+   * - R2-3
+     - The FEC budget leaves 506 ps after the ``dsp_clk`` pin edge. A trunk
+       balanced to the partitions' insertion delay launches the east
+       alignment registers at 350 ps or later, and gives the west capture
+       registers a hold need equal to the whole insertion delay.
+     - high
+     - The west capture and east alignment registers are clocked from
+       early taps of the trunk, and the planned skew to the stations is
+       part of the spine's setup and hold budgets (plan, Clocking).
+     - Open: the top's clock tree is not built yet.
+   * - R2-4
+     - With seven lanes a 225th beat in 256 cycles is dropped and sets a
+       sticky status that no port carries, so the loss is never reported.
+     - medium
+     - ``out_overflow`` and ``cfg_overflow_clear`` on the partition, carried
+       through the stations to the STATUS register, which clears it by
+       writing 1.
+     - scripts/bench_lanes.sh (drop, flag and clear at six and seven
+       lanes).
