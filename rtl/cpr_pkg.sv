@@ -2,7 +2,7 @@
 package cpr_pkg;
 
   // lanes per partition, one symbol per lane and cycle
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   localparam int BLOCKS = 4 * LANES;
   localparam int HALF_BEATS = 32 * LANES;
