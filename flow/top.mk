@@ -1,0 +1,172 @@
+# Top level flow through placement
+
+TOP_DIR := build/top
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_THREADS := 4
+
+TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_PARTITION_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cpr_tributary.json'))['files']))")
+TOP_SDC := constraints/cpr_top_func.sdc
+TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+TOP_COMMON := \
+  DESIGN=cpr_top \
+  STAGE_DIR=$(TOP_DIR) \
+  REPORT_DIR=$(TOP_REPORTS) \
+  FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(TOP_THREADS) \
+  FLOW_VT='LVT RVT SLVT' \
+  MACRO_LIBS=$(TOP_SRAM_LIB) \
+  SDC_FILE=$(TOP_SDC) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M7 \
+  MIN_CLOCK_LAYER=M4
+
+# synthesis, with the partition as a black box
+TOP_SYNTH := \
+  RTL_FILES='$(TOP_RTL)' \
+  SYNTH_VT='LVT RVT SLVT' \
+  CLOCK_PERIOD_PS=888 \
+  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_L \
+  ABC_LOAD_FF=3.898 \
+  TIEHI_CELL='TIEHIx1_ASAP7_75t_L H' \
+  TIELO_CELL='TIELOx1_ASAP7_75t_L L' \
+  BUFFER_CELL='BUFx2_ASAP7_75t_L A Y'
+
+# The partition's abstract comes from its own database once that has a power
+# grid, and from its planned outline until then. Its timing views need it placed.
+TOP_VIEWS := build/tributary/views
+TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/4_place.odb build/tributary/3_pdn.odb))
+TOP_PARTITION_PLACED := $(wildcard build/tributary/4_place.odb)
+TOP_PROVISIONAL := $(TOP_DIR)/provisional
+TOP_PARTITION_LEF := $(if $(TOP_PARTITION_DB),$(TOP_VIEWS)/cpr_tributary.lef,$(TOP_PROVISIONAL)/cpr_tributary.lef)
+TOP_PARTITION_VIEWS := $(if $(TOP_PARTITION_PLACED),$(TOP_VIEWS)/cpr_tributary_slow.lib $(TOP_VIEWS)/cpr_tributary_fast.lib)
+TOP_PARTITION_LIBS := $(if $(TOP_PARTITION_PLACED),slow $(TOP_VIEWS)/cpr_tributary_slow.lib fast $(TOP_VIEWS)/cpr_tributary_fast.lib)
+
+# The provisional outline is the planned height and the width of the partition's pin file.
+TOP_PROVISIONAL_SETTINGS = \
+  PARTITION_WIDTH=$(or $(TRIBUTARY_WIDTH),174.096) \
+  PARTITION_HEIGHT=110.16 \
+  PIN_FILE=constraints/cpr_tributary.pins \
+  M6_OFFSET=2.16 \
+  M6_PITCH=4.32 \
+  M6_WIDTH=0.288 \
+  M6_SPACING=0.096
+
+# floorplan
+TOP_FLOORPLAN := \
+  PARTITION_LEF=$(TOP_PARTITION_LEF) \
+  SPINE_FILE=$(TOP_DIR)/spine.tcl \
+  END_UTILIZATION=0.5 \
+  CHANNEL_MAX=10 \
+  MACRO_HALO=1.08 \
+  TAP_DISTANCE=25
+
+# power grid: M7 straps every 10.8 um, M8 and M9 straps every 35 um per rail
+TOP_PDN := \
+  M7_WIDTH=0.544 \
+  M7_SPACING=0.544 \
+  M7_PITCH=10.8 \
+  M7_OFFSET=2.7 \
+  MESH_WIDTH=1.6 \
+  MESH_SPACING=15.9 \
+  MESH_PITCH=35 \
+  M8_OFFSET=8.75 \
+  M9_OFFSET=8.75
+
+# placement
+TOP_PLACE := \
+  PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  PLACE_DENSITY=0.6
+
+TOP_OPENROAD = env $(TOP_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_OPENROAD_INPUTS := flow/common/libraries.tcl
+
+.PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-place top-picture
+top: top-place top-picture
+top-spine: $(TOP_DIR)/spine.tcl
+top-synth: $(TOP_DIR)/1_synth.v
+top-abstract: $(TOP_PARTITION_LEF)
+top-views: $(TOP_PARTITION_VIEWS)
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+top-picture: runs/top_place.png
+
+# spine height from its track count
+$(TOP_DIR)/spine.hash: FORCE
+	$(call content_stamp,scripts/spine_tracks.py rtl/cpr_tributary.sv $(PLATFORM_DIR)/openRoad/make_tracks.tcl,)
+
+$(TOP_DIR)/spine.tcl: $(TOP_DIR)/spine.hash
+	$(PYTHON) scripts/spine_tracks.py --partition rtl/cpr_tributary.sv --output $@
+
+# synthesis
+$(TOP_DIR)/1_synth.hash: FORCE
+	$(call content_stamp,flow/top/synth.tcl $(TOP_RTL),$(TOP_COMMON) $(TOP_SYNTH))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	env $(TOP_COMMON) $(TOP_SYNTH) $(YOSYS) -q -l $(TOP_LOGS)/1_synth.log -c flow/top/synth.tcl
+
+# provisional abstract from the partition's ports and pin file
+$(TOP_PROVISIONAL)/ports.hash: FORCE
+	$(call content_stamp,flow/top/ports.tcl $(TOP_PARTITION_RTL),$(TOP_PARTITION_RTL))
+
+$(TOP_PROVISIONAL)/cpr_tributary_ports.v: $(TOP_PROVISIONAL)/ports.hash
+	env $(TOP_COMMON) RTL_FILES='$(TOP_PARTITION_RTL)' PORTS_FILE=$@ $(YOSYS) -q -c flow/top/ports.tcl
+
+$(TOP_PROVISIONAL)/abstract.hash: $(TOP_PROVISIONAL)/cpr_tributary_ports.v FORCE
+	$(call content_stamp,$< constraints/cpr_tributary.pins flow/top/abstract.tcl,$(TOP_PROVISIONAL_SETTINGS))
+
+$(TOP_PROVISIONAL)/cpr_tributary.lef: $(TOP_PROVISIONAL)/abstract.hash
+	@mkdir -p $(TOP_LOGS)
+	env $(TOP_COMMON) $(TOP_PROVISIONAL_SETTINGS) ABSTRACT_SOURCE= PORTS_FILE=$(TOP_PROVISIONAL)/cpr_tributary_ports.v ABSTRACT_LEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
+
+# Abstract and timing views of the partition's own database. The database is
+# hashed but not a prerequisite, so that the top never reruns the partition flow.
+$(TOP_VIEWS)/abstract.hash: FORCE
+	$(call content_stamp,$(TOP_PARTITION_DB) flow/top/abstract.tcl,)
+
+$(TOP_VIEWS)/cpr_tributary.lef: $(TOP_VIEWS)/abstract.hash
+	@mkdir -p $(TOP_LOGS)
+	env $(TOP_COMMON) ABSTRACT_SOURCE=$(TOP_PARTITION_DB) ABSTRACT_LEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
+
+$(TOP_VIEWS)/timing.hash: FORCE
+	$(call content_stamp,$(TOP_PARTITION_PLACED) flow/top/timing_model.tcl constraints/cpr_tributary_func.sdc constraints/cpr_tributary_budgets.tcl,)
+
+$(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
+	@mkdir -p $(TOP_LOGS)
+	env $(TOP_COMMON) SDC_FILE=constraints/cpr_tributary_func.sdc MACRO_LIBS=$(TOP_SRAM_LIB) \
+	  PARTITION_DB=$(TOP_PARTITION_PLACED) CORNER=$* TIMING_MODEL=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/timing_model.tcl 2>&1 | tee $(TOP_LOGS)/timing_model_$*.log
+
+# floorplan, partitions, pins and taps
+$(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_PARTITION_LEF) $(TOP_DIR)/spine.tcl FORCE
+	$(call content_stamp,$(TOP_DIR)/1_synth.v $(TOP_PARTITION_LEF) $(TOP_DIR)/spine.tcl flow/top/floorplan.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_FLOORPLAN))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
+	@mkdir -p $(TOP_LOGS)
+	$(call TOP_OPENROAD,$(TOP_FLOORPLAN)) flow/top/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/2_floorplan.log
+
+# power grid
+$(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/top/pdn.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PDN))
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
+	$(call TOP_OPENROAD,$(TOP_PDN)) flow/top/pdn.tcl 2>&1 | tee $(TOP_LOGS)/3_pdn.log
+
+# placement, repair and placed timing
+$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
+	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/common/constraints.tcl $(TOP_SDC) $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
+	$(call TOP_OPENROAD,$(TOP_PLACE)) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log
+
+# layout picture for the README and the run records
+runs/top_place.png: $(TOP_DIR)/4_place.odb flow/top/picture.tcl
+	$(call TOP_OPENROAD,PICTURE=$@) flow/top/picture.tcl 2>&1 | tee $(TOP_LOGS)/picture.log

@@ -1,0 +1,55 @@
+# Top power grid
+source flow/common/libraries.tcl
+read_db $::env(STAGE_DIR)/2_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M1 and M2 rails, M7 straps and an M8 and M9 mesh, with the M9 straps as the top's supply pins
+# M6 stays free in the spine for signals, so the rails reach M7 through via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
+  -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(M8_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(M9_OFFSET) -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# Space the V8 cuts wider than pdngen's default, which breaks the deck's spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The partitions' supply pins are M6 straps, which the top's M7 straps cross.
+# Space the V6 cuts at 78 nm, because pdngen's default breaks V6 spacing.
+define_pdn_grid -name partition -macro -cells cpr_tributary -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Stop on any cell or partition that the grid does not reach.
+file mkdir $::env(REPORT_DIR)
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(REPORT_DIR)/3_pdn_$net.txt
+}
+
+# Stop on a partition whose supply pins are not on the supply nets.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cpr_tributary"} {
+    continue
+  }
+  foreach net {VDD VSS} {
+    set iterm [$inst findITerm $net]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+      error "[$inst getName] $net is not on the $net net"
+    }
+  }
+}
+
+write_db $::env(STAGE_DIR)/3_pdn.odb

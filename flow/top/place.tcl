@@ -1,0 +1,54 @@
+# Top placement
+source flow/common/libraries.tcl
+
+# read the partition's timing views, one per corner, once it has them
+foreach {corner view} $::env(PARTITION_LIBS) {
+  read_liberty -corner $corner $view
+}
+
+read_db $::env(STAGE_DIR)/3_pdn.odb
+source flow/common/constraints.tcl
+
+# global placement
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# buffer the ports and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize with room to move repeaters that repair_design drops over a
+# partition, half a partition's height away from the nearest row.
+detailed_placement -max_displacement {200 100}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# placed timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end > $reports/4_place_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/4_place_paths.txt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 > $reports/4_place_hold.txt
+
+# summarize the slow corner, in ps, per clock and in all
+set summary [open $reports/4_place_summary.txt w]
+foreach clock {dsp_clk fab_clk} {
+  set paths [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock]]
+  if {[llength $paths] == 0} {
+    error "no setup path ends on $clock"
+  }
+  puts $summary [format "setup_wns_%s %.1f" $clock [get_property [lindex $paths 0] slack]]
+}
+puts $summary [format "setup_wns %.1f" [worst_slack -max -corner slow]]
+puts $summary [format "setup_tns %.1f" [total_negative_slack -max -corner slow]]
+puts $summary [format "hold_wns %.1f" [worst_slack -min -corner slow]]
+puts $summary [format "hold_wns_fast %.1f" [worst_slack -min -corner fast]]
+close $summary
+puts "place: slow corner, ideal clocks, ps"
+puts [read [open $reports/4_place_summary.txt]]
+
+write_db $::env(STAGE_DIR)/4_place.odb

@@ -1,0 +1,33 @@
+# Partition timing view
+# Load one corner alone, because with both loaded the fast view gets the slow
+# corner's clock-to-output.
+set corner $::env(CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set nldm $::env(PLATFORM_DIR)/lib/NLDM
+define_corners $corner
+foreach vt $::env(FLOW_VT) {
+  read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner $corner $lib
+}
+
+read_db $::env(PARTITION_DB)
+
+# Ignore the SDC's driving cells, because write_timing_model would count them into every arc.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  puts "timing model: ignoring set_driving_cell $args"
+}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
+puts "timing model: $::env(TIMING_MODEL)"
