@@ -21,7 +21,7 @@ read_db $::env(PARTITION_DB)
 # Ignore the SDC's driving cells, because write_timing_model would count them into every arc.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
-  puts "timing model: ignoring set_driving_cell $args"
+  puts "timing model: set_driving_cell left out"
 }
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
@@ -29,5 +29,5 @@ rename sdc_set_driving_cell set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -corner $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
+write_timing_model -scene $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
 puts "timing model: $::env(TIMING_MODEL)"
