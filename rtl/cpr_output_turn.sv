@@ -32,16 +32,26 @@ module cpr_output_turn
 );
 
   // pack four symbols of one block into a word, then hold it for its write slot
-  logic [23:0] pack_words [LANES][4];
   logic [31:0] hold_words [LANES][4];
 
-  always_ff @(posedge pack_clk) begin
-    if (pack_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (pack_position == 2'd3) begin
-          hold_words[lane][pack_slot] <= {soft_symbols[lane], pack_words[lane][pack_slot]};
-        end else begin
-          pack_words[lane][pack_slot][8*pack_position +: 8] <= soft_symbols[lane];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pack_lane
+    for (genvar slot = 0; slot < 4; slot++) begin : g_pack_slot
+      logic [7:0] packed_symbols [3];
+      logic       slot_valid;
+
+      assign slot_valid = pack_valid && (pack_slot == 2'(slot));
+
+      for (genvar position = 0; position < 3; position++) begin : g_position
+        always_ff @(posedge pack_clk) begin
+          if (slot_valid && pack_position == 2'(position)) begin
+            packed_symbols[position] <= soft_symbols[lane];
+          end
+        end
+      end
+
+      always_ff @(posedge pack_clk) begin
+        if (slot_valid && pack_position == 2'd3) begin
+          hold_words[lane][slot] <= {soft_symbols[lane], packed_symbols[2], packed_symbols[1], packed_symbols[0]};
         end
       end
     end
