@@ -11,6 +11,8 @@ module cpr_lowconf (
   output logic [31:0] count_q
 );
 
+  logic [2:0]  threshold_local;
+  logic        rst_local_n;
   logic [4:0]  low_bits;
   logic [4:0]  increment_q;
   logic [32:0] sum;
@@ -22,17 +24,23 @@ module cpr_lowconf (
     return magnitude <= {1'b0, limit};
   endfunction
 
+  // Take a local copy of the threshold and the reset, because one register at the east end cannot reach all eight counters in a cycle.
+  always_ff @(posedge dsp_clk) begin
+    threshold_local <= threshold;
+    rst_local_n <= rst_n;
+  end
+
   // count the soft bits at or below the threshold
   always_comb begin
     low_bits = '0;
     for (int i = 0; i < 16; i++) begin
-      low_bits = low_bits + {4'd0, is_low(fec_data[4*i +: 4], threshold)};
+      low_bits = low_bits + {4'd0, is_low(fec_data[4*i +: 4], threshold_local)};
     end
   end
 
   // register the increment of each valid beat
   always_ff @(posedge dsp_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       increment_q <= '0;
     end else if (fec_valid) begin
       increment_q <= low_bits;
@@ -46,7 +54,7 @@ module cpr_lowconf (
 
   // A read clears the count in the cycle of its snapshot, and this cycle's increment starts the new count.
   always_ff @(posedge dsp_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       count_q <= '0;
     end else if (clear) begin
       count_q <= {27'd0, increment_q};
