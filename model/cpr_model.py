@@ -153,6 +153,7 @@ class Tributary:
         self.overflow_next = 0
         self.halves_done = 0
         self.drops = 0
+        self.half_edges = []
         self._clear()
         # tags of the beat driven after the latest edge
         self.last_tag = None
@@ -213,6 +214,7 @@ class Tributary:
                    "forget": forget, "shift": shift}
             self.schedule[start + index] = (word, tag)
         self.halves_done += 1
+        self.half_edges.append(edge)
         self.carry_seed = seed
         self.first_half = False
         self.beats = []
