@@ -1,0 +1,163 @@
+# Tributary partition flow
+
+TRIBUTARY := build/tributary
+TRIBUTARY_LOGS := $(TRIBUTARY)/logs
+TRIBUTARY_REPORTS := $(TRIBUTARY)/reports
+
+TRIBUTARY_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cpr_tributary.json'))['files']))")
+TRIBUTARY_SDC := constraints/cpr_tributary_func.sdc
+TRIBUTARY_BUDGETS := constraints/cpr_tributary_budgets.tcl
+TRIBUTARY_PINS := constraints/cpr_tributary.pins
+TRIBUTARY_SRAM := fakeram7_256x32
+
+TRIBUTARY_COMMON := \
+  DESIGN=cpr_tributary \
+  STAGE_DIR=$(TRIBUTARY) \
+  REPORT_DIR=$(TRIBUTARY_REPORTS) \
+  FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(THREADS) \
+  FLOW_VT='LVT RVT SLVT' \
+  MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/$(TRIBUTARY_SRAM).lib \
+  SRAM_MASTER=$(TRIBUTARY_SRAM) \
+  SDC_FILE=$(TRIBUTARY_SDC) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M6 \
+  MIN_CLOCK_LAYER=M4
+
+# synthesis
+TRIBUTARY_SYNTH := \
+  RTL_FILES='$(TRIBUTARY_RTL)' \
+  SYNTH_VT='LVT RVT SLVT' \
+  SYNTH_ARGS=-booth \
+  SYNTH_EXTRA_MAPS=$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+  ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
+  CLOCK_PERIOD_PS=888 \
+  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_L \
+  ABC_LOAD_FF=3.898 \
+  TIEHI_CELL='TIEHIx1_ASAP7_75t_L H' \
+  TIELO_CELL='TIELOx1_ASAP7_75t_L L' \
+  BUFFER_CELL='BUFx2_ASAP7_75t_L A Y'
+
+# floorplan
+TRIBUTARY_WIDTH := 197.64
+TRIBUTARY_FLOORPLAN := \
+  CORE_WIDTH=$(TRIBUTARY_WIDTH) \
+  CORE_HEIGHT=123.12 \
+  CORE_MARGIN=1.08 \
+  UTILIZATION=0.53 \
+  MACRO_LEFS=$(PLATFORM_DIR)/lef/$(TRIBUTARY_SRAM).lef \
+  MACRO_CHANNEL=6.48 \
+  MACRO_HALO=1.08 \
+  TAP_DISTANCE=25 \
+  PIN_FILE=$(TRIBUTARY_PINS) \
+  SCAN_ENABLE=scan_en
+
+# power grid; the M5 straps also set where the spine edge pins may sit
+TRIBUTARY_M5_OFFSET := 1.08
+TRIBUTARY_M5_PITCH := 2.16
+TRIBUTARY_M5_WIDTH := 0.12
+TRIBUTARY_M5_SPACING := 0.072
+TRIBUTARY_PDN := \
+  M5_OFFSET=$(TRIBUTARY_M5_OFFSET) \
+  M5_PITCH=$(TRIBUTARY_M5_PITCH) \
+  M5_WIDTH=$(TRIBUTARY_M5_WIDTH) \
+  M5_SPACING=$(TRIBUTARY_M5_SPACING) \
+  M6_OFFSET=2.16 \
+  M6_PITCH=4.32 \
+  M6_WIDTH=0.288 \
+  M6_SPACING=0.096
+
+# placement
+TRIBUTARY_PLACE := \
+  PLACE_DENSITY=0.62 \
+  SCAN_CHAINS=8 \
+  SCAN_IN=scan_in \
+  SCAN_OUT=scan_out
+
+# floorplan and scan targets for the check
+TRIBUTARY_CHECK := \
+  --utilization 0.53 --utilization-tolerance 0.02 --placed-utilization-max 0.70 \
+  --spine-keepout 20 --macro-halo 1.08 --sram $(TRIBUTARY_SRAM) \
+  --pins $(TRIBUTARY_PINS) --chains 8 --scan-in scan_in --scan-out scan_out --scan-enable scan_en \
+  --max-layer M6 --supply-pin-layer M6 --slvt-max 0.35
+
+TRIBUTARY_OPENROAD = env $(TRIBUTARY_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: tributary tributary-synth tributary-floorplan tributary-pdn tributary-global-place tributary-place
+.PHONY: tributary-check tributary-session ci-flow budgets pins
+tributary: tributary-place tributary-check
+tributary-synth: $(TRIBUTARY)/1_synth.v
+tributary-floorplan: $(TRIBUTARY)/2_floorplan.odb
+tributary-pdn: $(TRIBUTARY)/3_pdn.odb
+tributary-global-place: $(TRIBUTARY)/4_1_global_place.odb
+tributary-place: $(TRIBUTARY)/4_place.odb
+
+# port budgets and pin order, committed with their generators
+budgets: $(TRIBUTARY_BUDGETS)
+pins: $(TRIBUTARY_PINS)
+
+$(TRIBUTARY_BUDGETS): scripts/budget.py
+	$(PYTHON) scripts/budget.py --tcl $@ --record constraints/budgets_start.json
+
+$(TRIBUTARY)/pins.hash: FORCE
+	$(call content_stamp,scripts/pin_order.py rtl/cpr_tributary.sv,$(TRIBUTARY_WIDTH) $(TRIBUTARY_M5_OFFSET) $(TRIBUTARY_M5_PITCH) $(TRIBUTARY_M5_WIDTH) $(TRIBUTARY_M5_SPACING))
+
+$(TRIBUTARY_PINS): $(TRIBUTARY)/pins.hash
+	$(PYTHON) scripts/pin_order.py --rtl rtl/cpr_tributary.sv --out $@ --width $(TRIBUTARY_WIDTH) --layer M5 \
+	  --strap-offset $(TRIBUTARY_M5_OFFSET) --strap-pitch $(TRIBUTARY_M5_PITCH) \
+	  --strap-span $$(echo "2 * $(TRIBUTARY_M5_WIDTH) + $(TRIBUTARY_M5_SPACING)" | bc)
+
+# synthesis
+$(TRIBUTARY)/1_synth.hash: FORCE
+	$(call content_stamp,flow/common/synth.tcl $(TRIBUTARY_RTL),$(TRIBUTARY_COMMON) $(TRIBUTARY_SYNTH))
+
+$(TRIBUTARY)/1_synth.v: $(TRIBUTARY)/1_synth.hash
+	@mkdir -p $(TRIBUTARY_LOGS) $(TRIBUTARY_REPORTS)
+	env $(TRIBUTARY_COMMON) $(TRIBUTARY_SYNTH) $(YOSYS) -q -l $(TRIBUTARY_LOGS)/1_synth.log -c flow/common/synth.tcl
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(TRIBUTARY_REPORTS)/1_synth_stat.txt
+
+# floorplan, macros, pins, taps and scan flops
+TRIBUTARY_OPENROAD_INPUTS := flow/common/libraries.tcl flow/common/constraints.tcl $(TRIBUTARY_SDC) $(TRIBUTARY_BUDGETS)
+
+$(TRIBUTARY)/2_floorplan.hash: $(TRIBUTARY)/1_synth.v $(TRIBUTARY_PINS) FORCE
+	$(call content_stamp,$< $(TRIBUTARY_PINS) flow/tributary/floorplan.tcl flow/common/scan.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_FLOORPLAN))
+
+$(TRIBUTARY)/2_floorplan.odb: $(TRIBUTARY)/2_floorplan.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_FLOORPLAN)) flow/tributary/floorplan.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/2_floorplan.log
+
+# power grid
+$(TRIBUTARY)/3_pdn.hash: $(TRIBUTARY)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/tributary/pdn.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_PDN))
+
+$(TRIBUTARY)/3_pdn.odb: $(TRIBUTARY)/3_pdn.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_PDN)) flow/tributary/pdn.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/3_pdn.log
+
+# global placement and scan chains
+$(TRIBUTARY)/4_1_global_place.hash: $(TRIBUTARY)/3_pdn.odb FORCE
+	$(call content_stamp,$< flow/tributary/global_place.tcl flow/common/scan.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_PLACE))
+
+$(TRIBUTARY)/4_1_global_place.odb: $(TRIBUTARY)/4_1_global_place.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_PLACE)) flow/tributary/global_place.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/4_1_global_place.log
+
+# repair, detailed placement and placed timing
+$(TRIBUTARY)/4_place.hash: $(TRIBUTARY)/4_1_global_place.odb FORCE
+	$(call content_stamp,$< flow/tributary/place.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_PLACE))
+
+$(TRIBUTARY)/4_place.odb: $(TRIBUTARY)/4_place.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_PLACE)) flow/tributary/place.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/4_place.log
+
+# floorplan and scan targets, on the latest placed database
+tributary-check: $(TRIBUTARY)/4_place.odb
+	env $(TRIBUTARY_COMMON) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py \
+	  --odb $< --floorplan $(TRIBUTARY)/2_floorplan.odb $(TRIBUTARY_CHECK)
+
+# CI: the partition through global placement, then the floorplan check
+ci-flow: $(TRIBUTARY)/4_1_global_place.odb
+	env $(TRIBUTARY_COMMON) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py \
+	  --odb $< --floorplan $(TRIBUTARY)/2_floorplan.odb $(TRIBUTARY_CHECK)
+
+# run a script of your own in the flow's settings, e.g. make tributary-session SCRIPT=build/tributary/look.tcl
+tributary-session:
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_FLOORPLAN) $(TRIBUTARY_PDN) $(TRIBUTARY_PLACE)) $(SCRIPT)
