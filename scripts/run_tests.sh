@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Project test command: every check that CI runs, with a pass or fail line each
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# run one named check and record its verdict
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "RUN  $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+
+# check that the tools exist
+check tools bash -c 'for t in signoff yosys openroad verilator iverilog python3 make; do command -v $t || { echo "missing tool: $t"; exit 1; }; done'
+
+# reference model self-test
+check model python3 -m model.selftest
+
+# function at both levels
+check tributary_function signoff run signoff/cpr_tributary.toml --only lock,design,bench,mutants --out build/ci/sig_tributary_function
+check top_function signoff run signoff/cpr_top.toml --only lock,design,bench --out build/ci/sig_top_function
+
+# lane counts six and seven, and the four-state run
+check lanes python3 scripts/bench_lanes.py
+check four_state bash scripts/four_state.sh
+
+# partition flow through global placement, and the floorplan and scan targets
+check tributary_flow make ci-flow
+check tributary_early signoff run signoff/cpr_tributary.toml --early build/tributary/4_1_global_place.odb --out build/ci/sig_tributary_early
+check top_early bash -c 'make top-synth && signoff run signoff/cpr_top.toml --early build/top/1_synth.v --out build/ci/sig_top_early'
+
+echo
+if [ $failed -ne 0 ]; then
+  echo "failed checks: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
