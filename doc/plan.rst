@@ -330,3 +330,83 @@ Clock gates serve the lanes (enabled from ``E`` to ``E + 265``), the
 packing and hold registers (enabled while packing) and the configuration
 registers. The pin registers, the banks' pin registers and the output stage
 are not gated.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is recomputed from the first synthesis at six lanes
+(run ``tributary-synth-2``): 8,668 um2 of cells with scan flip-flops and taps
+and 4,213 um2 of SRAMs give a core of 197.64 by 123.12 um at 52.9% and a die
+of 197.64 by 125.28 um, an aspect of 1.58:1. The height is 232 row pairs, so
+the mirrored copies of the north row stay on the row grid. The north edge
+faces the spine and carries every data and control pin in the spine
+stations' bit order (constraints/cpr_tributary.pins, written by
+scripts/pin_order.py): the input bits in the western part and the output
+bits in the eastern part, so that data flow west to east inside the
+partition as along the spine. No macro stands on the north edge. The eight
+input banks stand in two rows of four against the west edge and the four
+output banks in two rows of two against the east edge, mirrored so that
+their pins face the logic, with channels for pin access and the SRAM hold
+buffers. Signals are routed on M1 to M6, and the supply pins are on M6.
+
+Top level
+~~~~~~~~~
+
+The spine's height is set by its busiest cross-section, the west end, where
+1,040 input bits and 12 shared wires cross (scripts/spine_tracks.py). Only
+M4 and M6 are counted, at half their tracks (18.23 tracks a micron), because
+M2 serves the stations' own cells and M7 to M9 are vertical or carry power.
+That gives 57.71 um, rounded up to 57.78 um (107 row pairs). The die is
+841.32 by 309.42 um: four partition widths, three channels of 9.72 um and
+two end regions of 10.37 um for the capture and alignment registers, by two
+partition heights and the spine. The outline is wider than the first
+estimate of 760 um because the partition grew with the first synthesis.
+
+Clocking
+--------
+
+``dsp_clk`` enters at the west end of the spine and is carried by a trunk
+along the spine with a tap at each column. The tree is balanced to each
+partition's clock pin plus that partition's insertion delay, so every
+instance sees one context. ``fab_clk`` serves only the AHB slave and the
+crossing logic.
+
+The edge registers are clocked from early taps, not from the balanced
+ones. The FEC output budget leaves ``888 - 355 - 27 = 506`` ps after the
+clock edge at the ``dsp_clk`` pin, so with 70 ps of clock to output, 60 ps
+for the output buffer and wire and 5% derate, the east alignment registers
+must see their clock within 340 ps of the pin. With a minimum input delay
+of zero on 1,032 bits, the west capture registers must see theirs within
+about 30 ps, or every input bit needs a hold buffer as long as the whole
+insertion delay. The skew that this plans between the edge registers and
+the stations belongs to the spine's budgets: a capture register launches
+early into a station that captures late, which gives a hop of up to 600 um
+extra setup time, and an output station launches late into an alignment
+register at the east tap, which costs setup on that hop and must be taken
+from its 888 ps.
+
+Power
+-----
+
+Each SRAM counts 3.2 mW from its Liberty at the workload's clock (above the
+specification's 2.5 mW), so the twelve of a partition take about 38 mW. With
+the logic, the partition is expected near 100 mW on 0.025 mm2, about
+4 W/mm2. The drop limit of 3% per rail is shared as 1% inside the partition
+and 2% in the top. The bump plan starts at about 35 um per rail, with bumps
+over the SRAM stacks and wide M8 and M9 straps, and is set from the first
+drop analysis, which needs the routed layouts.
+
+Budgets
+-------
+
+The partition's port budgets are set from estimates by scripts/budget.py and
+recorded as the starting budgets in constraints/budgets_start.json. Every
+input is registered at the pin and every output comes from a register, so
+the partition keeps a small share: 130 ps of the period for data inputs,
+235 ps for outputs and 460 ps for the test inputs, whose fan-out tree is
+long. The rest belongs to the top's station-to-pin wiring. The budgets are
+rebudgeted once from flat timing across both levels once both levels are
+routed.
