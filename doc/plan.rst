@@ -90,11 +90,13 @@ as a constant table::
 ``G`` runs from 256 (``F = 0``) down to 9 (``F = 31``, ``n = 63``) and is 9
 bits wide. With ``S = cfg_soft_shift`` (0 to 7) the soft bits are::
 
-    u1 = clamp(u >> (10 - S), -512, 511)
+    u1 = clamp(u >> (10 - S), -16384, 16383)
     soft0 = clamp((u1 * G(n, F)) >> 11, -7, 7)
 
 and ``soft1`` likewise from ``v``. ``S = 0`` suits full-scale input, and
-each step of ``S`` doubles the soft values. A soft bit is negative exactly
+each step of ``S`` doubles the soft values. The clamp of ``u1`` is 15 bits
+wide so that it never binds before the gain, because the reference grows by
+up to 32 times along a block at ``F = 31``. A soft bit is negative exactly
 when its hard bit is 1.
 
 Output symbol ``i`` of a beat is ``out_data[8i+7:8i]``, with ``soft0`` in the
@@ -279,7 +281,7 @@ reference part          13         -4,096 to 4,095
 ``F * R`` part          18         -126,976 to 126,945
 ``u``, ``v``            23         below 2^22 in magnitude
 loop sum before shift   19         below 2^17 in magnitude
-scaled soft value       10         -512 to 511
+scaled soft value       15         -16,384 to 16,383
 soft bit                4          -7 to 7
 ======================  =========  ======================================
 

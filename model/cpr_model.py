@@ -74,7 +74,7 @@ def next_reference_raw(x, reference, forget, u, v):
 
 
 def soft_bit(product, n, forget, shift):
-    scaled = clamp(product >> (10 - shift), -512, 511)
+    scaled = clamp(product >> (10 - shift), -16384, 16383)
     return clamp((scaled * gain(n, forget)) >> 11, -7, 7)
 
 

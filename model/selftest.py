@@ -131,7 +131,7 @@ def check_soft_scale():
                 soft0, soft1, u, v, _ = result[n]
                 means[column] += abs(soft0) + abs(soft1)
                 for product in (u, v):
-                    scaled = cm.clamp(product >> 10, -512, 511)
+                    scaled = cm.clamp(product >> 10, -16384, 16383)
                     scales[column] += abs(scaled * cm.gain(n, forget)) / 2048
             count += 2
         means /= count
@@ -148,7 +148,7 @@ def check_soft_scale():
     # Check the largest soft value that the 10-bit clamp of u1 still lets
     # through, because G(n, F) shrinks it along the block at high F.
     for forget in range(32):
-        ceiling = min(511 * cm.gain(n, forget) / 2048 for n in range(64))
+        ceiling = min(16383 * cm.gain(n, forget) / 2048 for n in range(64))
         if ceiling < 7:
             print(f"  F={forget:2d}  the u1 clamp caps |soft| at {ceiling:.2f} by n = 63")
             expect(False, f"u1 clamp caps the soft bits below 7 at F = {forget}")

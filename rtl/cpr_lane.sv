@@ -185,8 +185,8 @@ module cpr_lane
 
   // soft bits, outside the loop
   logic [3:0] shift_amount;
-  logic signed [9:0] u_scaled;
-  logic signed [9:0] v_scaled;
+  logic signed [14:0] u_scaled;
+  logic signed [14:0] v_scaled;
   logic [GAIN_W-1:0] gain_local;
 
   assign shift_amount = 4'd10 - 4'(soft_shift);
@@ -197,31 +197,32 @@ module cpr_lane
     gain_local <= gain;
   end
 
-  function automatic logic signed [9:0] clamp_scaled(input logic signed [PROD_W-1:0] value);
-    if (value > 23'sd511) begin
-      return 10'sd511;
+  // The clamp leaves room for the reference's growth of up to 32 times along the block.
+  function automatic logic signed [14:0] clamp_scaled(input logic signed [PROD_W-1:0] value);
+    if (value > 23'sd16383) begin
+      return 15'sd16383;
     end
-    if (value < -23'sd512) begin
-      return -10'sd512;
+    if (value < -23'sd16384) begin
+      return -15'sd16384;
     end
-    return value[9:0];
+    return value[14:0];
   endfunction
 
-  logic signed [19:0] u_product;
-  logic signed [19:0] v_product;
+  logic signed [24:0] u_product;
+  logic signed [24:0] v_product;
 
-  assign u_product = 20'(u_scaled) * 20'(signed'({1'b0, gain_local}));
-  assign v_product = 20'(v_scaled) * 20'(signed'({1'b0, gain_local}));
+  assign u_product = 25'(u_scaled) * 25'(signed'({1'b0, gain_local}));
+  assign v_product = 25'(v_scaled) * 25'(signed'({1'b0, gain_local}));
 
   always_ff @(posedge clk) begin
     soft_symbol <= {clamp_soft(v_product >>> 11), clamp_soft(u_product >>> 11)};
   end
 
-  function automatic logic [3:0] clamp_soft(input logic signed [19:0] value);
-    if (value > 20'sd7) begin
+  function automatic logic [3:0] clamp_soft(input logic signed [24:0] value);
+    if (value > 25'sd7) begin
       return 4'd7;
     end
-    if (value < -20'sd7) begin
+    if (value < -25'sd7) begin
       return 4'b1001;
     end
     return value[3:0];

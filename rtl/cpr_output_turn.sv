@@ -137,7 +137,8 @@ module cpr_output_turn
       delayed_valid <= 1'b0;
     end else begin
       captured_valid <= capture_valid;
-      delayed_valid <= captured_valid;
+      // A beat already driven directly is not driven again when the next half is delayed.
+      delayed_valid <= captured_valid && output_delay;
     end
   end
 
