@@ -38,7 +38,7 @@ check top_function signoff run signoff/cpr_top.toml --only lock,design,bench --o
 
 # lane counts six and seven, and the four-state run
 check lanes python3 scripts/bench_lanes.py
-check four_state bash scripts/four_state.sh
+check four_state python3 scripts/four_state.py
 
 # partition flow through global placement, and the floorplan and scan targets
 check tributary_flow make ci-flow

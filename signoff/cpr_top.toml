@@ -29,3 +29,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# Scan ports in functional mode, and every port in shift mode, at the shares of the period that the SDCs give
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
