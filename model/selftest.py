@@ -145,7 +145,7 @@ def check_soft_scale():
     expect(worst_step <= 1.0, "mean |soft| moves by more than 1 LSB along the block")
     expect(worst_spread <= 0.12, "soft-bit scale drifts along the block")
 
-    # Check the largest soft value that the 10-bit clamp of u1 still lets
+    # Check the largest soft value that the clamp of u1 still lets
     # through, because G(n, F) shrinks it along the block at high F.
     for forget in range(32):
         ceiling = min(16383 * cm.gain(n, forget) / 2048 for n in range(64))

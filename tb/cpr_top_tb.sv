@@ -290,6 +290,10 @@ module cpr_top_tb;
       entered = 1'b0;
       if (data_index >= 0) begin
         if (ahb_readyout) begin
+          if (four_state && group_ops[data_index][135:128] == OP_READ && ((^ahb_rdata) === 1'bx)) begin
+            fail($sformatf("edge %0d: read of %h returned unknown data %h", dsp_edge,
+                           group_ops[data_index][107:96], ahb_rdata));
+          end
           group_data[data_index] = ahb_rdata;
           group_resp[data_index] = ahb_resp;
           group_waits[data_index] = waits;
@@ -542,7 +546,7 @@ module cpr_top_tb;
   end
 
   always @(negedge fab_clk) begin
-    if (checking && four_state && $isunknown({ahb_readyout, ahb_resp, ahb_rdata})) begin
+    if (checking && four_state && ((^{ahb_readyout, ahb_resp}) === 1'bx)) begin
       fail($sformatf("edge %0d: AHB outputs unknown, readyout %b resp %b", dsp_edge,
                      ahb_readyout, ahb_resp));
     end
@@ -557,7 +561,7 @@ module cpr_top_tb;
     logic [63:0] want_data;
     logic [63:0] seen;
     string note;
-    if (four_state && $isunknown({fec_valid, fec_data})) begin
+    if (four_state && ((^{fec_valid, fec_data}) === 1'bx)) begin
       fail($sformatf("edge %0d: fec_ unknown, valid %b", dsp_edge, fec_valid));
       return;
     end

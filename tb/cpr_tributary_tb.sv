@@ -105,7 +105,7 @@ module cpr_tributary_tb;
     want_data = line[63:0];
     if ((tag & TAG_CHECK) == 0) return;
     checked++;
-    if (four_state && $isunknown({out_valid, out_overflow, out_data})) begin
+    if (four_state && ((^{out_valid, out_overflow, out_data}) === 1'bx)) begin
       errors++;
       if (errors <= MAX_REPORTS) begin
         $display("MISMATCH edge %0d: unknown output valid %b overflow %b data %h",

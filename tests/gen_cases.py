@@ -326,10 +326,11 @@ def run_reset(lanes, seed):
     stimulus.beats(half - 1)
     stimulus.reset(1)
 
-    # reset on the edge after a last beat: that full half is discarded
+    # reset on the edge after a last beat: that full half is discarded, and
+    # it is spread out so that the beat after the reset keeps the input rule
     stimulus.half()
     stimulus.idle(wait)
-    stimulus.half()
+    stimulus.beats_with_gaps(half, rng, busy=0.6, longest=3)
     stimulus.reset(1)
 
     # reset in the processing wait

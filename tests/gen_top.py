@@ -580,7 +580,7 @@ def run_config_reset_sweep():
 
 
 def run_back_to_back():
-    run = new_run("back_to_back", 8, 480)
+    run = new_run("ahb_back_to_back", 8, 480)
     run.sync()
 
     # two configuration writes back to back, the second held
@@ -618,8 +618,8 @@ def run_back_to_back():
     return run
 
 
-def run_counter_split():
-    run = new_run("counter_split", 9, 75)
+def run_counter_sum():
+    run = new_run("counter_sum", 9, 75)
     run.sync()
     run.write(CONTROL, control_word(24, 0, 1))
     run.sync()
@@ -683,7 +683,7 @@ def run_overflow():
 
 TOP_RUNS = [run_workload, run_gaps, run_dsp_reset, run_fab_reset, run_both_resets,
             run_read_reset_sweep, run_config_reset_sweep, run_back_to_back,
-            run_counter_split, run_config_change, run_overflow]
+            run_counter_sum, run_config_change, run_overflow]
 
 
 def write_all(out, lanes):
