@@ -3,3 +3,12 @@ top-pdn-1,top,2_floorplan,,,,,,,,PSM-0069 with the core equal to the die (edge r
 top-place-1,top,3_pdn,,,,,,,,DPL-0036 on a repeater over a partition at the default legalization displacement
 top-place-2,top,4_place,-0.612,-79.928,-0.005,,,,,port registers not fenced; 558 setup violations; partitions untimed; ideal clocks
 top-place-3,top,4_place,-0.585,-14.685,-0.004,,,3188,10002ea,port registers fenced; 101 setup violations; partitions untimed; ideal clocks; area is the top's own cells without taps
+tributary-synth-1,tributary,1_synth,,,,,,14558,,eight lanes: 87187 cells (7690 flops); seven lanes measured on a copy of the package under build: 77356 cells
+tributary-synth-2,tributary,1_synth,-0.049,-2.506,,,,12202,,six lanes: 66770 cells; ABC delay script only; slack from the netlist without wires
+tributary-pdn-1,tributary,3_pdn,,,,,,,,PSM-0069 on VSS with the core equal to the die (outer rail vias dropped by PDN-0195); core set 1.08 um inside the die
+tributary-gpl-1,tributary,4_1_global_place,-0.838,-1881.925,,,,,,scan_en timed as a functional input in the flow; repair chained 20 buffers on it
+tributary-gpl-2,tributary,4_1_global_place,-0.179,-29.828,,,,,,scan controls at the shift period in the flow; lane stage 1 binds
+tributary-place-1,tributary,4_place,,,,,,,,RSZ-0025 from repair_timing -max_utilization 0.75; option dropped
+tributary-synth-3,tributary,1_synth,0.068,0.000,,,,12359,,Booth multipliers and Kogge-Stone adders: 69076 cells; 27.4% SLVT; slack from the netlist without wires
+tributary-place-2,tributary,4_place,-0.046,-0.128,-0.011,,,13461,,out_overflow over the output budget that left out the QN inverter; -0.006 inside the lanes; ideal clocks
+tributary-place-3,tributary,4_place,-0.039,-0.500,-0.010,,,13531,0aff8f5,70 lane stage-1 endpoints from first0; ports met; 18.8% SLVT; 55.6% utilization; ideal clocks
