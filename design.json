@@ -59,7 +59,17 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=dsp_reset",
+      "+test=fab_reset",
+      "+test=both_resets",
+      "+test=read_reset_sweep",
+      "+test=config_reset_sweep",
+      "+test=ahb_back_to_back",
+      "+test=counter_sum",
+      "+test=config_change",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

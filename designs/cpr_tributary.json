@@ -43,7 +43,10 @@
       "+test=forget_0",
       "+test=forget_31",
       "+test=reset_mid",
-      "+test=seed_order"
+      "+test=seed_order",
+      "+test=first_block",
+      "+test=spacing",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -61,7 +61,7 @@ First review
      - Both sides of every crossing reset by both resets, the whole
        configuration sent again when the DSP domain leaves reset, and a
        counter read open or started during a DSP reset ends with ERROR.
-     - ``top:dsp_reset`` and ``top:reset_sweep``.
+     - ``top:dsp_reset`` and ``top:read_reset_sweep`` and ``top:config_reset_sweep``.
    * - DR5
      - Counting a macro power setting on top of the SRAM Liberty's own
        3.2 mW gives 5.7 mW a SRAM, and even 3.2 mW gives 3 to 4 W/mm2.
@@ -98,7 +98,7 @@ First review
      - medium
      - Any 256 consecutive edges accept at most ``32 * LANES`` beats. A
        beat that breaks the rule is dropped and sets ``out_overflow``.
-     - scripts/bench_lanes.sh (six and seven lanes, worst legal pattern and
+     - scripts/bench_lanes.py (six and seven lanes, worst legal pattern and
        one illegal beat).
    * - DR10
      - The latency moves by one cycle with the parity of a half's last
@@ -121,7 +121,7 @@ First review
      - The carry register is cleared by reset, so the first half's block 0
        is seeded with zero.
      - ``tributary:reset_mid`` from a random start state, and
-       scripts/four_state.sh.
+       scripts/four_state.py.
    * - DR13
      - Up to 16 counts a cycle saturate a 32-bit counter in 0.24 s with no
        way to clear it.
@@ -160,7 +160,7 @@ Second review
      - Every reset that drives synchronous-reset logic is synchronized in
        assertion and release by two stages in its destination clock, and
        those cycles are part of the minimum reset length.
-     - ``top:reset_sweep``. The structure is held by the sign-off
+     - ``top:read_reset_sweep`` and ``top:config_reset_sweep``. The structure is held by the sign-off
        ``crossings`` check, which needs the final netlist (open).
    * - R2-3
      - The FEC budget leaves 506 ps after the ``dsp_clk`` pin edge. A trunk
@@ -179,5 +179,5 @@ Second review
      - ``out_overflow`` and ``cfg_overflow_clear`` on the partition, carried
        through the stations to the STATUS register, which clears it by
        writing 1.
-     - scripts/bench_lanes.sh (drop, flag and clear at six and seven
+     - scripts/bench_lanes.py (drop, flag and clear at six and seven
        lanes).
