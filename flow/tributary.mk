@@ -151,7 +151,7 @@ $(TRIBUTARY)/4_place.odb: $(TRIBUTARY)/4_place.hash
 # floorplan and scan targets, on the latest placed database
 tributary-check: $(TRIBUTARY)/4_place.odb
 	env $(TRIBUTARY_COMMON) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py \
-	  --odb $< --floorplan $(TRIBUTARY)/2_floorplan.odb $(TRIBUTARY_CHECK)
+	  --odb $< --floorplan $(TRIBUTARY)/2_floorplan.odb --legal $(TRIBUTARY_CHECK)
 
 # CI: the partition through global placement, then the floorplan check
 ci-flow: $(TRIBUTARY)/4_1_global_place.odb

@@ -1,6 +1,4 @@
 # Floorplan and scan check
-#
-# Run it in OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py --odb ... (see flow/tributary.mk).
 
 import argparse
 import fnmatch
@@ -158,26 +156,25 @@ def check_macros(placed, args):
 def check_keepouts(placed, args):
     _, block = placed
     banks = macros(block, args.sram)
-    halo = round(args.macro_halo * block.getDbUnitsPerMicron())
-    zones = []
-    for inst in banks:
-        box = inst.getBBox()
-        zones.append((inst.getName(), box.xMin() - halo + 1, box.yMin() - halo + 1, box.xMax() + halo - 1, box.yMax() + halo - 1))
-    inside = []
-    for inst in std_cells(block):
-        if not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        for name, x0, y0, x1, y1 in zones:
-            if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
-                inside.append(f"{inst.getName()} in the halo of {name}")
-                break
     soft = [b for b in block.getBlockages() if b.isSoft()]
-    faults = inside[:5]
+    faults = []
     if len(soft) < len(banks):
         faults.append(f"{len(soft)} soft blockages for {len(banks)} pin channels")
-    record("keep-outs", not inside and len(soft) >= len(banks),
-           "; ".join(faults) if faults else f"no cell within {args.macro_halo} um of a bank, {len(soft)} pin channels held")
+    # Global placement still overlaps cells with the banks; only a legal placement is held to the halos.
+    if args.legal:
+        halo = round(args.macro_halo * block.getDbUnitsPerMicron())
+        zones = []
+        for inst in banks:
+            box = inst.getBBox()
+            zones.append((inst.getName(), box.xMin() - halo + 1, box.yMin() - halo + 1, box.xMax() + halo - 1, box.yMax() + halo - 1))
+        for inst in std_cells(block):
+            box = inst.getBBox()
+            for name, x0, y0, x1, y1 in zones:
+                if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                    faults.append(f"{inst.getName()} in the halo of {name}")
+                    break
+    kept = f"no cell within {args.macro_halo} um of a bank" if args.legal else "halos not judged before legalization"
+    record("keep-outs", not faults, "; ".join(faults[:6]) if faults else f"{kept}, {len(soft)} pin channels held")
 
 
 @check("pins")
@@ -360,6 +357,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets.")
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--floorplan", required=True, help="floorplan database, for the starting utilization")
+    parser.add_argument("--legal", action="store_true", help="the placement is legalized, so halos are judged")
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--utilization-tolerance", type=float, default=0.02)
     parser.add_argument("--placed-utilization-max", type=float, required=True)
