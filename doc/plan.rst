@@ -143,8 +143,8 @@ Reset
 ``dsp_rst_n`` of the partition is synchronous and active low. Sampled low at
 edge ``k``, it clears every control register at edge ``k + 1``: ``out_valid``
 and ``out_overflow`` are low from edge ``k + 1``, a half in progress at
-either end is discarded, and the beat counter restarts. One edge of reset is
-the minimum length. The first half after the reset starts with the first
+either end is discarded, and the beat counter restarts and the input rule's window is emptied. One edge
+of reset is the minimum length. The first half after the reset starts with the first
 beat accepted after it.
 
 Top level

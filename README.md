@@ -18,7 +18,31 @@ clock trees, routing, GDS and the full sign-off are still to be done.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs in `runs/table.csv` (run name and commit given)
+and from `signoff` runs of the function groups. Timing at placement is at the
+SS corner with scan flip-flops, clock gates, 5% OCV and 27 ps of setup
+uncertainty, with ideal clocks, and rests on the SRAM's typical-only view
+derated by 10%, so it is an estimate.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| DSP clock | 1.125 GHz (0.888 ns) at SS | constrained at 0.888 ns | constraints/cpr_tributary_func.sdc |
+| lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst, 5ce8150 |
+| tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | signoff bench, partition and top, 68db9ce |
+| partition cells | about 30,000 (limit 60,000) | 69,076 at synthesis | tributary-synth-3, 691aa2a |
+| top cells | about 12,000 (limit 24,000) | 11,069 at synthesis, 17,312 placed | top-place-3, 10002ea |
+| partition placed WNS | no worse than -0.044 ns | -0.039 ns (TNS -0.500 ns) | tributary-place-3, 0aff8f5 |
+| top placed WNS | reported | -0.585 ns (TNS -14.7 ns), partitions untimed | top-place-3, 10002ea |
+| partition outline | about 1.6:1, long edge on the spine | 197.64 x 125.28 um, 1.58:1 | tributary-place-3 |
+| starting utilization | 53% | 53.1% (54.7% after the Booth mapping) | tributary-place-3; CI floorplan check, 1b57be5 |
+| SLVT share | at most 35% at each level | partition 18.8% | tributary-place-3 |
+| channels between partitions | at most 10 um | 9.72 um | top-place-3 |
+| partition routing layers | M1 to M6 | nothing above M6 at placement | CI floorplan check |
+| partition half latency | constant, equal in all instances | 265 edges, checked every half | partition bench, 68db9ce |
+| top half latency | equal in all eight tributaries | 269 edges, all eight aligned | top bench, 68db9ce |
+| mutants | 26 of 30 and 14 of 20 caught | passed at both levels | signoff mutants, 4546e66 and d7b9952 |
+| static IR drop | 3% per rail (1% partition, 2% top) | not measured | needs routing |
+| hold, DRC, LVS, clock skew | sign-off clean | not measured | needs clock trees and routing |
 
 ## Documents
 
@@ -67,4 +91,29 @@ content of its inputs changes.
 
 ## Status
 
-OPEN_ITEMS
+Closed:
+
+- The specification (`doc/plan.rst`) with the corner-turn schedules and
+  their margins, the widths, both latencies, the floorplan of both levels
+  and the clocking, power and budget plans.
+- The reference model and its self-test, the cases generated from it, and
+  both testbenches (11 runs each). `signoff run --only lock,design,bench`
+  passes at both levels, and `mutants` passes at both levels.
+- Full-size RTL of both levels at six lanes, which the benches also run at
+  seven and eight lanes.
+- Both levels placed at 1.125 GHz on designed floorplans. The partition's
+  placed WNS (-39 ps) is within 5% of the period.
+
+Open:
+
+- The top's placed WNS is -585 ps. The worst paths run from `scan_en` into
+  the crossings' clock gates through the flow's free scan enable, and 40
+  counter paths and 59 reset paths at the east end, which the RTL now
+  registers locally (commit 841b3f2) but which have not been placed again.
+  The partition is still untimed at the top, because no timing view of a
+  placed partition has been written into the top's run.
+- Clock trees, routing, GDS, the full sign-off in both modes, flat timing
+  across both levels and the rebudget, coverage, and the drop analysis with
+  bumps (DR5, R2-3): none of these has been run.
+- Mutant survivors are listed in `tests/README.rst`; the bars were met.
+- RTL freeze has not been declared.
