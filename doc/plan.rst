@@ -348,7 +348,9 @@ faces the spine and carries every data and control pin in the spine
 stations' bit order (constraints/cpr_tributary.pins, written by
 scripts/pin_order.py): the input bits in the western part and the output
 bits in the eastern part, so that data flow west to east inside the
-partition as along the spine. No macro stands on the north edge. The eight
+partition as along the spine. The scan inputs, ``dsp_clk`` and the scan
+outputs sit between the two groups, so that a top chain crosses each
+partition of a row at one place. No macro stands on the north edge. The eight
 input banks stand in two rows of four against the west edge and the four
 output banks in two rows of two against the east edge, mirrored so that
 their pins face the logic, with channels for pin access and the SRAM hold
