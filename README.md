@@ -29,12 +29,12 @@ derated by 10%, so it is an estimate.
 | DSP clock | 1.125 GHz (0.888 ns) at SS | constrained at 0.888 ns | constraints/cpr_tributary_func.sdc |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst, 5ce8150 |
 | tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | signoff bench, partition and top, 68db9ce |
-| partition cells | about 30,000 (limit 60,000) | 69,076 at synthesis | tributary-synth-3, 691aa2a |
+| partition cells | about 30,000 (limit 60,000) | 71,232 at synthesis | tributary-place-4, 1b57be5 |
 | top cells | about 12,000 (limit 24,000) | 11,069 at synthesis, 17,312 placed | top-place-3, 10002ea |
-| partition placed WNS | no worse than -0.044 ns | -0.039 ns (TNS -0.500 ns) | tributary-place-3, 0aff8f5 |
+| partition placed WNS | no worse than -0.044 ns | -0.039 ns (TNS -0.802 ns) | tributary-place-4, 1b57be5 |
 | top placed WNS | reported | -0.585 ns (TNS -14.7 ns), partitions untimed | top-place-3, 10002ea |
 | partition outline | about 1.6:1, long edge on the spine | 197.64 x 125.28 um, 1.58:1 | tributary-place-3 |
-| starting utilization | 53% | 53.1% (54.7% after the Booth mapping) | tributary-place-3; CI floorplan check, 1b57be5 |
+| starting utilization | 53% | 54.7% | tributary-place-4, 1b57be5 |
 | SLVT share | at most 35% at each level | partition 18.8% | tributary-place-3 |
 | channels between partitions | at most 10 um | 9.72 um | top-place-3 |
 | partition routing layers | M1 to M6 | nothing above M6 at placement | CI floorplan check |
@@ -102,7 +102,8 @@ Closed:
 - Full-size RTL of both levels at six lanes, which the benches also run at
   seven and eight lanes.
 - Both levels placed at 1.125 GHz on designed floorplans. The partition's
-  placed WNS (-39 ps) is within 5% of the period.
+  placed WNS (-39 ps, tributary-place-4) is within 5% of the period. Its worst
+  paths start at the seed select `first0` of lane stage 1.
 
 Open:
 
