@@ -46,15 +46,18 @@ derated by 10%, so it is an estimate.
 
 ## Documents
 
-- `doc/plan.rst`: the specification (function, microarchitecture with the
-  corner-turn schedules and margins, floorplan, clocking and budgets).
-- `doc/interface.rst`: every port and register of both levels, resets and
+The documents are in `doc/`, in reStructuredText:
+
+- Kythnos-CPR implementation plan: the specification (function,
+  microarchitecture with the corner-turn schedules and margins, floorplan,
+  clocking and budgets).
+- Kythnos-CPR interface: every port and register of both levels, resets and
   crossings.
-- `doc/design_review.rst`: the review findings and the test or run that
-  covers each.
-- `runs/`: the run table (`runs/table.csv`) and a record of each run that
-  decided something.
-- `tests/README.rst`: the test plan.
+- Design review table: the review findings and the test or run that covers
+  each.
+
+The run table and the records of the runs that decided something are in
+`runs/`, and the test plan is in `tests/`.
 
 ## Tools
 
@@ -93,7 +96,7 @@ content of its inputs changes.
 
 Closed:
 
-- The specification (`doc/plan.rst`) with the corner-turn schedules and
+- The specification (the implementation plan) with the corner-turn schedules and
   their margins, the widths, both latencies, the floorplan of both levels
   and the clocking, power and budget plans.
 - The reference model and its self-test, the cases generated from it, and
