@@ -14,3 +14,4 @@ tributary-place-2,tributary,4_place,-0.046,-0.128,-0.011,,,13461,,out_overflow o
 tributary-place-3,tributary,4_place,-0.039,-0.500,-0.010,,,13531,0aff8f5,70 lane stage-1 endpoints from first0; ports met; 18.8% SLVT; 55.6% utilization; ideal clocks
 tributary-ci-1,tributary,4_1_global_place,-0.083,-9.125,,,,,0aff8f5,floorplan check failed keep-outs on global placement (cells over the bank halos before legalization); halos now judged only on a legal placement
 tributary-place-4,tributary,4_place,-0.039,-0.802,-0.010,,,13965,1b57be5,RTL 3dd7a5a: 71232 cells; starting utilization 0.547; lane 0 stage 1 from first0; floorplan check 9 of 9; ideal clocks
+ci-1,both,4_1_global_place,,,,,,,1b57be5,clean clone: .ci/run 9 passed 0 failed in about 30 minutes (function with mutants at both levels 9 min; partition flow 17 min; early runs 2 min)
