@@ -50,9 +50,6 @@ module cpr_lane
   logic signed [7:0] x0_q;
   logic signed [8:0] x0_a;
   logic signed [8:0] x0_b;
-  logic signed [REF_W-1:0] seed0_i;
-  logic signed [REF_W-1:0] seed0_q;
-  logic first0;
 
   assign selected_word = buffer_words[select_slot];
   assign selected_sample = select_high ? selected_word[31:16] : selected_word[15:0];
@@ -62,12 +59,11 @@ module cpr_lane
     x0_q <= selected_sample[7:0];
     x0_a <= 9'(signed'(selected_sample[15:8])) + 9'(signed'(selected_sample[7:0]));
     x0_b <= 9'(signed'(selected_sample[7:0])) - 9'(signed'(selected_sample[15:8]));
-    seed0_i <= REF_W'(signed'(seed_words[select_slot][15:8]));
-    seed0_q <= REF_W'(signed'(seed_words[select_slot][7:0]));
-    first0 <= select_first;
   end
 
-  // reference loop state, written by stage 4
+  // Reference loop state, written by stage 4. Stage 1 reads it in the next
+  // cycle; where that cycle starts a block, stage 4 writes the block's seed
+  // in place of the loop's value, so that stage 1 has no seed multiplexer.
   logic signed [REF_W-1:0] ref_i;
   logic signed [REF_W-1:0] ref_q;
 
@@ -88,8 +84,8 @@ module cpr_lane
   logic signed [7:0] x1_i;
   logic signed [7:0] x1_q;
 
-  assign r1_i = first0 ? seed0_i : ref_i;
-  assign r1_q = first0 ? seed0_q : ref_q;
+  assign r1_i = ref_i;
+  assign r1_q = ref_q;
   assign r1_i_high = r1_i[12:7];
   assign r1_q_high = r1_q[12:7];
   assign r1_i_low = {1'b0, r1_i[6:0]};
@@ -169,8 +165,13 @@ module cpr_lane
   assign rounded_q = sum3_q[18:5];
 
   always_ff @(posedge clk) begin
-    ref_i <= saturate_reference(rounded_i);
-    ref_q <= saturate_reference(rounded_q);
+    if (select_first) begin
+      ref_i <= REF_W'(signed'(seed_words[select_slot][15:8]));
+      ref_q <= REF_W'(signed'(seed_words[select_slot][7:0]));
+    end else begin
+      ref_i <= saturate_reference(rounded_i);
+      ref_q <= saturate_reference(rounded_q);
+    end
   end
 
   function automatic logic signed [REF_W-1:0] saturate_reference(input logic signed [13:0] value);
