@@ -38,6 +38,13 @@ setattr -unset init
 setparam -unset lane t:$partition
 hierarchy -check -top $design
 
+# Keep each counter's own copy of the threshold and the reset, which the
+# counters take to cut the east end's fan-out, and which opt_merge would
+# otherwise merge back into one register.
+yosys proc
+setattr -set keep 1 w:*u_lowconf.threshold_local* w:*u_lowconf.rst_local_n* %u %ci1 t:\$dff %i
+select -assert-count 16 a:keep t:\$dff %i
+
 # elaborate and optimize without generic mapping
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:
