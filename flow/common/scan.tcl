@@ -124,3 +124,147 @@ proc stitch_scan_chains {chains in_port out_port} {
     puts "stitch_scan_chains: chain $chain holds [llength $ordered] flops"
   }
 }
+
+# the clock port behind a flop's clock pin, through buffers, inverters and clock gates
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# order flops south to north in bands of one row pair, west to east in even bands
+proc scan_order {block flops} {
+  set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $inst $row [expr {($row % 2) ? -$x : $x}]]
+  }
+  set ordered {}
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend ordered [lindex $flop 0]
+  }
+  return $ordered
+}
+
+# connect a list of scan flops from net first_net and return the last QN net
+proc scan_connect {block chain flops first_net} {
+  set previous $first_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+    }
+    set previous [$qn getNet]
+  }
+  return $previous
+}
+
+# Stitch the top's own flops. Its dsp_clk flops head chains 0 to 7, ahead of
+# the partitions' chains that the RTL already strings from scan_in to
+# scan_out; its fab_clk flops make chain 8 alone. Chain 8 must not end on a
+# synchronizer's first stage, so such a flop is moved away from its end.
+proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
+  set block [ord::get_db_block]
+  set dsp {}
+  set fab {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [scan_clock_port $inst]
+    if {$clock eq $dsp_clock} {
+      lappend dsp $inst
+    } elseif {$clock eq $fab_clock} {
+      lappend fab $inst
+    } else {
+      error "stitch_top_chains: [$inst getName] has no clock port behind it ($clock)"
+    }
+  }
+
+  # dsp_clk: eight groups by x, each spliced in front of its partition chain
+  set by_x {}
+  foreach inst $dsp {
+    lappend by_x [list $inst [lindex [$inst getLocation] 0]]
+  }
+  set by_x [lsort -integer -index 1 $by_x]
+  set count [llength $by_x]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set group {}
+    foreach flop [lrange $by_x [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]] {
+      lappend group [lindex $flop 0]
+    }
+    set in_term [$block findBTerm "${in_port}\[$chain\]"]
+    set in_net [$in_term getNet]
+    set heads {}
+    foreach iterm [$in_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+        lappend heads $iterm
+      }
+    }
+    if {[llength $heads] != 1} {
+      error "stitch_top_chains: ${in_port}\[$chain\] reaches [llength $heads] partitions"
+    }
+    set head [lindex $heads 0]
+    $head disconnect
+    set last [scan_connect $block $chain [scan_order $block $group] $in_net]
+    $head connect $last
+    puts "stitch_top_chains: chain $chain holds [llength $group] top flops ahead of [[$head getInst] getName]"
+  }
+
+  # fab_clk: chain 8
+  set ordered [scan_order $block $fab]
+  set end [expr {[llength $ordered] - 1}]
+  while {$end > 0 && [string match *first_q* [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    incr end -1
+  }
+  if {[string match *first_q* [[lindex $ordered end] getName]]} {
+    error "stitch_top_chains: chain 8 can only end on a synchronizer's first stage"
+  }
+  set in_term [$block findBTerm "${in_port}\[8\]"]
+  if {[$in_term getNet] eq "NULL"} {
+    $in_term connect [odb::dbNet_create $block "${in_port}\[8\]"]
+  }
+  set last [scan_connect $block 8 $ordered [$in_term getNet]]
+  set out_term [$block findBTerm "${out_port}\[8\]"]
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  $out_term connect $last
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    # drop the tie cell that held the unstitched output low
+    odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  puts "stitch_top_chains: chain 8 holds [llength $ordered] top flops on $fab_clock"
+}

@@ -69,6 +69,11 @@ if {$spine % (2 * $row_height) != 0} {
   error "the spine height $spine_height um is not a whole number of row pairs"
 }
 
+# Swap in the scan flip-flops before any of them is fenced, because the swap
+# creates each flip-flop anew.
+source flow/common/scan.tcl
+swap_scan_flops scan_en
+
 # Find the flip-flops at a set of ports, through the inverter that follows a
 # flip-flop with only a QN output.
 proc port_flops {pattern} {

@@ -1,16 +1,16 @@
 # Top placement
 source flow/common/libraries.tcl
-
-# read the partition's timing views, one per corner, once it has them
-foreach {corner view} $::env(PARTITION_LIBS) {
-  read_liberty -corner $corner $view
-}
+source flow/common/partition_views.tcl
 
 read_db $::env(STAGE_DIR)/3_pdn.odb
 source flow/common/constraints.tcl
 
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# stitch the top's flops into the chains now that they have their places
+source flow/common/scan.tcl
+stitch_top_chains dsp_clk fab_clk scan_in scan_out cpr_tributary
 estimate_parasitics -placement
 
 # buffer the ports and repair slew, capacitance and fanout
