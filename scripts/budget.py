@@ -10,12 +10,16 @@ PERIOD_PS = 888
 SETUP_UNCERTAINTY_PS = 27
 
 # Estimates at the slow corner for setup and the fast corner for hold, in ps.
+# The clock-to-output of a station at the fast corner is SDFHx1's with its
+# inverter, and the derate spread is 5% early and late on about 250 ps of
+# insertion. An input register needs about 40 ps of hold buffers at the slow
+# corner, because the clock reaches it up to 30 ps after the mean.
 # Every port of the partition is registered at the pin, and every top station
 # sits beside the partition's pins. The scan flip-flops have only QN, so an
 # output register drives its pin through an inverter.
 ESTIMATES = {
     "station_clock_to_q": 60,
-    "station_clock_to_q_fast": 18,
+    "station_clock_to_q_fast": 37,
     "station_setup": 25,
     "station_hold_fast": 10,
     "top_wire": 40,
@@ -25,6 +29,8 @@ ESTIMATES = {
     "qn_inverter": 25,
     "register_setup": 25,
     "port_register_skew": 30,
+    "clock_derate_spread": 25,
+    "input_hold_delay": 40,
     "scan_enable_tree": 250,
 }
 
@@ -45,9 +51,11 @@ def budgets():
     e = ESTIMATES
     usable = PERIOD_PS - SETUP_UNCERTAINTY_PS
 
-    data_in_need = e["port_buffer"] + e["register_setup"] + e["port_register_skew"]
+    data_in_need = (e["port_buffer"] + e["register_setup"] + e["port_register_skew"]
+                    + e["clock_derate_spread"] + e["input_hold_delay"])
     test_in_need = e["scan_enable_tree"] + e["register_setup"] + e["port_register_skew"]
-    out_need = e["register_clock_to_q"] + e["qn_inverter"] + e["port_buffer"] + e["port_register_skew"]
+    out_need = (e["register_clock_to_q"] + e["qn_inverter"] + e["port_buffer"] + e["port_register_skew"]
+                + e["clock_derate_spread"])
 
     groups = {}
     for name, need in (("data_input", data_in_need), ("test_input", test_in_need)):

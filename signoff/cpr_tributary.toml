@@ -1,9 +1,13 @@
 include = "signoff/cpr_tributary.limits.toml"
 design = "designs/cpr_tributary.json"
 
+# signoff run ... -D stage=4_place reads an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/tributary/1_synth.v"
-odb = "build/tributary/final.odb"
+odb = "build/tributary/$stage.odb"
 gds = "build/tributary/final.gds"
 
 [[mode]]
@@ -28,35 +32,35 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 [[timing.port]]
 name = "scan_e*"
 modes = ["func"]
-input_ns = [-0.006, 0.401]
+input_ns = [0.013, 0.401]
 
 [[timing.port]]
 name = "scan_mode"
 modes = ["func"]
-input_ns = [-0.006, 0.401]
+input_ns = [0.013, 0.401]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.006, 0.730]
-output_ns = [-0.034, 0.626]
+input_ns = [0.013, 0.635]
+output_ns = [-0.034, 0.591]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_e*"
 modes = ["shift"]
-input_ns = [-0.006, 4.52]
+input_ns = [0.013, 4.52]
 
 [[timing.port]]
 name = "scan_mode"
 modes = ["shift"]
-input_ns = [-0.006, 4.52]
+input_ns = [0.013, 4.52]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.006, 8.23]
-output_ns = [-0.034, 7.05]
+input_ns = [0.013, 7.16]
+output_ns = [-0.034, 6.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
