@@ -13,6 +13,7 @@ THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Write the stamp $@ from the hash of files $(1) and settings $(2). The stamp
 # is rewritten only when that hash changes, so stages that depend on it are

@@ -7,7 +7,7 @@ TOP_THREADS := 4
 
 TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_PARTITION_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cpr_tributary.json'))['files']))")
-TOP_SDC := constraints/cpr_top_func.sdc
+TOP_SDC := flow/top/flow.sdc
 TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 TOP_COMMON := \
@@ -39,11 +39,12 @@ TOP_SYNTH := \
 # The partition's abstract comes from its own database once that has a power
 # grid, and from its planned outline until then. Its timing views need it placed.
 TOP_VIEWS := build/tributary/views
-TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/4_place.odb build/tributary/3_pdn.odb))
-TOP_PARTITION_PLACED := $(wildcard build/tributary/4_place.odb)
+TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/final.odb build/tributary/4_place.odb build/tributary/3_pdn.odb))
+TOP_PARTITION_PLACED := $(firstword $(wildcard build/tributary/final.odb build/tributary/4_place.odb))
+TOP_PARTITION_SPEF := $(if $(filter %final.odb,$(TOP_PARTITION_PLACED)),build/tributary/final.spef)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
 TOP_PARTITION_LEF := $(if $(TOP_PARTITION_DB),$(TOP_VIEWS)/cpr_tributary.lef,$(TOP_PROVISIONAL)/cpr_tributary.lef)
-TOP_PARTITION_VIEWS := $(if $(TOP_PARTITION_PLACED),$(TOP_VIEWS)/cpr_tributary_slow.lib $(TOP_VIEWS)/cpr_tributary_fast.lib)
+TOP_PARTITION_VIEWS := $(if $(TOP_PARTITION_PLACED),$(TOP_VIEWS)/cpr_tributary_slow.lib $(TOP_VIEWS)/cpr_tributary_fast.lib $(TOP_VIEWS)/cpr_tributary_typical.lib)
 TOP_PARTITION_LIBS := $(if $(TOP_PARTITION_PLACED),slow $(TOP_VIEWS)/cpr_tributary_slow.lib fast $(TOP_VIEWS)/cpr_tributary_fast.lib)
 
 # The provisional outline is the planned height and the width of the partition's pin file.
@@ -82,11 +83,35 @@ TOP_PLACE := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
   PLACE_DENSITY=0.6
 
+# clock tree
+TOP_CTS := \
+  PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+  CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
+  CTS_CLUSTER_SIZE=24 \
+  CTS_CLUSTER_DIAMETER=30 \
+  HOLD_MARGIN=10
+
+# routing
+TOP_ROUTE := \
+  PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  HOLD_MARGIN=10 \
+  ROUTE_ADJUSTMENT=0.25 \
+  ROUTE_ADJUSTMENT_M2=0.4 \
+  ROUTE_SEED=42
+
+# fill and stream out, with the partition's own layout
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/tributary/final.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PARTITION_LEF)
+
 TOP_OPENROAD = env $(TOP_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
-TOP_OPENROAD_INPUTS := flow/common/libraries.tcl
+TOP_OPENROAD_INPUTS := flow/common/libraries.tcl flow/common/partition_views.tcl
 
 .PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-place top-picture
-top: top-place top-picture
+.PHONY: top-cts top-grt top-route top-final top-gds
+top: top-gds top-picture
 top-spine: $(TOP_DIR)/spine.tcl
 top-synth: $(TOP_DIR)/1_synth.v
 top-abstract: $(TOP_PARTITION_LEF)
@@ -94,6 +119,11 @@ top-views: $(TOP_PARTITION_VIEWS)
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
+top-cts: $(TOP_DIR)/5_cts.odb
+top-grt: $(TOP_DIR)/6_grt.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
 top-picture: runs/top_place.png
 
 # spine height from its track count
@@ -137,12 +167,12 @@ $(TOP_VIEWS)/cpr_tributary.lef: $(TOP_VIEWS)/abstract.hash
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
 
 $(TOP_VIEWS)/timing.hash: FORCE
-	$(call content_stamp,$(TOP_PARTITION_PLACED) flow/top/timing_model.tcl constraints/cpr_tributary_func.sdc constraints/cpr_tributary_budgets.tcl,)
+	$(call content_stamp,$(TOP_PARTITION_PLACED) $(TOP_PARTITION_SPEF) flow/top/timing_model.tcl constraints/cpr_tributary_func.sdc constraints/cpr_tributary_budgets.tcl,)
 
 $(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
 	@mkdir -p $(TOP_LOGS)
 	env $(TOP_COMMON) SDC_FILE=constraints/cpr_tributary_func.sdc MACRO_LIBS=$(TOP_SRAM_LIB) \
-	  PARTITION_DB=$(TOP_PARTITION_PLACED) CORNER=$* TIMING_MODEL=$@ \
+	  PARTITION_DB=$(TOP_PARTITION_PLACED) PARTITION_SPEF=$(TOP_PARTITION_SPEF) CORNER=$* TIMING_MODEL=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/timing_model.tcl 2>&1 | tee $(TOP_LOGS)/timing_model_$*.log
 
 # floorplan, partitions, pins and taps
@@ -162,10 +192,51 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
-	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/common/constraints.tcl $(TOP_SDC) $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
+	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call TOP_OPENROAD,$(TOP_PLACE)) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log
+
+# clock trunk and trees, hold repair and port budgets from the built tree
+TOP_TIMED_INPUTS := $(TOP_PARTITION_VIEWS) flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS)
+
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb FORCE
+	$(call content_stamp,$< flow/top/cts.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
+	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
+
+# global route and repair with its parasitics
+$(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$< flow/common/global_route.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
+
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash
+	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/common/global_route.tcl 2>&1 | tee $(TOP_LOGS)/6_grt.log
+
+# detailed route
+$(TOP_DIR)/7_route.hash: $(TOP_DIR)/6_grt.odb FORCE
+	$(call content_stamp,$< flow/common/detail_route.tcl,$(TOP_COMMON) $(TOP_ROUTE))
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.hash
+	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/common/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/7_route.log
+
+# fill, final database, netlist and extracted timing
+$(TOP_DIR)/final.hash: $(TOP_DIR)/7_route.odb FORCE
+	$(call content_stamp,$< flow/common/finish.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TRIBUTARY_FILL_CELLS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
+	$(call TOP_OPENROAD,PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
+
+# stream out with the partition's layout merged in
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_DIR))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt build/tributary/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_top -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= -rd out_file=$@.tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/gds.log
+	mv $@.tmp.gds $@
 
 # layout picture for the README and the run records
 runs/top_place.png: $(TOP_DIR)/4_place.odb flow/top/picture.tcl

@@ -83,16 +83,46 @@ TRIBUTARY_CHECK := \
   --pins $(TRIBUTARY_PINS) --chains 8 --scan-in scan_in --scan-out scan_out --scan-enable scan_en \
   --max-layer M6 --supply-pin-layer M6 --slvt-max 0.35
 
+# clock tree
+TRIBUTARY_CTS := \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+  CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
+  CTS_CLUSTER_SIZE=24 \
+  CTS_CLUSTER_DIAMETER=30 \
+  HOLD_MARGIN=10
+
+# routing
+TRIBUTARY_ROUTE := \
+  HOLD_MARGIN=10 \
+  ROUTE_ADJUSTMENT=0.25 \
+  ROUTE_ADJUSTMENT_M2=0.4 \
+  ROUTE_SEED=42
+
+# fill and stream out
+TRIBUTARY_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+TRIBUTARY_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TRIBUTARY_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/$(TRIBUTARY_SRAM).lef
+KLAYOUT ?= klayout
+
 TRIBUTARY_OPENROAD = env $(TRIBUTARY_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: tributary tributary-synth tributary-floorplan tributary-pdn tributary-global-place tributary-place
+.PHONY: tributary-cts tributary-grt tributary-route tributary-final tributary-gds
 .PHONY: tributary-check tributary-session ci-flow budgets pins
-tributary: tributary-place tributary-check
+tributary: tributary-gds tributary-check
 tributary-synth: $(TRIBUTARY)/1_synth.v
 tributary-floorplan: $(TRIBUTARY)/2_floorplan.odb
 tributary-pdn: $(TRIBUTARY)/3_pdn.odb
 tributary-global-place: $(TRIBUTARY)/4_1_global_place.odb
 tributary-place: $(TRIBUTARY)/4_place.odb
+tributary-cts: $(TRIBUTARY)/5_cts.odb
+tributary-grt: $(TRIBUTARY)/6_grt.odb
+tributary-route: $(TRIBUTARY)/7_route.odb
+tributary-final: $(TRIBUTARY)/final.odb
+tributary-gds: $(TRIBUTARY)/final.gds
 
 # port budgets and pin order, committed with their generators
 budgets: $(TRIBUTARY_BUDGETS)
@@ -148,6 +178,45 @@ $(TRIBUTARY)/4_place.hash: $(TRIBUTARY)/4_1_global_place.odb FORCE
 $(TRIBUTARY)/4_place.odb: $(TRIBUTARY)/4_place.hash
 	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_PLACE)) flow/tributary/place.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/4_place.log
 
+# clock tree, hold repair and port budgets from the built tree
+$(TRIBUTARY)/5_cts.hash: $(TRIBUTARY)/4_place.odb FORCE
+	$(call content_stamp,$< flow/tributary/cts.tcl flow/common/clock_tree.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_CTS))
+
+$(TRIBUTARY)/5_cts.odb: $(TRIBUTARY)/5_cts.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_CTS)) flow/tributary/cts.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/5_cts.log
+
+# global route and repair with its parasitics
+$(TRIBUTARY)/6_grt.hash: $(TRIBUTARY)/5_cts.odb FORCE
+	$(call content_stamp,$< flow/common/global_route.tcl flow/common/partition_views.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_ROUTE))
+
+$(TRIBUTARY)/6_grt.odb: $(TRIBUTARY)/6_grt.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE)) flow/common/global_route.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/6_grt.log
+
+# detailed route
+$(TRIBUTARY)/7_route.hash: $(TRIBUTARY)/6_grt.odb FORCE
+	$(call content_stamp,$< flow/common/detail_route.tcl,$(TRIBUTARY_COMMON) $(TRIBUTARY_ROUTE))
+
+$(TRIBUTARY)/7_route.odb: $(TRIBUTARY)/7_route.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE)) flow/common/detail_route.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/7_route.log
+
+# fill, final database, netlist and extracted timing
+$(TRIBUTARY)/final.hash: $(TRIBUTARY)/7_route.odb FORCE
+	$(call content_stamp,$< flow/common/finish.tcl flow/common/partition_views.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_FILL_CELLS))
+
+$(TRIBUTARY)/final.odb: $(TRIBUTARY)/final.hash
+	$(call TRIBUTARY_OPENROAD,FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/final.log
+
+# Stream out with KLayout. The SRAM's abstract has no layout, so its cells stay empty.
+$(TRIBUTARY)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TRIBUTARY_LEFS) --reference-dir $(abspath $(TRIBUTARY))
+
+$(TRIBUTARY)/final.gds: $(TRIBUTARY)/final.odb $(TRIBUTARY)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_tributary -rd in_def=$(TRIBUTARY)/final.def \
+	  -rd in_files='$(TRIBUTARY_GDS_CELLS)' -rd seal_file= -rd out_file=$@.tmp.gds -rd tech_file=$(TRIBUTARY)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TRIBUTARY_LOGS)/gds.log
+	mv $@.tmp.gds $@
+
 # floorplan and scan targets, on the latest placed database
 tributary-check: $(TRIBUTARY)/4_place.odb
 	env $(TRIBUTARY_COMMON) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py \
@@ -160,4 +229,4 @@ ci-flow: $(TRIBUTARY)/4_1_global_place.odb
 
 # run a script of your own in the flow's settings, e.g. make tributary-session SCRIPT=build/tributary/look.tcl
 tributary-session:
-	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_FLOORPLAN) $(TRIBUTARY_PDN) $(TRIBUTARY_PLACE)) $(SCRIPT)
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_FLOORPLAN) $(TRIBUTARY_PDN) $(TRIBUTARY_PLACE) $(TRIBUTARY_CTS) $(TRIBUTARY_ROUTE)) $(SCRIPT)

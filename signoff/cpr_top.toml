@@ -1,9 +1,13 @@
 include = "signoff/cpr_top.limits.toml"
 design = "design.json"
 
+# signoff run ... -D stage=4_place reads an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/final.odb"
+odb = "build/top/$stage.odb"
 gds = "build/top/final.gds"
 
 [[mode]]

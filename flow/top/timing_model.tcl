@@ -2,7 +2,7 @@
 # Load one corner alone, because with both loaded the fast view gets the slow
 # corner's clock-to-output.
 set corner $::env(CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 define_corners $corner
 foreach vt $::env(FLOW_VT) {
@@ -17,6 +17,10 @@ foreach lib $::env(MACRO_LIBS) {
 }
 
 read_db $::env(PARTITION_DB)
+set routed [expr {$::env(PARTITION_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 
 # Ignore the SDC's driving cells, because write_timing_model would count them into every arc.
 rename set_driving_cell sdc_set_driving_cell
@@ -27,7 +31,13 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# extracted parasitics and the built tree once the partition is routed
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PARTITION_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -scene $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
 puts "timing model: $::env(TIMING_MODEL)"

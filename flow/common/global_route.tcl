@@ -1,0 +1,38 @@
+# Global route
+source flow/common/libraries.tcl
+source flow/common/partition_views.tcl
+read_db $::env(STAGE_DIR)/5_cts.odb
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(REPORT_DIR)
+
+# route with the platform's margins, plus more on M2 under the pins
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+pin_access
+global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+
+# repair with global-route parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+write_db $::env(STAGE_DIR)/6_grt.odb
+
+# global-route timing
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_grt_electrical.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_grt_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/6_grt_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/6_grt_hold.txt
