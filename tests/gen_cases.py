@@ -344,6 +344,19 @@ def run_reset(lanes, seed):
     stimulus.reset(1)
     stimulus.half()
     stimulus.drain()
+
+    # Below eight lanes, reset with the input rule's window full and the
+    # overflow set, then offer a whole half at full rate from the first edge
+    # after it. Every beat must be accepted because the reset empties the window.
+    if lanes < 8:
+        stimulus.beats_with_gaps(rng.randint(40, 90), rng, busy=0.4, longest=6)
+        illegal_beat(stimulus)
+        stimulus.reset(1)
+        for _ in range(half):
+            stimulus.edge(valid=1, force=True)
+        assert window_drops(stimulus, clear_on_reset=False) > window_drops(stimulus), \
+            "the half after the reset does not depend on the window being emptied"
+        stimulus.drain()
     return stimulus, None
 
 
@@ -375,6 +388,25 @@ def window_full(stimulus):
     while accepted and accepted[0] <= edge - 256:
         accepted.popleft()
     return len(accepted) >= 32 * stimulus.lanes
+
+
+def window_drops(stimulus, clear_on_reset=True):
+    """Beats that the input rule drops, with or without the reset emptying
+    the window."""
+    accepted = deque()
+    drops = 0
+    for edge, row in enumerate(stimulus.rows):
+        while accepted and accepted[0] <= edge - 256:
+            accepted.popleft()
+        if not row[0]:
+            if clear_on_reset:
+                accepted.clear()
+        elif row[1]:
+            if len(accepted) < 32 * stimulus.lanes:
+                accepted.append(edge)
+            else:
+                drops += 1
+    return drops
 
 
 def legal_burst(stimulus, rng, count, chance=1.0):
