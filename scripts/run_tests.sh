@@ -32,9 +32,9 @@ check tools bash -c 'for t in signoff yosys openroad verilator iverilog python3 
 # reference model self-test
 check model python3 -m model.selftest
 
-# function at both levels
-check tributary_function signoff run signoff/cpr_tributary.toml --only lock,design,bench,mutants --out build/ci/sig_tributary_function
-check top_function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants --out build/ci/sig_top_function
+# function and coverage at both levels
+check tributary_function signoff run signoff/cpr_tributary.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_tributary_function
+check top_function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_top_function
 
 # lane counts six and seven, and the four-state run
 check lanes python3 scripts/bench_lanes.py
