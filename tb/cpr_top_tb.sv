@@ -30,6 +30,9 @@ module cpr_top_tb;
   localparam int SUM_FINAL = 2;
   localparam int WAIT_NONE = 0;
   localparam int WAIT_HELD = 1;
+  localparam int BEFORE_WAIT = 0;
+  localparam int BEFORE_IDLE = 1;
+  localparam int BEFORE_BUSY = 2;
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
 
@@ -47,6 +50,8 @@ module cpr_top_tb;
   logic [1:0]    ahb_trans = '0;
   logic          ahb_write = 1'b0;
   logic [31:0]   ahb_wdata = '0;
+  logic          other_wait = 1'b0;
+  logic          ahb_ready;
   logic [31:0]   ahb_rdata;
   logic          ahb_readyout;
   logic          ahb_resp;
@@ -69,7 +74,7 @@ module cpr_top_tb;
     .ahb_burst    (3'b000),
     .ahb_prot     (4'b0011),
     .ahb_wdata    (ahb_wdata),
-    .ahb_ready    (ahb_readyout),
+    .ahb_ready    (ahb_ready),
     .ahb_rdata    (ahb_rdata),
     .ahb_readyout (ahb_readyout),
     .ahb_resp     (ahb_resp),
@@ -78,6 +83,9 @@ module cpr_top_tb;
     .scan_in      (9'h000),
     .scan_out     (scan_out)
   );
+
+  // HREADY is the slave's own unless another slave's wait state is played
+  assign ahb_ready = ahb_readyout & ~other_wait;
 
   // case files
   logic [31:0]  header [16];
@@ -254,37 +262,67 @@ module cpr_top_tb;
   int           group_waits [8];
   bit           group_resp [8];
 
+  function automatic logic [31:0] op_flags(input logic [135:0] op);
+    return op[135:128] == OP_WRITE ? op[63:32] : op[31:0];
+  endfunction
+
   task automatic ahb_run(input int count);
     int address_index;
     int data_index;
     int waits;
+    int ignored_left;
     bit error_cycle;
     bit entered;
     bit presenting;
+    bit ignored;
+    bit check_idle;
+    logic [31:0] flags;
     realtime start;
     int idle_cycles;
     address_index = 0;
     data_index = -1;
     waits = 0;
+    ignored_left = -1;
     error_cycle = 1'b0;
     entered = 1'b0;
+    check_idle = 1'b0;
     idle_cycles = 0;
     start = $realtime;
     if (!fab_aligned) @(negedge fab_clk);
     fab_aligned = 1'b0;
     while (address_index < count || data_index >= 0) begin
+      // an address phase that the slave had to ignore leaves it idle
+      if (check_idle && (!ahb_readyout || ahb_resp)) begin
+        fail($sformatf("edge %0d: slave answered an ignored address phase of %h, readyout %b resp %b",
+                       dsp_edge, ahb_addr, ahb_readyout, ahb_resp));
+      end
+
       // drive for the coming edge
       if (entered) ahb_wdata = group_ops[data_index][95:64];
       presenting = address_index < count && !error_cycle;
+      ignored = 1'b0;
+      other_wait = 1'b0;
       if (presenting) begin
+        flags = op_flags(group_ops[address_index]);
+        if (ignored_left < 0) ignored_left = int'(flags[15:12]);
+        ignored = ignored_left > 0;
         ahb_sel = 1'b1;
-        ahb_trans = 2'b10;
         ahb_addr = group_ops[address_index][107:96];
         ahb_write = group_ops[address_index][135:128] == OP_WRITE;
+        ahb_trans = flags[18] ? 2'b11 : 2'b10;
+        if (ignored) begin
+          // Another slave's wait state is played only while this slave has no data phase.
+          case (int'(flags[17:16]))
+            BEFORE_IDLE: ahb_trans = 2'b00;
+            BEFORE_BUSY: ahb_trans = 2'b01;
+            default: other_wait = data_index < 0;
+          endcase
+        end
       end else begin
         ahb_sel = 1'b0;
         ahb_trans = 2'b00;
       end
+      check_idle = ignored && data_index < 0;
 
       // outcome of the coming edge
       entered = 1'b0;
@@ -323,13 +361,17 @@ module cpr_top_tb;
           end
         end
       end
-      if (presenting && ahb_readyout) begin
+      if (ignored) begin
+        ignored_left--;
+      end else if (presenting && ahb_readyout) begin
         data_index = address_index;
         address_index++;
         entered = 1'b1;
+        ignored_left = -1;
       end
       @(negedge fab_clk);
     end
+    other_wait = 1'b0;
     ahb_sel = 1'b0;
     ahb_trans = 2'b00;
   endtask

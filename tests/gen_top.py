@@ -43,11 +43,23 @@ WAIT_HELD = 1 << 5
 WAIT_ANY = 2 << 5
 SUM_SPLIT = 1 << 8
 OR_ZERO = 1 << 9
+BEFORE_WAIT = 0 << 16
+BEFORE_IDLE = 1 << 16
+BEFORE_BUSY = 2 << 16
+SEQUENTIAL = 1 << 18
 
 DSP_RESET_EDGES = 12
 FAB_RESET_CYCLES = 5
 DSP_PERIOD = 0.888
 FAB_PERIOD = 2.0
+
+
+def before(cycles, kind):
+    """Cycles ahead of a transfer in which the slave must ignore its address
+    phase: another slave's wait state (ahb_ready low), or IDLE or BUSY while
+    selected."""
+    assert 0 < cycles < 16
+    return (cycles << 12) | kind
 
 
 def control_word(forget, shift, threshold):
@@ -257,6 +269,7 @@ class TopRun:
 
     def write(self, address, data, flags=WAIT_NONE):
         self.fab_ops.append((OP_WRITE, address, data, flags, 0))
+        self.fab_estimate += (flags >> 12) & 0xF
         if address == CONTROL:
             self.control = data & 0x0007_071F
         if address in (CONTROL, STATUS):
@@ -268,6 +281,7 @@ class TopRun:
             flags |= WAIT_ANY
         self.fab_ops.append((OP_READ, address, expect, mask, flags))
         self.fab_estimate += 12 if address >= LOWCONF else 2
+        self.fab_estimate += (flags >> 12) & 0xF
 
     def read_control(self, flags=RESP_OKAY):
         self.read(CONTROL, self.control, 0x0007_071F, flags)
@@ -613,7 +627,16 @@ def run_back_to_back():
     run.half(amplitude=30, noise_bits=4)
     run.drain()
     run.sync()
-    run.read_counters()
+
+    # address phases that the slave must ignore, then the transfer itself
+    run.read_counter(0, RESP_OKAY | before(3, BEFORE_WAIT))
+    run.read_counter(1, RESP_OKAY | before(2, BEFORE_IDLE))
+    run.read(STATUS, STATUS_ACTIVE, 0x3FF, RESP_OKAY | WAIT_NONE | CHAINED)
+    run.read(STATUS + 4, 0, 0xFFFFFFFF, RESP_OKAY | WAIT_NONE | before(2, BEFORE_BUSY) | SEQUENTIAL)
+    run.write(CONTROL, control_word(21, 2, 3), WAIT_NONE | before(4, BEFORE_WAIT))
+    run.read_control()
+    for t in range(2, 8):
+        run.read_counter(t)
     run.sync()
     return run
 
