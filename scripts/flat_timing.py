@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 FLAT_OWN_LINES = {
@@ -107,6 +108,7 @@ def run_corner(args, corner, tag, delays, spef):
     })
     log_path = out / "sta.log"
     say(f"{corner}: sta on {args.threads} threads, log {log_path}")
+    start = time.monotonic()
     errors = []
     spef_warnings = []
     with open(log_path, "w") as log:
@@ -129,6 +131,7 @@ def run_corner(args, corner, tag, delays, spef):
         raise Failure(f"{corner}: sta exited with {code}: {errors[-1] if errors else 'see ' + str(log_path)}")
     if spef_warnings:
         raise Failure(f"{corner}: {len(spef_warnings)} parasitics warnings, first: {spef_warnings[0]}")
+    say(f"{corner}: session took {(time.monotonic() - start) / 60:.1f} minutes")
     return parse_results(results)
 
 

@@ -234,47 +234,61 @@ foreach delay $::env(FLAT_CHECKS) {
   report_checks -path_delay $delay -to $top_ends {*}$options > $out/paths/top_$check.txt
 }
 
-# Worst path through each port, found where the path crosses the port's net
-# at its inside end, since a register can drive an output port and, inside,
-# the buffer of another. Clock pins of the registers at the far end of those
-# paths are the instance's port registers.
+# Keep a path as the worst through the port it crosses, if it is, and note the
+# instance's register at its far end. The crossing is found where the path
+# meets a port's net at its inside end, since a register can drive an output
+# port and, inside, the buffer of another.
+proc note_crossing {path instance direction} {
+  upvar worst worst
+  global boundary port_registers
+  set map [dict get $boundary $instance $direction]
+  set slack [get_property $path slack]
+  set points [get_property $path points]
+  set names {}
+  foreach point $points {
+    lappend names [get_full_name [get_property $point pin]]
+  }
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set name [lindex $names $index]
+    set neighbour [lindex $names [expr {$direction eq "in" ? $index - 1 : $index + 1}]]
+    if {![dict exists $map $name] || $neighbour eq "" || [region $neighbour] eq $instance} continue
+    set port [dict get $map $name]
+    if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 0]} {
+      dict set worst $port [list $slack [get_property [lindex $points $index] arrival] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    break
+  }
+  if {$direction eq "in"} {
+    set register [get_property $path endpoint_clock_pin]
+  } else {
+    set register [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] \
+                    -filter "is_register_clock==1"]
+  }
+  foreach pin $register {
+    set name [get_full_name $pin]
+    if {[region $name] eq $instance} {
+      set port_registers($instance,$name) $pin
+    }
+  }
+}
+
+# Find the worst path through each port, first for all ports of a side in one
+# search and then alone for each port that the search left without a path.
 foreach delay $::env(FLAT_CHECKS) {
   set check [dict get {max setup min hold} $delay]
   foreach instance $instances {
     foreach direction {in out} {
       set pins [expr {$direction eq "in" ? $inputs($instance) : $outputs($instance)}]
-      set map [dict get $boundary $instance $direction]
       set worst [dict create]
       foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 100000 \
                       -endpoint_path_count 2 -unique_paths_to_endpoint] {
-        set slack [get_property $path slack]
-        set points [get_property $path points]
-        set names {}
-        foreach point $points {
-          lappend names [get_full_name [get_property $point pin]]
-        }
-        for {set index 0} {$index < [llength $names]} {incr index} {
-          set name [lindex $names $index]
-          set neighbour [lindex $names [expr {$direction eq "in" ? $index - 1 : $index + 1}]]
-          if {![dict exists $map $name] || $neighbour eq "" || [region $neighbour] eq $instance} continue
-          set port [dict get $map $name]
-          if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 0]} {
-            dict set worst $port [list $slack [get_property [lindex $points $index] arrival] \
-              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-          }
-          break
-        }
-        if {$direction eq "in"} {
-          set register [get_property $path endpoint_clock_pin]
-        } else {
-          set register [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] \
-                          -filter "is_register_clock==1"]
-        }
-        foreach pin $register {
-          set name [get_full_name $pin]
-          if {[region $name] eq $instance} {
-            set port_registers($instance,$name) $pin
-          }
+        note_crossing $path $instance $direction
+      }
+      foreach pin $pins {
+        if {[dict exists $worst [get_property $pin lib_pin_name]]} continue
+        foreach path [find_timing_paths -path_delay $delay -through $pin -group_path_count 1 -endpoint_path_count 1] {
+          note_crossing $path $instance $direction
         }
       }
       dict for {port values} $worst {
