@@ -413,4 +413,5 @@ the partition keeps a small share: 130 ps of the period for data inputs,
 235 ps for outputs and 460 ps for the test inputs, whose fan-out tree is
 long. The rest belongs to the top's station-to-pin wiring. The budgets are
 rebudgeted once from flat timing across both levels once both levels are
-routed.
+routed. Kythnos-CPR flat timing, section Rebudget, gives the
+method and where the budgets before and after are recorded.

@@ -2,12 +2,24 @@
 # Partition port budgets
 
 import argparse
+import fnmatch
 import json
 import math
+import os
+import re
 import sys
 
 PERIOD_PS = 888
 SETUP_UNCERTAINTY_PS = 27
+HOLD_UNCERTAINTY_PS = 8
+
+# port groups of the partition's functional SDC
+PORT_GROUPS = {
+    "data_input": ["dsp_rst_n", "in_valid", "in_data[*]", "cfg_forget[*]", "cfg_soft_shift[*]",
+                   "cfg_overflow_clear", "scan_in[*]"],
+    "test_input": ["scan_en", "scan_mode"],
+    "output": ["out_valid", "out_data[*]", "out_overflow", "scan_out[*]"],
+}
 
 # Estimates at the slow corner for setup and the fast corner for hold, in ps.
 # The clock-to-output of a station at the fast corner is SDFHx1's with its
@@ -115,12 +127,218 @@ def write_record(path, groups):
         handle.write(body + "\n")
 
 
+def read_tcl(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"set tributary_budget\((\w+)\) (\S+)$", line.strip())
+            if match:
+                value = float(match.group(2))
+                values[match.group(1)] = int(value) if value.is_integer() else value
+    for name in PORT_GROUPS:
+        for key in (f"{name}_max_share", f"{name}_min_ps"):
+            if key not in values:
+                sys.exit(f"budget.py: FAIL {path} lacks {key}")
+    return values
+
+
+def group_of(port):
+    for name, patterns in PORT_GROUPS.items():
+        if any(fnmatch.fnmatchcase(port, pattern.replace("[*]", "[[]*[]]")) for pattern in patterns):
+            return name
+    sys.exit(f"budget.py: FAIL port {port} is in no budget group")
+
+
+# Split each port path's flat slack at the partition pin. The boundary time
+# is the arrival where the path crosses the pin, less the instance's mean
+# register clock arrival (late for a launch, early for a capture), which is
+# how the partition's SDC counts its budgets. Slack on the partition's side
+# falls as the budget grows for setup and rises for hold.
+def split(check, direction, budget, slack, boundary, uncertainty):
+    if check == "setup" and direction == "in":
+        outside = budget - boundary
+        return slack - outside, outside
+    if check == "setup":
+        inside = PERIOD_PS - uncertainty - budget - boundary
+        return inside, slack - inside
+    if direction == "in":
+        outside = boundary - budget
+        return slack - outside, outside
+    inside = boundary - uncertainty + budget
+    return inside, slack - inside
+
+
+def flat_budgets(flat, current):
+    if not flat.get("parasitics"):
+        sys.exit("budget.py: FAIL the flat timing was run without parasitics")
+    slow = [name for name, corner in flat["corners"].items() if corner["role"] == "slow"]
+    if len(slow) != 1:
+        sys.exit("budget.py: FAIL the flat timing needs exactly one slow corner")
+    checks = {"setup": slow, "hold": [name for name, corner in flat["corners"].items()
+                                      if "hold" in corner["ports"]]}
+
+    groups = {}
+    ports = {}
+    for name in PORT_GROUPS:
+        groups[name] = {
+            "before": {"max_share": current[f"{name}_max_share"],
+                       "max_ps": round(current[f"{name}_max_share"] * PERIOD_PS, 1),
+                       "min_ps": current[f"{name}_min_ps"]},
+        }
+    for check, corners in checks.items():
+        uncertainty = SETUP_UNCERTAINTY_PS if check == "setup" else HOLD_UNCERTAINTY_PS
+        samples = {name: [] for name in PORT_GROUPS}
+        for corner_name in corners:
+            corner = flat["corners"][corner_name]
+            for instance, directions in corner["ports"][check].items():
+                registers = corner["registers"][instance]
+                for direction, entries in directions.items():
+                    launch = direction == "in"
+                    mean = registers["late_mean"] if launch == (check == "setup") else registers["early_mean"]
+                    for port, values in entries.items():
+                        name = group_of(port)
+                        budget = (current[f"{name}_max_share"] * PERIOD_PS if check == "setup"
+                                  else current[f"{name}_min_ps"])
+                        inside, outside = split(check, direction, budget, values["slack"],
+                                                values["arrival"] - mean, uncertainty)
+                        samples[name].append((corner_name, instance, port, values["slack"], inside, outside))
+                        worst = ports.setdefault(check, {}).setdefault(port, [inside, outside])
+                        worst[:] = [min(worst[0], inside), min(worst[1], outside)]
+
+        for name, entries in samples.items():
+            group = groups[name]
+            if not entries:
+                group[check] = {"unchanged": "no timed path in the functional mode"}
+                continue
+            worst_inside = min(entry[4] for entry in entries)
+            worst_outside = min(entry[5] for entry in entries)
+
+            # move the budget until the worst slacks on the two sides are equal
+            if check == "setup":
+                target = group["before"]["max_ps"] + (worst_inside - worst_outside) / 2
+                share = round(target / PERIOD_PS, 3)
+                group.setdefault("after", {})["max_share"] = share
+                group["after"]["max_ps"] = round(share * PERIOD_PS, 1)
+                shift = share * PERIOD_PS - current[f"{name}_max_share"] * PERIOD_PS
+                sign = -1
+            else:
+                target = group["before"]["min_ps"] + (worst_outside - worst_inside) / 2
+                group.setdefault("after", {})["min_ps"] = round(target)
+                shift = round(target) - current[f"{name}_min_ps"]
+                sign = 1
+
+            instances = {}
+            for corner_name, instance, port, slack, inside, outside in entries:
+                entry = instances.setdefault(instance, {"flat": slack, "inside": inside, "outside": outside})
+                entry["flat"] = min(entry["flat"], slack)
+                entry["inside"] = min(entry["inside"], inside)
+                entry["outside"] = min(entry["outside"], outside)
+            group[check] = {
+                "corners": corners,
+                "instances": {
+                    instance: {
+                        "flat_slack_ps": round(entry["flat"], 1),
+                        "inside_before_ps": round(entry["inside"], 1),
+                        "outside_before_ps": round(entry["outside"], 1),
+                        "inside_after_ps": round(entry["inside"] + sign * shift, 1),
+                        "outside_after_ps": round(entry["outside"] - sign * shift, 1),
+                    } for instance, entry in sorted(instances.items())
+                },
+                "worst": {
+                    "inside_before_ps": round(worst_inside, 1),
+                    "outside_before_ps": round(worst_outside, 1),
+                    "inside_after_ps": round(worst_inside + sign * shift, 1),
+                    "outside_after_ps": round(worst_outside - sign * shift, 1),
+                },
+            }
+
+    # A budget outside the period means that flat timing misses by more than
+    # a period, as before the clock trees are built, so nothing is written.
+    for name, group in groups.items():
+        after = group.get("after", {})
+        if not 0 < after.get("max_share", 0.5) < 1 or not -PERIOD_PS < after.get("min_ps", 0) < PERIOD_PS:
+            sys.exit(f"budget.py: FAIL the {name} rebudget leaves the period: {after}")
+
+    # a group without timed paths keeps its budget
+    for name in PORT_GROUPS:
+        after = groups[name].setdefault("after", {})
+        for key, value in groups[name]["before"].items():
+            after.setdefault(key, value)
+    ports = {check: {port: {"inside_ps": round(values[0], 1), "outside_ps": round(values[1], 1)}
+                     for port, values in sorted(table.items())} for check, table in ports.items()}
+    return groups, ports
+
+
+def write_flat_record(path, flat, source, groups, ports):
+    body = json.dumps({
+        "source": source,
+        "netlists": flat["netlists"],
+        "parasitics": {name: corner["spef"] for name, corner in flat["corners"].items()},
+        "period_ps": PERIOD_PS,
+        "setup_uncertainty_ps": SETUP_UNCERTAINTY_PS,
+        "hold_uncertainty_ps": HOLD_UNCERTAINTY_PS,
+        "budgets": groups,
+        "ports_before": ports,
+    }, indent=2)
+    # keep the generator on the first line, as the repository asks of generated files
+    body = '{"generator": "scripts/budget.py", "budget": "flat",\n' + body[2:]
+    with open(path, "w") as handle:
+        handle.write(body + "\n")
+
+
+def write_flat_tcl(path, groups):
+    lines = [
+        "# Generated by scripts/budget.py from flat timing (constraints/budgets_flat.json)",
+        "",
+    ]
+    for name, group in groups.items():
+        lines.append(f"set tributary_budget({name}_max_share) {group['after']['max_share']}")
+        lines.append(f"set tributary_budget({name}_min_ps) {group['after']['min_ps']:g}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the partition's port budgets.")
-    parser.add_argument("--tcl", required=True, help="budget file that the SDCs source")
-    parser.add_argument("--record", required=True, help="JSON record of the budgets")
+    parser.add_argument("--tcl", help="budget file that the SDCs source")
+    parser.add_argument("--record", help="JSON record of the budgets")
+    parser.add_argument("--flat", help="figures of scripts/flat_timing.py, to rebudget from flat timing")
+    parser.add_argument("--current", default="constraints/cpr_tributary_budgets.tcl",
+                        help="budget file in force, with --flat")
     args = parser.parse_args()
 
+    if args.flat:
+        # rebudget once from flat timing across both levels
+        record = args.record or "constraints/budgets_flat.json"
+        for path in (args.flat, args.current):
+            if not os.path.isfile(path):
+                sys.exit(f"budget.py: FAIL missing {path}")
+        with open(args.flat) as handle:
+            flat = json.load(handle)
+        groups, ports = flat_budgets(flat, read_tcl(args.current))
+        for name, group in groups.items():
+            before, after = group["before"], group["after"]
+            print(f"budget.py: {name}: outside {before['max_ps']} to {after['max_ps']} ps "
+                  f"({after['max_share']:.3f} of the period), min {before['min_ps']:g} to {after['min_ps']:g} ps")
+            for check in ("setup", "hold"):
+                worst = group.get(check, {}).get("worst")
+                if worst:
+                    print(f"budget.py: {name} {check}: worst inside {worst['inside_before_ps']} to "
+                          f"{worst['inside_after_ps']} ps, outside {worst['outside_before_ps']} to "
+                          f"{worst['outside_after_ps']} ps")
+                else:
+                    print(f"budget.py: {name} {check}: unchanged, {group.get(check, {}).get('unchanged')}")
+        write_flat_record(record, flat, args.flat, groups, ports)
+        written = [record]
+        if args.tcl:
+            write_flat_tcl(args.tcl, groups)
+            written.append(args.tcl)
+        print(f"budget.py: wrote {' and '.join(written)}")
+        print("budget.py: PASS")
+        return
+
+    if not args.tcl or not args.record:
+        parser.error("--tcl and --record are needed without --flat")
     groups = budgets()
     for name, group in groups.items():
         print(f"budget.py: {name}: partition {group['partition_ps']} ps, outside {group['max_ps']} ps "

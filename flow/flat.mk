@@ -1,0 +1,24 @@
+# Flat timing across both levels
+
+FLAT_DIR := build/flat
+FLAT_SIGNOFF ?= build/signoff
+FLAT_SLOW ?= SS
+FLAT_FAST ?= FF
+FLAT_THREADS ?= 3
+
+.PHONY: flat-timing flat-budgets
+
+# time the signed-off layouts of both levels flat, one corner per session
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py \
+	  --partition-netlist $(FLAT_SIGNOFF)/cpr_tributary/layout/final.v \
+	  --top-netlist $(FLAT_SIGNOFF)/cpr_top/layout/final.v \
+	  --partition-parasitics $(FLAT_SIGNOFF)/cpr_tributary/parasitics \
+	  --top-parasitics $(FLAT_SIGNOFF)/cpr_top/parasitics \
+	  --slow $(FLAT_SLOW) --fast $(FLAT_FAST) --platform $(PLATFORM_DIR) \
+	  --threads $(FLAT_THREADS) --out $(FLAT_DIR)
+
+# Rebudget the partition's ports once from the flat figures. The budget file
+# that the SDCs source is left as it is: apply the result with --tcl.
+flat-budgets:
+	$(PYTHON) scripts/budget.py --flat $(FLAT_DIR)/flat_timing.json --record constraints/budgets_flat.json
