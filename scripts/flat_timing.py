@@ -378,13 +378,9 @@ def main():
         say(f"wrote {out / 'flat_timing.txt'} and {out / 'flat_timing.json'}")
         print((out / "flat_timing.txt").read_text(), end="")
 
-        # judge annotation and slack
+        # judge the slack
         misses = []
         for name, corner in record["corners"].items():
-            for region, counts in corner["annotation"].items():
-                if not args.no_parasitics and (counts["unannotated"] or counts["partial"]):
-                    misses.append(f"{name} {region}: {counts['unannotated']} unannotated and "
-                                  f"{counts['partial']} partly annotated drivers")
             for check, table in corner["slack"].items():
                 for region, entry in table.items():
                     worst = min((value for value in entry.values() if value is not None), default=None)

@@ -114,8 +114,17 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+set missing {}
 foreach name [concat top $instances] {
   puts $results [join [list annotation $name $unannotated($name) [llength $partial($name)]] \t]
+  if {$unannotated($name) || [llength $partial($name)]} {
+    lappend missing "$name $unannotated($name) unannotated and [llength $partial($name)] partly annotated"
+  }
+}
+
+# Stop before timing when a loaded net lacks parasitics, since its slack would mean nothing.
+if {$::env(FLAT_TOP_SPEF) ne "" && [llength $missing]} {
+  error "drivers of loaded nets without parasitics: [join $missing {, }] (see $out/annotation.txt)"
 }
 
 # The top's port budgets count from the mean clock arrival at its own
