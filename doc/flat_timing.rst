@@ -81,7 +81,9 @@ budget helper takes them. The top's trunk is balanced to each partition's
 clock pin plus its insertion delay, so the insertion column should agree
 across the eight instances. The table also lists the ten worst ports of each
 check and the ports with no timed path. In the functional mode these are
-``scan_en`` and ``scan_mode``, which are held by case analysis.
+``scan_en`` and ``scan_mode``, which are held by case analysis. The scan
+inputs of the flip-flops are timed in the functional mode too, so the chain
+hops from one partition to the next appear among the port paths.
 
 Rebudget
 --------
@@ -151,6 +153,9 @@ Status
 
 Flat timing has not been run on routed layouts, and no rebudget has been
 made. The scripts were tried on netlists written from placed databases of
-both levels, with parasitics estimated from placement (the partition's
-after clock tree synthesis, the top's without a clock tree), which reads
-every loaded net as annotated but gives no meaningful slack.
+both levels, with parasitics estimated from placement, after clock tree
+synthesis at both levels but with the top's tree not yet balanced to the
+partitions. Every loaded net read as annotated, but the slack means
+nothing yet. There a corner
+took about six minutes on three threads and 3.6 GB of memory. Extracted
+parasitics of the routed layouts are larger, so expect more of both.
