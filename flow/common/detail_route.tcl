@@ -6,8 +6,8 @@ if {![grt::have_routes]} {
 }
 set reports $::env(REPORT_DIR)
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $reports/7_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(ROUTE_SEED) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # Stop on anything the router left open.

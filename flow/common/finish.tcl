@@ -20,6 +20,7 @@ write_verilog -include_pwr_gnd $stage/final_pg.v
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage/final.spef
 report_worst_slack -max
