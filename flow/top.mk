@@ -3,7 +3,7 @@
 TOP_DIR := build/top
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_PARTITION_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cpr_tributary.json'))['files']))")
@@ -111,7 +111,7 @@ TOP_OPENROAD_INPUTS := flow/common/libraries.tcl flow/common/partition_views.tcl
 
 .PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-place top-picture
 .PHONY: top-cts top-grt top-route top-final top-gds
-top: top-gds top-picture
+top: top-gds top-picture runs/top_final.png
 top-spine: $(TOP_DIR)/spine.tcl
 top-synth: $(TOP_DIR)/1_synth.v
 top-abstract: $(TOP_PARTITION_LEF)
@@ -192,7 +192,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
-	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
+	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/fences.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call TOP_OPENROAD,$(TOP_PLACE)) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log
@@ -201,7 +201,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 TOP_TIMED_INPUTS := $(TOP_PARTITION_VIEWS) flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS)
 
 $(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb FORCE
-	$(call content_stamp,$< flow/top/cts.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
+	$(call content_stamp,$< flow/top/cts.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
@@ -240,4 +240,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt build/tributar
 
 # layout picture for the README and the run records
 runs/top_place.png: $(TOP_DIR)/4_place.odb flow/top/picture.tcl
-	$(call TOP_OPENROAD,PICTURE=$@) flow/top/picture.tcl 2>&1 | tee $(TOP_LOGS)/picture.log
+	$(call TOP_OPENROAD,PICTURE=$@ PICTURE_DB=$<) flow/top/picture.tcl 2>&1 | tee $(TOP_LOGS)/picture.log
+
+# routed pictures of both levels
+.PHONY: pictures
+pictures: runs/top_final.png runs/tributary_final.png
+
+runs/top_final.png: $(TOP_DIR)/final.odb flow/top/picture.tcl
+	$(call TOP_OPENROAD,PICTURE=$@ PICTURE_DB=$<) flow/top/picture.tcl 2>&1 | tee $(TOP_LOGS)/picture_final.log
+
+runs/tributary_final.png: build/tributary/final.odb flow/top/picture.tcl
+	$(call TOP_OPENROAD,PICTURE=$@ PICTURE_DB=$<) flow/top/picture.tcl 2>&1 | tee build/tributary/logs/picture_final.log

@@ -7,3 +7,9 @@ source constraints/cpr_top_func.sdc
 # many shift periods; timed, their fabric-clock input delay met the crossing
 # bound into every dsp_clk register.
 set_false_path -from [get_ports {scan_en scan_mode}]
+
+# Shift paths run at the 10 ns shift period, and the chains cross the die
+# from the scan pins under the south row. Their hold stays at the launch edge.
+set shift_pins [get_pins -hierarchical */SI]
+set_multicycle_path -setup 11 -through $shift_pins
+set_multicycle_path -hold 10 -through $shift_pins

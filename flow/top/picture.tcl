@@ -1,5 +1,5 @@
-# Placed top picture
-read_db $::env(STAGE_DIR)/4_place.odb
+# Layout picture
+read_db $::env(PICTURE_DB)
 
 # hide the supply nets and pin markers, which would cover the cells
 save_image -web -width 1200 -display_option {pins 0} -display_option {net_power 0} -display_option {net_ground 0} \

@@ -15,6 +15,13 @@ estimate_parasitics -placement
 
 # buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
+
+# Put the west and east port buffers into their ends' fences. Left outside,
+# they sat east of the capture fence and every input bit crossed the mouth of
+# the spine twice, which overflowed global routing there.
+source flow/top/fences.tcl
+fence_port_paths {eq_*} west_capture
+fence_port_paths {fec_*} east_align
 repair_design
 
 # Legalize with room to move repeaters that repair_design drops over a
