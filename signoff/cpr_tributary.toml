@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no test-mode logic of its own; the port is kept so that every partition and the top carry the same scan interface"
+
 # Port budgets of the partition, from scripts/budget.py (constraints/budgets_start.json)
 [[timing.port]]
 name = "scan_e*"
