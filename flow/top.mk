@@ -78,6 +78,12 @@ TOP_PDN := \
   M8_OFFSET=8.75 \
   M9_OFFSET=8.75
 
+# bump sources of the drop analysis, committed with their generator
+.PHONY: bumps
+bumps:
+	$(PYTHON) scripts/bumps.py --out signoff/cpr_top.bumps.toml --width 841.32 --height 309.42 \
+	  --mesh-width 1.6 --mesh-spacing 15.9 --mesh-pitch 35 --m8-offset 8.75 --m9-offset 8.75
+
 # placement
 TOP_PLACE := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \

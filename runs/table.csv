@@ -15,3 +15,13 @@ tributary-place-3,tributary,4_place,-0.039,-0.500,-0.010,,,13531,0aff8f5,70 lane
 tributary-ci-1,tributary,4_1_global_place,-0.083,-9.125,,,,,0aff8f5,floorplan check failed keep-outs on global placement (cells over the bank halos before legalization); halos now judged only on a legal placement
 tributary-place-4,tributary,4_place,-0.039,-0.802,-0.010,,,13965,1b57be5,RTL 3dd7a5a: 71232 cells; starting utilization 0.547; lane 0 stage 1 from first0; floorplan check 9 of 9; ideal clocks
 ci-1,both,4_1_global_place,,,,,,,1b57be5,clean clone: .ci/run 9 passed 0 failed in about 30 minutes (function with mutants at both levels 9 min; partition flow 17 min; early runs 2 min)
+tributary-place-5,tributary,4_place,-0.002,-0.005,-0.011,,,13505,8513102,seed loaded at stage 4 (RTL 8513102): lane stage 1 no longer worst; ideal clocks
+top-place-4,top,4_place,-2.428,-5128,,,,,cab31bb,scan stitched; scan_en fabric-clock input delay against the 888 ps crossing bound through a 30-buffer chain; one merged threshold register for all eight counters (-280 ps)
+tributary-cts-1,tributary,5_cts,-0.004,-0.012,-0.049,,,,6461ad0,3467 hold buffers; 48 ps hold left on the input registers with 35 ps of setup slack (input budget 730 ps outside); SRAMs on register leaves
+top-place-5,top,4_place,-0.087,-0.493,0.015,,,,06ef11b,threshold copies kept (24 bits); scan shift hop -144 ps at the functional period; partition views from a placed partition (2 ns clock insertion)
+top-grt-0,top,6_grt,,,,590,,,6461ad0,diagnostic global route of top-place-5: overflow at the mouth of the spine beside the west end (x 10 to 13 um); input buffers outside the capture fence
+tributary-cts-2,tributary,5_cts,-0.002,-0.002,0.008,,,,1f5b3e4,budgets with hold room: 3687 hold buffers; hold met at 10 ps margin
+tributary-grt-2,tributary,6_grt,-0.029,-0.332,0.003,0,,13909,1f5b3e4,no overflow (M2 51%); 305 more hold buffers; worst lane 5 stage 1 products
+tributary-route-1,tributary,7_route,,,,,,,6461ad0,DRT-0509: layers given to detailed_route instead of set_routing_layers
+top-grt-1,top,6_grt,,,,0,,,7ab730d,diagnostic global route after fencing the port buffers: no overflow
+tributary-route-2,tributary,7_route,,,,,,,771f4d5,DRT-0255 in iteration 0 at output bank 0's clock pin: SRAM rows at y = 1.08 um put the M4 pins half a track off

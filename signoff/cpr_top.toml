@@ -1,4 +1,4 @@
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps.toml"]
 design = "design.json"
 
 # signoff run ... -D stage=4_place reads an earlier database

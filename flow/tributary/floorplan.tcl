@@ -40,6 +40,22 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set channel $::env(MACRO_CHANNEL)
 set column_pitch [expr {ceil(($sram_width + $channel) / $site_width) * $site_width}]
 set row_pitch [expr {ceil($sram_height / $row_pair) * $row_pair}]
+
+# Lift each SRAM so that its pins, which lie on the M4 pitch, sit on the M4
+# tracks. Half a track off, the router found no path to the pins
+# (DRT-0255 on the output bank at the die's south-east corner).
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track0 [lindex $m4_tracks 0]
+set track_step [expr {[lindex $m4_tracks 1] - $track0}]
+set pin_box [[lindex [[$sram findMTerm clk] getMPins] 0] getBBox]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc on_track {y} {
+  global track0 track_step pin_center
+  set y [ord::microns_to_dbu $y]
+  set lift [expr {($track0 - $pin_center - $y) % $track_step}]
+  return [ord::dbu_to_microns [expr {$y + $lift}]]
+}
+
 set placed {input 0 output 0}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram} {
@@ -60,6 +76,7 @@ foreach inst [$block getInsts] {
   } else {
     error "SRAM $name belongs to neither corner turn"
   }
+  set y [on_track $y]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   dict incr placed $turn
   puts "floorplan: $turn bank $bank at ($x, $y) $orient"
