@@ -621,27 +621,27 @@ def trace_source(graph, net, memo):
 
 
 def next_stages(graph, net, scan_out):
-    """Scan inputs and scan_out ports reached from a net through buffers and inverters."""
+    """Scan inputs and scan_out ports reached from a net through buffers and inverters,
+    with the inversion and the number of those cells on the way."""
     found = []
     stack = [(net, 0, 0)]
     visited = set()
     while stack:
-        current, parity, inverters = stack.pop()
+        current, parity, cells = stack.pop()
         if current in visited or current <= FLOAT:
             continue
         visited.add(current)
         for port in graph.port_loads.get(current, []):
             if port.startswith(scan_out + "["):
-                found.append(("port", port, parity, inverters))
+                found.append(("port", port, parity, cells))
         for index, pin in graph.loads.get(current, []):
             kind = graph.kinds[index]
             if kind in ("buffer", "inverter"):
                 output = graph.output_net(index)
                 if output is not None:
-                    inverting = kind == "inverter"
-                    stack.append((output, parity ^ inverting, inverters + inverting))
+                    stack.append((output, parity ^ (kind == "inverter"), cells + 1))
             elif kind == "scan_flop" and pin == "SI":
-                found.append(("flop", index, parity, inverters))
+                found.append(("flop", index, parity, cells))
     return found
 
 
@@ -662,7 +662,7 @@ class Chain:
     def __init__(self, number):
         self.number = number
         self.flops = []
-        self.inverters = 0
+        self.buffers = 0
         self.parity = 0
         self.errors = []
         self.clocks = {}
@@ -694,9 +694,9 @@ def trace_chains(graph, chains, scan_in, scan_out):
                                    for stage in stages[:4])
                 chain.errors.append(f"forks after {where} into {len(stages)} scan inputs or ports: {listed}")
                 break
-            kind, target, parity, inverters = stages[0]
+            kind, target, parity, cells = stages[0]
             chain.parity ^= parity
-            chain.inverters += inverters
+            chain.buffers += cells
             if kind == "port":
                 if target != f"{scan_out}[{number}]":
                     chain.errors.append(f"ends at {target} after {where}")
@@ -1035,7 +1035,8 @@ def run(arguments):
         placed = ", ".join(f"{owner} {count}" for owner, count in pieces) if len(pieces) > 1 else ""
         labels = ", ".join(chain.clocks) or "no clock"
         progress(f"chain {chain.number}: {len(chain.flops)} flops, {labels}, "
-                 f"{chain.inverters} inverters, {'inverting' if chain.parity else 'non-inverting'}"
+                 f"{chain.buffers} buffers or inverters between flops, "
+                 f"{'inverting' if chain.parity else 'non-inverting'}"
                  + (f" ({placed})" if placed else ""))
         for error in chain.errors:
             progress(f"  FAIL chain {chain.number} {error}")
