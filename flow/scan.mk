@@ -20,6 +20,14 @@ scan-flush-partition: $(SCAN_TRIBUTARY_NETLIST)
 build/tributary/final.v: build/tributary/final.odb
 build/top/final.v: build/top/final.odb
 
+# CI: the chains of the globally placed partition
+build/tributary/4_1_global_place.v: build/tributary/4_1_global_place.odb scripts/write_netlist.tcl
+	env ODB=$< NETLIST=$@ $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl
+
+.PHONY: ci-scan-flush
+ci-scan-flush: build/tributary/4_1_global_place.v
+	$(SCAN_FLUSH) $< --out $(SCAN_FLUSH_DIR)/ci
+
 # netlist of the placed partition, for a shift run before the final netlist
 # exists: make scan-flush-partition SCAN_TRIBUTARY_NETLIST=build/tributary/4_place.v
 build/tributary/4_place.v: build/tributary/4_place.odb scripts/write_netlist.tcl

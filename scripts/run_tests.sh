@@ -42,6 +42,7 @@ check four_state python3 scripts/four_state.py
 
 # partition flow through global placement, and the floorplan and scan targets
 check tributary_flow make ci-flow
+check tributary_scan make ci-scan-flush
 check tributary_early signoff run signoff/cpr_tributary.toml --early build/tributary/4_1_global_place.odb --out build/ci/sig_tributary_early
 check top_early bash -c 'make top-synth && signoff run signoff/cpr_top.toml --early build/top/1_synth.v --out build/ci/sig_top_early'
 
