@@ -39,6 +39,7 @@ check top_function signoff run signoff/cpr_top.toml --only lock,design,bench,mut
 # lane counts six and seven, and the four-state run
 check lanes python3 scripts/bench_lanes.py
 check four_state python3 scripts/four_state.py
+check equal_latency python3 scripts/check_latency.py
 
 # partition flow through global placement, and the floorplan and scan targets
 check tributary_flow make ci-flow
