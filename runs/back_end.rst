@@ -1,0 +1,84 @@
+Clock trees and routing
+=======================
+
+Both levels were taken from placement through the clock tree, global and
+detailed routing, fill and GDS with the flow's new stages (``make
+tributary``, ``make top``). This record gives the causes and fixes met on
+the way. The final figures of each level are in the sign-off record.
+
+Partition clock tree
+--------------------
+
+The SRAMs are taken off ``dsp_clk`` before the tree is built and hung on
+the nearest register leaf afterwards, because the tree builder would give
+them a macro tree of their own. After the first tree (``tributary-cts-1``)
+hold repair inserted 3,467 buffers, most of them in front of the SRAM
+inputs, which need 50 ps of hold, and left the input registers 48 ps short:
+
+=============================  ==================  ==================
+figure                         tributary-cts-1     tributary-cts-2
+=============================  ==================  ==================
+input budget outside (ps)      731                 636
+input minimum delay (ps)       -6                  13
+hold buffers                   3,467               3,687
+worst hold, SS and FF (ps)     -48.6               +2.1
+worst setup, SS (ps)           -4.1                -1.4
+=============================  ==================  ==================
+
+An input register sees its clock up to 30 ps after the mean arrival that the
+budgets count from, and the 5% derates spread the two edges by another
+25 ps. With 731 ps outside, the input paths had 35 ps of setup slack at SS,
+so hold buffers worth 48 ps at FF did not fit. The budget estimates now
+count the measured clock-to-output of a station at FF (37 ps with its
+inverter), the derate spread and 40 ps of hold buffers, so the partition
+keeps 225 ps of each input path.
+
+Taking out the tree builder's balancing buffers at the root of the ungated
+branch was tried in a scratch session: it moved the port registers 40 ps
+ahead of the mean at SS (158 of 205 beyond 30 ps), so the tree was kept as
+built. At SS the registers' arrivals span 216 to 334 ps around a mean of
+256 ps, and every port register lies within 30 ps of the mean.
+
+Top placement and global route
+------------------------------
+
+``top-place-4`` had two faults that the earlier placement had hidden:
+
+* ``scan_en`` carried its fabric-clock input delay into every ``dsp_clk``
+  register against the 888 ps crossing bound, through a chain of 30
+  buffers. The flow's SDC for the top now makes the scan controls' own
+  paths false; each sign-off mode holds them constant.
+* One threshold register drove all eight low-confidence counters through
+  nine buffers (-280 ps). Synthesis had merged the counters' local copies,
+  which the RTL keeps to cut that fan-out. The copies are now kept.
+
+A global route of the placed top (``top-grt-0``) overflowed on 590 edges,
+all at the mouth of the spine beside the west end, and 50 extra iterations
+did not clear it::
+
+   M2   1400340   595798   42.55%   6 / 0 / 128
+   M4   1742959   514285   29.51%   8 / 0 / 190
+   M6   1189440   105562    8.87%   6 / 0 / 138
+
+The input buffers that ``buffer_ports`` adds lay outside the capture fence,
+so every input bit crossed the mouth twice. Every buffer and inverter
+between an ``eq`` or ``fec`` port and its register now joins that end's
+fence after placement and after the clock tree's repair, and the same global
+route had no overflow (``top-grt-1``). The chains' shift hops cross the die
+from the scan pins, so the flow's SDC also gives paths through a scan input
+the 10 ns shift period.
+
+Partition detailed route
+------------------------
+
+The first detailed route stopped at once on a deprecated option
+(``tributary-route-1``). The second stopped in its first iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_66_dsp_clk_regs
+   in worker of routeBox ( 187530 39900 ) ( 191520 43890 ).
+
+The SRAM's pins are 24 nm squares on M4 at its edge, on the M4 pitch, under
+an obstruction that covers the whole macro on M1 to M4. The bottom row of
+SRAMs stood at y = 1.08 um, which put every pin half a track off the M4
+grid. The floorplan now lifts each SRAM onto the tracks (the bottom row to
+1.104 um).
