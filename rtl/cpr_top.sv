@@ -180,7 +180,9 @@ module cpr_top (
 
   end
 
-  // partitions, south row then north row, each chain passing through them in that order
+  // Partitions. Each chain enters the south row at its third partition, runs east,
+  // back west along the north row and east again to the south row's second, so
+  // that it starts and ends near the scan pins under the middle of the south row.
   assign scan_chain[0] = scan_in[7:0];
 
   cpr_tributary u_tributary_s0 (
@@ -196,8 +198,8 @@ module cpr_top (
     .out_overflow       (out_overflow[0]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[0]),
-    .scan_out           (scan_chain[1])
+    .scan_in            (scan_chain[6]),
+    .scan_out           (scan_chain[7])
   );
 
   cpr_tributary u_tributary_s1 (
@@ -213,8 +215,8 @@ module cpr_top (
     .out_overflow       (out_overflow[1]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[1]),
-    .scan_out           (scan_chain[2])
+    .scan_in            (scan_chain[7]),
+    .scan_out           (scan_chain[8])
   );
 
   cpr_tributary u_tributary_s2 (
@@ -230,8 +232,8 @@ module cpr_top (
     .out_overflow       (out_overflow[2]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[2]),
-    .scan_out           (scan_chain[3])
+    .scan_in            (scan_chain[0]),
+    .scan_out           (scan_chain[1])
   );
 
   cpr_tributary u_tributary_s3 (
@@ -247,8 +249,8 @@ module cpr_top (
     .out_overflow       (out_overflow[3]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[3]),
-    .scan_out           (scan_chain[4])
+    .scan_in            (scan_chain[1]),
+    .scan_out           (scan_chain[2])
   );
 
   cpr_tributary u_tributary_n0 (
@@ -264,8 +266,8 @@ module cpr_top (
     .out_overflow       (out_overflow[4]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[4]),
-    .scan_out           (scan_chain[5])
+    .scan_in            (scan_chain[5]),
+    .scan_out           (scan_chain[6])
   );
 
   cpr_tributary u_tributary_n1 (
@@ -281,8 +283,8 @@ module cpr_top (
     .out_overflow       (out_overflow[5]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[5]),
-    .scan_out           (scan_chain[6])
+    .scan_in            (scan_chain[4]),
+    .scan_out           (scan_chain[5])
   );
 
   cpr_tributary u_tributary_n2 (
@@ -298,8 +300,8 @@ module cpr_top (
     .out_overflow       (out_overflow[6]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[6]),
-    .scan_out           (scan_chain[7])
+    .scan_in            (scan_chain[3]),
+    .scan_out           (scan_chain[4])
   );
 
   cpr_tributary u_tributary_n3 (
@@ -315,8 +317,8 @@ module cpr_top (
     .out_overflow       (out_overflow[7]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .scan_in            (scan_chain[7]),
-    .scan_out           (scan_chain[8])
+    .scan_in            (scan_chain[2]),
+    .scan_out           (scan_chain[3])
   );
 
   assign scan_out[7:0] = scan_chain[TRIBUTARIES];

@@ -236,10 +236,35 @@ proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
       error "stitch_top_chains: ${in_port}\[$chain\] reaches [llength $heads] partitions"
     }
     set head [lindex $heads 0]
+
+    # The flop nearest the chain's scan-out pin ends the chain, so that the
+    # last partition does not drive the pin across the die. No chain may end
+    # on a synchronizer's first stage.
+    set out_term [$block findBTerm "${out_port}\[$chain\]"]
+    set out_box [$out_term getBBox]
+    set tail ""
+    foreach inst $group {
+      if {[string match *first_q* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$out_box xMin]) + abs($y - [$out_box yMin])}]
+      if {$tail eq "" || $distance < $tail_distance} {
+        set tail $inst
+        set tail_distance $distance
+      }
+    }
+    set group [lsearch -all -inline -not -exact $group $tail]
+
     $head disconnect
     set last [scan_connect $block $chain [scan_order $block $group] $in_net]
     $head connect $last
-    puts "stitch_top_chains: chain $chain holds [llength $group] top flops ahead of [[$head getInst] getName]"
+
+    set end_net [$out_term getNet]
+    $out_term disconnect
+    set tail_net [scan_connect $block $chain [list $tail] $end_net]
+    $out_term connect $tail_net
+    puts "stitch_top_chains: chain $chain holds [llength $group] top flops ahead of [[$head getInst] getName] and [$tail getName] at its end"
   }
 
   # fab_clk: chain 8

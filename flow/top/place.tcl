@@ -22,7 +22,9 @@ buffer_ports -inputs -outputs
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture
 fence_port_paths {fec_*} east_align
-repair_design
+# Cap wire length as well, because the partitions' views set no slew limit on
+# their pins and a bare 600 um hop between two of them was left unbuffered.
+repair_design -max_wire_length 150
 
 # Legalize with room to move repeaters that repair_design drops over a
 # partition, half a partition's height away from the nearest row.
