@@ -24,7 +24,7 @@ report_clock_latency -include_internal_latency
 report_clock_skew
 
 # repair hold at both corners, then setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture
