@@ -212,10 +212,33 @@ proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
     }
   }
 
-  # dsp_clk: eight groups by x, each spliced in front of its partition chain
+  # The dsp_clk flop nearest each chain's scan-out pin ends that chain, so
+  # that the last partition does not drive the pin across the die. No chain
+  # may end on a synchronizer's first stage.
+  set tails {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set out_box [[$block findBTerm "${out_port}\[$chain\]"] getBBox]
+    set tail ""
+    foreach inst $dsp {
+      if {[string match *first_q* [$inst getName]] || [lsearch -exact $tails $inst] >= 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$out_box xMin]) + abs($y - [$out_box yMin])}]
+      if {$tail eq "" || $distance < $tail_distance} {
+        set tail $inst
+        set tail_distance $distance
+      }
+    }
+    lappend tails $tail
+  }
+
+  # the other dsp_clk flops: eight groups by x, each spliced in front of its partition chain
   set by_x {}
   foreach inst $dsp {
-    lappend by_x [list $inst [lindex [$inst getLocation] 0]]
+    if {[lsearch -exact $tails $inst] < 0} {
+      lappend by_x [list $inst [lindex [$inst getLocation] 0]]
+    }
   }
   set by_x [lsort -integer -index 1 $by_x]
   set count [llength $by_x]
@@ -236,34 +259,16 @@ proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
       error "stitch_top_chains: ${in_port}\[$chain\] reaches [llength $heads] partitions"
     }
     set head [lindex $heads 0]
-
-    # The flop nearest the chain's scan-out pin ends the chain, so that the
-    # last partition does not drive the pin across the die. No chain may end
-    # on a synchronizer's first stage.
-    set out_term [$block findBTerm "${out_port}\[$chain\]"]
-    set out_box [$out_term getBBox]
-    set tail ""
-    foreach inst $group {
-      if {[string match *first_q* [$inst getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - [$out_box xMin]) + abs($y - [$out_box yMin])}]
-      if {$tail eq "" || $distance < $tail_distance} {
-        set tail $inst
-        set tail_distance $distance
-      }
-    }
-    set group [lsearch -all -inline -not -exact $group $tail]
-
     $head disconnect
     set last [scan_connect $block $chain [scan_order $block $group] $in_net]
     $head connect $last
 
+    # splice the tail flop between the last partition and the scan-out pin
+    set tail [lindex $tails $chain]
+    set out_term [$block findBTerm "${out_port}\[$chain\]"]
     set end_net [$out_term getNet]
     $out_term disconnect
-    set tail_net [scan_connect $block $chain [list $tail] $end_net]
-    $out_term connect $tail_net
+    $out_term connect [scan_connect $block $chain [list $tail] $end_net]
     puts "stitch_top_chains: chain $chain holds [llength $group] top flops ahead of [[$head getInst] getName] and [$tail getName] at its end"
   }
 
