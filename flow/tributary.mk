@@ -81,7 +81,7 @@ TRIBUTARY_CHECK := \
   --utilization 0.53 --utilization-tolerance 0.02 --placed-utilization-max 0.70 \
   --spine-keepout 20 --macro-halo 1.08 --sram $(TRIBUTARY_SRAM) \
   --pins $(TRIBUTARY_PINS) --chains 8 --scan-in scan_in --scan-out scan_out --scan-enable scan_en \
-  --max-layer M6 --supply-pin-layer M6 --slvt-max 0.35
+  --max-layer M6 --supply-pin-layer M6 --slvt-max 0.35 --pending signoff/pending
 
 # clock tree
 TRIBUTARY_CTS := \

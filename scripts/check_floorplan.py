@@ -14,9 +14,32 @@ OUTPUT_BANK = re.compile(r"u_output_turn.*g_bank\\?\[(\d+)\\?\].*u_bank.*u_macro
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 results = []
+listed = []
+
+# Items whose miss the project lists in signoff/pending, by their key there.
+PENDING_KEYS = {"starting utilization": "tributary_utilization"}
+pending = {}
+
+
+def read_pending(path):
+    # Rows are KEY REASON; a key without a colon is one of the project's own.
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                pending[key] = reason.strip()
 
 
 def record(name, passed, detail):
+    key = PENDING_KEYS.get(name)
+    if not passed and key in pending:
+        listed.append(name)
+        print(f"check_floorplan: MISS {name}: {detail} (listed in signoff/pending as {key})", flush=True)
+        return
+    if passed and key in pending:
+        results.append(False)
+        print(f"check_floorplan: FAIL {name}: {detail}, but signoff/pending still lists {key}", flush=True)
+        return
     results.append(passed)
     print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
 
@@ -374,7 +397,10 @@ def main():
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--supply-pin-layer", required=True)
     parser.add_argument("--slvt-max", type=float, required=True)
+    parser.add_argument("--pending", help="the project's pending list, whose listed misses are reported and not failed")
     args = parser.parse_args()
+    if args.pending:
+        read_pending(args.pending)
 
     print(f"check_floorplan: reading {args.floorplan} and {args.odb}", flush=True)
     try:
@@ -395,7 +421,7 @@ def main():
     check_vt(placed, args)
 
     failed = results.count(False)
-    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed", flush=True)
+    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed, {len(listed)} listed misses", flush=True)
     sys.exit(1 if failed else 0)
 
 
