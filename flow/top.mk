@@ -39,8 +39,9 @@ TOP_SYNTH := \
 # The partition's abstract comes from its own database once that has a power
 # grid, and from its planned outline until then. Its timing views need it placed.
 TOP_VIEWS := build/tributary/views
-TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/final.odb build/tributary/4_place.odb build/tributary/3_pdn.odb))
-TOP_PARTITION_PLACED := $(firstword $(wildcard build/tributary/final.odb build/tributary/4_place.odb))
+TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/final.odb build/tributary/6_grt.odb build/tributary/4_place.odb build/tributary/3_pdn.odb))
+TOP_PARTITION_PLACED := $(firstword $(wildcard build/tributary/final.odb build/tributary/6_grt.odb build/tributary/4_place.odb))
+TOP_PARTITION_TREE := $(if $(filter %final.odb %6_grt.odb,$(TOP_PARTITION_PLACED)),1,0)
 TOP_PARTITION_SPEF := $(if $(filter %final.odb,$(TOP_PARTITION_PLACED)),build/tributary/final.spef)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
 TOP_PARTITION_LEF := $(if $(TOP_PARTITION_DB),$(TOP_VIEWS)/cpr_tributary.lef,$(TOP_PROVISIONAL)/cpr_tributary.lef)
@@ -178,7 +179,8 @@ $(TOP_VIEWS)/timing.hash: FORCE
 $(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
 	@mkdir -p $(TOP_LOGS)
 	env $(TOP_COMMON) SDC_FILE=constraints/cpr_tributary_func.sdc MACRO_LIBS=$(TOP_SRAM_LIB) \
-	  PARTITION_DB=$(TOP_PARTITION_PLACED) PARTITION_SPEF=$(TOP_PARTITION_SPEF) CORNER=$* TIMING_MODEL=$@ \
+	  PARTITION_DB=$(TOP_PARTITION_PLACED) PARTITION_SPEF=$(TOP_PARTITION_SPEF) PARTITION_TREE=$(TOP_PARTITION_TREE) \
+	  CORNER=$* TIMING_MODEL=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/timing_model.tcl 2>&1 | tee $(TOP_LOGS)/timing_model_$*.log
 
 # floorplan, partitions, pins and taps

@@ -18,7 +18,8 @@ foreach lib $::env(MACRO_LIBS) {
 
 read_db $::env(PARTITION_DB)
 set routed [expr {$::env(PARTITION_SPEF) ne ""}]
-if {$routed} {
+set tree $::env(PARTITION_TREE)
+if {$tree} {
   set ::clock_tree_built 1
 }
 
@@ -31,12 +32,19 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# extracted parasitics and the built tree once the partition is routed
-if {$routed} {
+# The built tree once the partition has one, with extracted parasitics once
+# it is routed and global-route estimates before, so that the top can start
+# from a globally routed partition.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$tree} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(PARTITION_SPEF)
+} elseif {$tree} {
+  estimate_parasitics -global_routing
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 write_timing_model -scene $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
