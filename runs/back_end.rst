@@ -82,3 +82,35 @@ an obstruction that covers the whole macro on M1 to M4. The bottom row of
 SRAMs stood at y = 1.08 um, which put every pin half a track off the M4
 grid. The floorplan now lifts each SRAM onto the tracks (the bottom row to
 1.104 um).
+
+Partition detailed route and sign-off
+-------------------------------------
+
+With the SRAMs on the M4 tracks the third detailed route
+(``tributary-route-3``) converged to no violation in seven iterations, in 44
+minutes on 8 threads with a peak of 23.7 GB:
+
+======================  ==========
+iteration               violations
+======================  ==========
+0                       22,026
+1                       3,204
+2                       2,356
+3 to 5                  66 to 0
+======================  ==========
+
+The whole sign-off run of the partition (``signoff-tributary-1``, 12
+minutes) passed 25 checks, among them drc, lvs, routing, ir (0.38%),
+equiv, gatesim, coverage and mutants, and failed three:
+
+* ``slack``: setup -18.3 ps on 12 endpoints of lane 2's stage-1 products,
+  hold -3.5 ps on two ``scan_in[0]`` endpoints. The flow's own report of
+  the same layout read +44 ps of setup from an identical SPEF file,
+  and the difference is not explained yet, so the flow's final figures are
+  not used anywhere. No ECO has been run yet.
+* ``clocks``: 118 ps of clock slew at TT on 58 pins. The flow hangs each
+  SRAM on the nearest register leaf, and four input banks landed on one
+  leaf whose wire to bank 0 runs 32 um.
+* ``rtl``: synthesis merged equal address bits of the input banks and kept
+  names from a flattened index, and the check pairs one RTL register with a
+  renamed one. equiv and the gate-level runs pass.
