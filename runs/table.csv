@@ -25,3 +25,7 @@ tributary-grt-2,tributary,6_grt,-0.029,-0.332,0.003,0,,13909,1f5b3e4,no overflow
 tributary-route-1,tributary,7_route,,,,,,,6461ad0,DRT-0509: layers given to detailed_route instead of set_routing_layers
 top-grt-1,top,6_grt,,,,0,,,7ab730d,diagnostic global route after fencing the port buffers: no overflow
 tributary-route-2,tributary,7_route,,,,,,,771f4d5,DRT-0255 in iteration 0 at output bank 0's clock pin: SRAM rows at y = 1.08 um put the M4 pins half a track off
+tributary-route-3,tributary,7_route,,,,,0,,bf383de,detailed route converged to 0 violations in 7 iterations; 44 min on 8 threads; 23.7 GB peak
+signoff-tributary-1,tributary,signoff,-0.018,,-0.004,,0,9603,33e3f82,SIGNOFF FAIL: rtl slack clocks; 25 passed; ir 0.38%; power 71.9 mW; clock slew 118 ps on 58 pins
+top-cts-1,top,5_cts,,,,,,,ef5b2e2,RSZ-0060: hold buffers ran out on the equalizer inputs (west capture 50 ps after the mean, 850 ps insertion)
+ci-2,both,4_1_global_place,,,,,,,33e3f82,clean clone: .ci/run 11 passed 0 failed in 26 minutes
