@@ -378,19 +378,28 @@ partition's clock pin plus that partition's insertion delay, so every
 instance sees one context. ``fab_clk`` serves only the AHB slave and the
 crossing logic.
 
-The edge registers are clocked from early taps, not from the balanced
-ones. The FEC output budget leaves ``888 - 355 - 27 = 506`` ps after the
-clock edge at the ``dsp_clk`` pin, so with 70 ps of clock to output, 60 ps
-for the output buffer and wire and 5% derate, the east alignment registers
-must see their clock within 340 ps of the pin. With a minimum input delay
-of zero on 1,032 bits, the west capture registers must see theirs within
-about 30 ps, or every input bit needs a hold buffer as long as the whole
-insertion delay. The skew that this plans between the edge registers and
-the stations belongs to the spine's budgets: a capture register launches
-early into a station that captures late, which gives a hop of up to 600 um
-extra setup time, and an output station launches late into an alignment
-register at the east tap, which costs setup on that hop and must be taken
-from its 888 ps.
+The edge registers were planned on early taps, not on the balanced ones.
+The FEC output budget leaves ``888 - 355 - 27 = 506`` ps after the clock
+edge at the ``dsp_clk`` pin, and with a minimum input delay of zero on 1,032
+bits the west capture registers would need their clock within about 30 ps
+of the pin. The sign-off budgets, however, count from the mean arrival of
+the top's own registers and not from the pin, so the tree is balanced and
+the edge registers stay within 30 ps of that mean, as the sign-off
+``clocks`` check requires.
+
+In the first routed top the tree builder clocks the top's registers about
+850 ps after the pin, to match each partition's pin and its 290 ps of
+insertion. The 5% derates on that insertion, and the west capture
+registers' place about 50 ps after the mean, leave the equalizer inputs
+short of hold by over 100 ps each, which the capture fence has no room to
+buffer. The flow leaves that hold to sign-off, where it is listed; an early
+tap for the west end, which moves its subtrees up the trunk without loading
+one net with all of them, is the open fix (design review R2-3).
+
+Inside the partition the SRAMs are taken off the clock before the tree is
+built and hung on the nearest register leaf afterwards, because the tree
+builder would otherwise give them a macro tree of their own that clocks them
+well ahead of the registers that feed them.
 
 Power
 -----
@@ -409,9 +418,13 @@ Budgets
 The partition's port budgets are set from estimates by scripts/budget.py and
 recorded as the starting budgets in constraints/budgets_start.json. Every
 input is registered at the pin and every output comes from a register, so
-the partition keeps a small share: 130 ps of the period for data inputs,
-235 ps for outputs and 460 ps for the test inputs, whose fan-out tree is
-long. The rest belongs to the top's station-to-pin wiring. The budgets are
+the partition keeps a small share: 225 ps of the period for data inputs,
+270 ps for outputs and 460 ps for the test inputs, whose fan-out tree is
+long. The data inputs' share counts the 5% derate spread on the insertion
+and about 40 ps of hold buffers, because an input register can see its
+clock 30 ps after the mean arrival, and their minimum delay is 13 ps, a
+station's clock-to-output at FF less that skew. The rest belongs to the
+top's station-to-pin wiring. The budgets are
 rebudgeted once from flat timing across both levels once both levels are
 routed. Kythnos-CPR flat timing, section Rebudget, gives the
 method and where the budgets before and after are recorded.
