@@ -105,7 +105,8 @@ TOP_ROUTE := \
   HOLD_MARGIN=10 \
   ROUTE_ADJUSTMENT=0.25 \
   ROUTE_ADJUSTMENT_M2=0.4 \
-  ROUTE_SEED=42
+  ROUTE_SEED=42 \
+  ROUTE_END_ITERATION=8
 
 # fill and stream out, with the partition's own layout
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/tributary/final.gds

@@ -8,7 +8,7 @@ set reports $::env(REPORT_DIR)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $reports/7_route_maze.log \
-  -or_seed $::env(ROUTE_SEED) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
 # Stop on anything the router left open.
 if {![design_is_routed]} {
