@@ -68,8 +68,10 @@ First review
      - high
      - No SRAM power is added to the Liberty's figure. Bumps near 35 um a
        rail over the SRAM stacks, with wide M8 and M9 straps.
-     - Open: the sign-off ``ir`` check at both levels needs the routed
-       layouts.
+     - Partition: sign-off ``ir`` 0.38% of the supply (signoff-tributary-1).
+       Top: scripts/bumps.py gives 216 bumps a rail on the M8 and M9 crossings
+       as the drop sources (signoff/cpr_top.bumps.toml); the top's whole
+       sign-off run is open.
    * - DR6
      - Clock gates in front of 1,552 spine and port registers leave gated
        branches unbalanced, and shift hold behind them is not timed.
@@ -77,8 +79,10 @@ First review
      - No clock gates on spine or port registers. Gates only on the lanes,
        the output packing, the configuration registers and the counter
        snapshots. ``scan_en`` is left free in the flow's constraints.
-     - Open: sign-off ``clocks`` and shift-mode ``slack`` at the top need
-       the routed layouts.
+     - Partition: shift-mode setup slack is 2.6 ns and hold -3.5 ps on two
+       scan-in endpoints (signoff-tributary-1); ``make scan-flush`` shifts
+       all eight chains of the final netlist. Top: open, its whole sign-off
+       run has not been made.
    * - DR7
      - Pass-through stations on every column hop put the top at 15,000 to
        19,000 cells.
@@ -161,7 +165,8 @@ Second review
        assertion and release by two stages in its destination clock, and
        those cycles are part of the minimum reset length.
      - ``top:read_reset_sweep`` and ``top:config_reset_sweep``. The structure is held by the sign-off
-       ``crossings`` check, which needs the final netlist (open).
+       ``crossings`` check, which passes on the placed top with the reset
+       scheme listed (sig_top_struct); on the final netlist it is open.
    * - R2-3
      - The FEC budget leaves 506 ps after the ``dsp_clk`` pin edge. A trunk
        balanced to the partitions' insertion delay launches the east
@@ -171,7 +176,12 @@ Second review
      - The west capture and east alignment registers are clocked from
        early taps of the trunk, and the planned skew to the stations is
        part of the spine's setup and hold budgets (plan, Clocking).
-     - Open: the top's clock tree is not built yet.
+     - Open. The sign-off budgets count from the mean arrival of the top's
+       registers, so the tree is balanced (plan, Clocking). In the first
+       top tree the west capture registers sit about 50 ps after that mean
+       and the equalizer inputs miss hold by over 100 ps; the flow leaves
+       that hold to sign-off. A trial that moved the capture subtrees up
+       the trunk made it worse (-188 ps).
    * - R2-4
      - With seven lanes a 225th beat in 256 cycles is dropped and sets a
        sticky status that no port carries, so the loss is never reported.
