@@ -114,3 +114,36 @@ equiv, gatesim, coverage and mutants, and failed three:
 * ``rtl``: synthesis merged equal address bits of the input banks and kept
   names from a flattened index, and the check pairs one RTL register with a
   renamed one. equiv and the gate-level runs pass.
+
+Top clock tree and detailed route
+---------------------------------
+
+With the placed partition's views the top's tree was meaningless: those
+views carried 2 ns of unbuffered clock insertion, and the tree builder
+chased it with 9 ns of delay (``top-cts-0``). With the globally routed
+partition's views (insertion 176 to 297 ps at SS) the tree balances the
+top's registers to each partition's pin plus its insertion. The registers
+then sit 815 to 905 ps after the clock pin at SS, with most within 50 ps of
+each other, and 320 ps of that is a chain of delay buffers that matches the
+partitions' insertion.
+
+The 5% derates on that long insertion spread the early and late edges, and
+the west capture registers sit about 50 ps after the registers' mean
+arrival, so every equalizer input missed hold by 120 to 185 ps and hold
+repair ran out of buffers (``top-cts-1``, RSZ-0060). Moving the capture
+subtrees up the tree by three buffers was tried on a copy: it hung 40 leaf
+buffers on one net and made the miss worse (-188 ps). The flow now leaves
+the equalizer inputs' hold to sign-off (design review R2-3).
+
+The first detailed route of the top (``top-route-1``) went from 6,682
+violations after iteration 0 to 64 to 98 from iteration 17 on, all at the
+south edge between x = 424 and 425.5 um, and its late iterations took up
+to 10 minutes each::
+
+   Short            M7   (425.3120, 0.1070)
+   Lef58EolKeepOut  M6   (425.2050, 0.0960)
+
+The AHB-Lite, scan and fabric clock pins are placed on M5 and M7 under the
+central channel of the south row, and some of them lie under the top's M7
+supply straps. The run was stopped; the top now routes eight iterations,
+and the pins are to move onto M5 alone.
