@@ -30,3 +30,4 @@ signoff-tributary-1,tributary,signoff,-0.018,,-0.004,,0,9603,33e3f82,SIGNOFF FAI
 top-cts-1,top,5_cts,,,,,,,ef5b2e2,RSZ-0060: hold buffers ran out on the equalizer inputs (west capture 50 ps after the mean, 850 ps insertion)
 ci-2,both,4_1_global_place,,,,,,,33e3f82,clean clone: .ci/run 11 passed 0 failed in 26 minutes
 top-route-1,top,7_route,,,,,64,,57d06ed,stopped at iteration 57: 31 to 98 violations at the south pins under the M7 straps since iteration 17; late iterations up to 10 min
+top-route-2,top,final,,,,,65,,01a423e,eight detailed-route iterations: 6682 to 65 violations at the south pins; GDS with the partition merged; 24976 cells; SLVT 6.5%

@@ -33,10 +33,10 @@ Liberty views, and `make flat-timing` times both levels together.
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst, 5ce8150 |
 | tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | signoff-tributary-1 |
 | partition cells | about 30,000 (limit 60,000 at synthesis) | 72,005 at synthesis (65,735 logic) | signoff-tributary-1, bf383de |
-| top cells | about 12,000 (limit 24,000) | 11,185 at synthesis | top-synth, ef5b2e2 |
+| top cells | about 12,000 (limit 24,000) | 11,185 at synthesis, 24,976 routed | top-synth, top-route-2 |
 | partition outline | about 1.6:1, long edge on the spine | 197.64 x 125.28 um, 1.58:1 | make targets |
 | starting utilization | 53% | 55.2% (miss, listed) | make targets, tributary floorplan |
-| SLVT share | at most 35% at each level | partition 20.0% (final database); top not yet measured on its final database | make targets |
+| SLVT share | at most 35% at each level | partition 20.0%, top 6.5% (final databases) | make targets |
 | channels between partitions | at most 10 um | 9.72 um | make targets |
 | partition routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | signoff routing |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38%, top not yet run | signoff ir, make targets |
@@ -143,10 +143,11 @@ Open (each in `signoff/pending`, with figure, cause and run):
   that carries four SRAMs, and one address register renamed by synthesis
   that the `rtl` check pairs with the wrong bit. No ECO has been run.
 - Starting utilization 55.2% against 53%.
-- The top's whole sign-off run has not been made. Its detailed route stopped at
-  its iteration limit with violations at the south edge, where the AHB-Lite,
-  scan and fabric clock pins lie on M7 under the top's M7 straps; moving
-  them onto M5 is the fix. Flat timing across both levels and the one
+- The top is routed to GDS (top-route-2, 65 router violations left at its
+  eight-iteration limit, all at the south edge, where the AHB-Lite, scan
+  and fabric clock pins lie on M7 under the top's M7 straps; moving them
+  onto M5 is the fix). Its whole sign-off run in both modes has not been
+  made, so the combined drop and the top's clock figures are not measured. Flat timing across both levels and the one
   rebudget need the top's final netlist and parasitics.
 - R2-3: the west capture registers are clocked about 50 ps after the mean
   arrival, and the equalizer inputs miss hold; the flow leaves that hold
