@@ -11,7 +11,7 @@ symbol in input order. The top adds the spine registers, per-tributary
 low-confidence counters and an AHB-Lite register slave on a 500 MHz fabric
 clock.
 
-![Routed partition](runs/tributary_final.png)
+![Routed top level](runs/top_final.png)
 
 Both levels have been taken through clock trees, routing, fill and GDS and
 through a whole run of the sign-off command in both modes. Neither level is
