@@ -31,3 +31,4 @@ top-cts-1,top,5_cts,,,,,,,ef5b2e2,RSZ-0060: hold buffers ran out on the equalize
 ci-2,both,4_1_global_place,,,,,,,33e3f82,clean clone: .ci/run 11 passed 0 failed in 26 minutes
 top-route-1,top,7_route,,,,,64,,57d06ed,stopped at iteration 57: 31 to 98 violations at the south pins under the M7 straps since iteration 17; late iterations up to 10 min
 top-route-2,top,final,,,,,65,,01a423e,eight detailed-route iterations: 6682 to 65 violations at the south pins; GDS with the partition merged; 24976 cells; SLVT 6.5%
+sig-top-timing-1,top,signoff,-0.399,,-0.151,,,,88678e0,layout and timing groups only: slack (scan-in hops, equalizer hold), structure (scan_out drivers), electrical (57 slow pins) fail; placement grid macros crossings corners parasitics pass

@@ -13,8 +13,9 @@ clock.
 
 ![Routed top level](runs/top_final.png)
 
-Both levels have been taken through clock trees, routing, fill and GDS and
-through a whole run of the sign-off command in both modes. Neither level is
+Both levels have been taken through clock trees, routing, fill and GDS. The
+partition has had a whole run of the sign-off command in both modes, and
+the top a run of its layout and timing groups only. Neither level is
 signed off: every miss is listed in `signoff/pending` with its figure and
 cause, and summarized under Status below.
 
@@ -28,8 +29,8 @@ Liberty views, and `make flat-timing` times both levels together.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition setup -18.3 ps on 12 endpoints; top not yet timed by sign-off | signoff-tributary-1 |
-| hold, both modes | no negative slack at any corner | partition -3.5 ps on 2 scan-in endpoints; top equalizer inputs short by over 100 ps in the flow (R2-3) | signoff-tributary-1, top-cts-1 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition setup -18.3 ps on 12 endpoints; top -399 ps on 6 scan-in hops | signoff-tributary-1, sig-top-timing-1 |
+| hold, both modes | no negative slack at any corner | partition -3.5 ps on 2 scan-in endpoints; top -151 ps on 1,054 equalizer inputs (R2-3) | signoff-tributary-1, sig-top-timing-1 |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst, 5ce8150 |
 | tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | signoff-tributary-1 |
 | partition cells | about 30,000 (limit 60,000 at synthesis) | 72,005 at synthesis (65,735 logic) | signoff-tributary-1, bf383de |
