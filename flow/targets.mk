@@ -2,7 +2,7 @@
 
 TARGETS_DIR := build/targets
 TARGETS_THREADS ?= 3
-TARGETS_KEYS := tributary_utilization tributary_aspect top_channels slvt_share_tributary slvt_share_top combined_drop equal_latency
+TARGETS_KEYS := tributary_utilization tributary_aspect top_channels slvt_share_tributary slvt_share_top combined_drop port_registers equal_latency
 TARGETS_ODB = env FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_targets.py
 
 # inputs
@@ -13,6 +13,7 @@ TARGETS_TOP_FINAL ?= build/top/final.odb
 TARGETS_TOP_CHANNELS ?= $(firstword $(wildcard $(TARGETS_TOP_FINAL)) build/top/2_floorplan.odb)
 TARGETS_TRIBUTARY_REPORT ?= build/signoff/cpr_tributary/report.json
 TARGETS_TOP_REPORT ?= build/signoff/cpr_top/report.json
+TARGETS_FLAT ?= build/flat/flat_timing.json
 
 # Give gate netlists here to run the latency bench on them, e.g. build/top/final.v build/tributary/final.v.
 TARGETS_LATENCY_NETLISTS ?=
@@ -34,6 +35,8 @@ targets:
 	-$(PYTHON) scripts/check_targets.py drop --key combined_drop \
 	  --partition $(TARGETS_TRIBUTARY_REPORT) --top $(TARGETS_TOP_REPORT) \
 	  --max 3 --record $(TARGETS_DIR)/combined_drop.txt 2>&1 | tee $(TARGETS_DIR)/combined_drop.log
+	-$(PYTHON) scripts/check_targets.py ports --key port_registers --flat $(TARGETS_FLAT) \
+	  --max-skew 44.4 --max-spread 44.4 --record $(TARGETS_DIR)/port_registers.txt 2>&1 | tee $(TARGETS_DIR)/port_registers.log
 	-$(PYTHON) scripts/check_latency.py --key equal_latency --threads $(TARGETS_THREADS) --out $(TARGETS_DIR)/latency \
 	  $(if $(TARGETS_LATENCY_NETLISTS),--netlist $(TARGETS_LATENCY_NETLISTS)) \
 	  --record $(TARGETS_DIR)/equal_latency.txt 2>&1 | tee $(TARGETS_DIR)/equal_latency.log

@@ -234,7 +234,7 @@ $(TOP_DIR)/final.hash: $(TOP_DIR)/7_route.odb FORCE
 	$(call content_stamp,$< flow/common/finish.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TRIBUTARY_FILL_CELLS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
-	$(call TOP_OPENROAD,PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
+	$(call TOP_OPENROAD,ROUTED_STAGE=7_route PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # stream out with the partition's layout merged in
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)

@@ -111,7 +111,7 @@ KLAYOUT ?= klayout
 TRIBUTARY_OPENROAD = env $(TRIBUTARY_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: tributary tributary-synth tributary-floorplan tributary-pdn tributary-global-place tributary-place
-.PHONY: tributary-cts tributary-grt tributary-route tributary-final tributary-gds
+.PHONY: tributary-cts tributary-grt tributary-route tributary-eco tributary-final tributary-gds
 .PHONY: tributary-check tributary-session ci-flow budgets pins
 tributary: tributary-gds tributary-check
 tributary-synth: $(TRIBUTARY)/1_synth.v
@@ -122,15 +122,17 @@ tributary-place: $(TRIBUTARY)/4_place.odb
 tributary-cts: $(TRIBUTARY)/5_cts.odb
 tributary-grt: $(TRIBUTARY)/6_grt.odb
 tributary-route: $(TRIBUTARY)/7_route.odb
+tributary-eco: $(TRIBUTARY)/8_eco.odb
 tributary-final: $(TRIBUTARY)/final.odb
 tributary-gds: $(TRIBUTARY)/final.gds
 
-# port budgets and pin order, committed with their generators
-budgets: $(TRIBUTARY_BUDGETS)
+# Port budgets and pin order, committed with their generators. The budget
+# file in force comes from flat timing (make flat-budgets), so the starting
+# budgets are written again only on request.
 pins: $(TRIBUTARY_PINS)
 
-$(TRIBUTARY_BUDGETS): scripts/budget.py
-	$(PYTHON) scripts/budget.py --tcl $@ --record constraints/budgets_start.json
+budgets:
+	$(PYTHON) scripts/budget.py --tcl $(TRIBUTARY_BUDGETS) --record constraints/budgets_start.json
 
 $(TRIBUTARY)/pins.hash: FORCE
 	$(call content_stamp,scripts/pin_order.py rtl/cpr_tributary.sv,$(TRIBUTARY_WIDTH) $(TRIBUTARY_M5_OFFSET) $(TRIBUTARY_M5_PITCH) $(TRIBUTARY_M5_WIDTH) $(TRIBUTARY_M5_SPACING))
@@ -200,12 +202,23 @@ $(TRIBUTARY)/7_route.hash: $(TRIBUTARY)/6_grt.odb FORCE
 $(TRIBUTARY)/7_route.odb: $(TRIBUTARY)/7_route.hash
 	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE)) flow/common/detail_route.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/7_route.log
 
+# ECO on the routed database: SRAM clock buffers, then sizing and hold repair on extracted timing
+TRIBUTARY_ECO := \
+  SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL \
+  ECO_SETUP_MARGIN=5
+
+$(TRIBUTARY)/8_eco.hash: $(TRIBUTARY)/7_route.odb FORCE
+	$(call content_stamp,$< flow/tributary/eco.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_ROUTE) $(TRIBUTARY_ECO))
+
+$(TRIBUTARY)/8_eco.odb: $(TRIBUTARY)/8_eco.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE) $(TRIBUTARY_ECO)) flow/tributary/eco.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/8_eco.log
+
 # fill, final database, netlist and extracted timing
-$(TRIBUTARY)/final.hash: $(TRIBUTARY)/7_route.odb FORCE
+$(TRIBUTARY)/final.hash: $(TRIBUTARY)/8_eco.odb FORCE
 	$(call content_stamp,$< flow/common/finish.tcl flow/common/partition_views.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_FILL_CELLS))
 
 $(TRIBUTARY)/final.odb: $(TRIBUTARY)/final.hash
-	$(call TRIBUTARY_OPENROAD,FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/final.log
+	$(call TRIBUTARY_OPENROAD,ROUTED_STAGE=8_eco FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/final.log
 
 # Stream out with KLayout. The SRAM's abstract has no layout, so its cells stay empty.
 $(TRIBUTARY)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

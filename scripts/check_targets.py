@@ -268,6 +268,42 @@ def combined_drop(args, result):
     result.reason = "; ".join(faults)
 
 
+# port registers of every instance, from flat timing
+
+def port_registers(args, result):
+    if not os.path.isfile(args.flat):
+        raise NotRun(f"no flat timing record at {args.flat}")
+    with open(args.flat) as handle:
+        record = json.load(handle)
+    if not record.get("parasitics"):
+        raise NotRun(f"{args.flat} was timed without parasitics")
+    worst_skew = None
+    faults = []
+    spreads = []
+    for name, corner in record["corners"].items():
+        clocks = corner["clock"]
+        if sorted(clocks) != sorted(record["instances"]):
+            raise NotRun(f"{args.flat} lacks the clock figures of some instance at {name}")
+        insertions = {}
+        for instance, clock in clocks.items():
+            skew = clock["max"] - clock["min"]
+            insertions[instance] = clock["mean"] - clock["pin"]
+            if worst_skew is None or skew > worst_skew[0]:
+                worst_skew = (skew, instance, name)
+            if skew > args.max_skew:
+                faults.append(f"{instance} skew {skew:.1f} ps at {name}")
+        spread = max(insertions.values()) - min(insertions.values())
+        spreads.append(f"{name} {min(insertions.values()):.1f} to {max(insertions.values()):.1f}")
+        if spread > args.max_spread:
+            faults.append(f"insertion spread {spread:.1f} ps at {name}")
+    if worst_skew is None:
+        raise NotRun(f"{args.flat} holds no corner")
+    result.measured = (f"skew at most {worst_skew[0]:.1f} ps ({worst_skew[1]} at {worst_skew[2]}); "
+                       f"insertion {', '.join(spreads)} ps in {args.flat}")
+    result.verdict = "FAIL" if faults else "PASS"
+    result.reason = "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+
+
 # report of all targets
 
 def collect(args):
@@ -333,6 +369,11 @@ def main():
     command.add_argument("--max", type=float, required=True)
     command.add_argument("--suffix", default="_SL")
 
+    command = add("ports", port_registers,
+                  lambda a: f"skew at most {a.max_skew} ps per instance, insertion within {a.max_spread} ps across instances")
+    command.add_argument("--flat", required=True, help="flat_timing.json of scripts/flat_timing.py")
+    command.add_argument("--max-skew", type=float, required=True)
+    command.add_argument("--max-spread", type=float, required=True)
     command = add("drop", combined_drop, lambda a: f"at most {a.max}% per net, both levels")
     command.add_argument("--partition", required=True, help="the partition's report.json")
     command.add_argument("--top", required=True, help="the top's report.json")

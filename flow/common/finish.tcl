@@ -1,7 +1,7 @@
 # Fill, final database and reports
 source flow/common/libraries.tcl
 source flow/common/partition_views.tcl
-read_db $::env(STAGE_DIR)/7_route.odb
+read_db $::env(STAGE_DIR)/$::env(ROUTED_STAGE).odb
 set stage $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
 
@@ -23,6 +23,11 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage/final.spef
+
+# Read the SPEF back for each corner. With the extraction's own annotation
+# the partition's report read +44 ps of setup where sign-off read -18 ps.
+read_spef -corner slow $stage/final.spef
+read_spef -corner fast $stage/final.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min

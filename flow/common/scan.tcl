@@ -190,7 +190,7 @@ proc scan_connect {block chain flops first_net} {
   return $previous
 }
 
-# Stitch the top's own flops. Its dsp_clk flops head chains 0 to 7, ahead of
+# Stitch the top's own flops. Its dsp_clk flops end chains 0 to 7, behind
 # the partitions' chains that the RTL already strings from scan_in to
 # scan_out; its fab_clk flops make chain 8 alone. Chain 8 must not end on a
 # synchronizer's first stage, so such a flop is moved away from its end.
@@ -233,7 +233,10 @@ proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
     lappend tails $tail
   }
 
-  # the other dsp_clk flops: eight groups by x, each spliced in front of its partition chain
+  # The other dsp_clk flops make eight groups by x, each spliced between its
+  # partition chain and the tail flop. Heading the chain, a group at either
+  # end of the die gave the scan input half a period to cross 420 um
+  # (top-flow-3); behind the partitions its hops get a whole period.
   set by_x {}
   foreach inst $dsp {
     if {[lsearch -exact $tails $inst] < 0} {
@@ -247,29 +250,28 @@ proc stitch_top_chains {dsp_clock fab_clock in_port out_port partition_master} {
     foreach flop [lrange $by_x [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]] {
       lappend group [lindex $flop 0]
     }
-    set in_term [$block findBTerm "${in_port}\[$chain\]"]
-    set in_net [$in_term getNet]
-    set heads {}
-    foreach iterm [$in_net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-        lappend heads $iterm
-      }
-    }
-    if {[llength $heads] != 1} {
-      error "stitch_top_chains: ${in_port}\[$chain\] reaches [llength $heads] partitions"
-    }
-    set head [lindex $heads 0]
-    $head disconnect
-    set last [scan_connect $block $chain [scan_order $block $group] $in_net]
-    $head connect $last
-
-    # splice the tail flop between the last partition and the scan-out pin
-    set tail [lindex $tails $chain]
     set out_term [$block findBTerm "${out_port}\[$chain\]"]
     set end_net [$out_term getNet]
+    set drivers {}
+    foreach iterm [$end_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "stitch_top_chains: ${out_port}\[$chain\] is driven by [llength $drivers] partitions"
+    }
+
+    # splice the group and the tail flop between the last partition and the scan-out pin
+    set tail [lindex $tails $chain]
     $out_term disconnect
-    $out_term connect [scan_connect $block $chain [list $tail] $end_net]
-    puts "stitch_top_chains: chain $chain holds [llength $group] top flops ahead of [[$head getInst] getName] and [$tail getName] at its end"
+    $out_term connect [scan_connect $block $chain [concat [scan_order $block $group] [list $tail]] $end_net]
+    # The net that the last partition still drives keeps the port's name, and
+    # the netlist writer would then join it to the port: rename it.
+    if {![$end_net rename "scan_chain${chain}_partition_out"]} {
+      error "stitch_top_chains: cannot rename [$end_net getName]"
+    }
+    puts "stitch_top_chains: chain $chain holds [llength $group] top flops after [[[lindex $drivers 0] getInst] getName] and [$tail getName] at its end"
   }
 
   # fab_clk: chain 8

@@ -194,7 +194,12 @@ proc fence {name insts x0 x1 y0 y1} {
 }
 set west_edge $margin_x
 set east_edge [expr {$width - $margin_x}]
-fence west_capture $west_flops $west_edge [expr {$west_edge + $end_width}] $spine_bottom $spine_top
+# The west fence reaches half the spine's height above and below it, into the
+# end column beside the partitions, to hold the equalizer inputs' hold delay
+# cells as well (design review R2-3).
+set west_reach [expr {$spine / 2}]
+fence west_capture $west_flops $west_edge [expr {$west_edge + $end_width}] \
+  [expr {$spine_bottom - $west_reach}] [expr {$spine_top + $west_reach}]
 fence east_align $east_flops [expr {$east_edge - $end_width}] $east_edge $spine_bottom $spine_top
 
 # West and east pins lie in the spine's height, each tributary's bus next to the
@@ -257,7 +262,9 @@ foreach port [get_ports {ahb_* fab_* scan_*}] {
 }
 set_io_pin_constraint -region bottom:[um $channel_left]-[um $channel_right] -pin_names $south_pins
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# Vertical pins on M5 only: on M7 they lay under the supply straps, and the
+# router could not reach them without shorts (top-route-1).
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 # well taps and end caps
 set tap TAPCELL_ASAP7_75t_[string map {LVT L RVT R SLVT SL} [lindex $::env(FLOW_VT) 0]]

@@ -1,0 +1,84 @@
+# Partition ECO on the routed database
+source flow/common/libraries.tcl
+read_db $::env(STAGE_DIR)/7_route.odb
+set stage $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# time both corners on the extracted routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage/8_eco_routed.spef
+read_spef -corner slow $stage/8_eco_routed.spef
+read_spef -corner fast $stage/8_eco_routed.spef
+puts "eco: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# note each cell's master and place, to find what the ECO touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Move the SRAMs' clock pins off each register leaf onto a buffer of their
+# own beside the leaf's driver. Each pin loads 25 fF, and the leaves that the
+# tree step hung up to three SRAMs on reached 118 ps of clock slew at TT.
+set sram_pins {}
+foreach sram [get_cells -filter "ref_name == $::env(SRAM_MASTER)"] {
+  set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
+  dict lappend sram_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set sram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {leaf pins} $sram_pins {
+  set driver [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: $leaf has [llength $driver] drivers"
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins \
+    -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clkbuf_$sram_buffers -net_name sram_clknet_$sram_buffers
+  puts "eco: [llength $pins] SRAM clock pins of $leaf on sram_clkbuf_$sram_buffers"
+  incr sram_buffers
+}
+if {$sram_buffers == 0} {
+  error "eco: no SRAM clock pin found"
+}
+
+# repair what the extracted timing shows, sizes first
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+
+# Strip every signal wire and route all nets again from their guides. With
+# only the touched nets stripped, the router laid every net afresh over the
+# old wires (820,000 violations a third of the way into its first pass).
+set touched 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    incr touched
+  }
+}
+puts "eco: $touched new, resized or moved cells"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+global_connect
+
+# route every net
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "the ECO route left nets unrouted"
+}
+write_db $stage/8_eco.odb
