@@ -630,10 +630,14 @@ Scan
 ----
 
 Chains 0 to 7 are clocked by ``dsp_clk``. Chain ``c`` enters at
-``scan_in[c]``, passes through chain ``c`` of ``u_tributary_s0`` to
-``u_tributary_s3`` and then ``u_tributary_n0`` to ``u_tributary_n3``, and
-leaves at ``scan_out[c]``. The top's own registers on ``dsp_clk`` join these
-chains when scan is inserted. Chain 8 holds only top registers on
-``fab_clk``. In the RTL, before scan insertion, ``scan_out[8]`` is tied low
-and chains 0 to 7 connect the partitions' scan ports in that order. Shift
-runs at 100 MHz on both clocks.
+``scan_in[c]`` and passes through chain ``c`` of ``u_tributary_s2``,
+``u_tributary_s3``, ``u_tributary_n3``, ``u_tributary_n2``,
+``u_tributary_n1``, ``u_tributary_n0``, ``u_tributary_s0`` and
+``u_tributary_s1`` in that order, which starts and ends next to the scan
+pins under the south row. When scan is inserted, the top's own registers on
+``dsp_clk`` follow the partitions: chain ``c`` takes the ``c``-th eighth of
+them counted from the west, and ends on the register nearest
+``scan_out[c]``. Chain 8 holds only top registers on ``fab_clk``. In the
+RTL, before scan insertion, ``scan_out[8]`` is tied low and chains 0 to 7
+connect the partitions' scan ports in the order above. Shift runs at
+100 MHz on both clocks.

@@ -186,7 +186,7 @@ $(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
 
 # floorplan, partitions, pins and taps
 $(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_PARTITION_LEF) $(TOP_DIR)/spine.tcl FORCE
-	$(call content_stamp,$(TOP_DIR)/1_synth.v $(TOP_PARTITION_LEF) $(TOP_DIR)/spine.tcl flow/top/floorplan.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_FLOORPLAN))
+	$(call content_stamp,$(TOP_DIR)/1_synth.v $(TOP_PARTITION_LEF) $(TOP_DIR)/spine.tcl flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_FLOORPLAN))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 	@mkdir -p $(TOP_LOGS)
@@ -201,7 +201,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
-	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/fences.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
+	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/fences.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call TOP_OPENROAD,$(TOP_PLACE)) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log
