@@ -23,11 +23,8 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_clock_skew
 
-# Repair hold at both corners, the equalizer inputs included, then setup.
-# Each equalizer input needs about 100 ps of hold buffers, because the west
-# capture registers spread over 100 ps about the mean arrival that the
-# budget counts from (design review R2-3).
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 60
+# repair hold at both corners, then setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture

@@ -194,12 +194,7 @@ proc fence {name insts x0 x1 y0 y1} {
 }
 set west_edge $margin_x
 set east_edge [expr {$width - $margin_x}]
-# The west fence reaches half the spine's height above and below it, into the
-# end column beside the partitions, to hold the equalizer inputs' hold delay
-# cells as well (design review R2-3).
-set west_reach [expr {$spine / 2}]
-fence west_capture $west_flops $west_edge [expr {$west_edge + $end_width}] \
-  [expr {$spine_bottom - $west_reach}] [expr {$spine_top + $west_reach}]
+fence west_capture $west_flops $west_edge [expr {$west_edge + $end_width}] $spine_bottom $spine_top
 fence east_align $east_flops [expr {$east_edge - $end_width}] $east_edge $spine_bottom $spine_top
 
 # West and east pins lie in the spine's height, each tributary's bus next to the
