@@ -147,3 +147,76 @@ The AHB-Lite, scan and fabric clock pins are placed on M5 and M7 under the
 central channel of the south row, and some of them lie under the top's M7
 supply straps. The run was stopped; the top now routes eight iterations,
 and the pins are to move onto M5 alone.
+
+Partition ECO
+-------------
+
+The partition's misses at sign-off (``signoff-tributary-1``) are mended by a
+scripted ECO stage on the routed database (``flow/tributary/eco.tcl``,
+``make tributary-eco``, ``8_eco.odb``), ahead of fill. It extracts the routed
+wires, reads the SPEF back for each corner, and then:
+
+* moves the SRAMs' clock pins off their register leaves onto one
+  ``BUFx12f`` per leaf beside the leaf's driver. Each SRAM clock pin loads
+  25 fF, and the tree step had hung three SRAMs on one ``BUFx8`` leaf and two
+  on two others, whose registers saw 155, 123 and 104 ps of clock slew at SS;
+* sizes cells on the failing setup paths (no new buffers);
+* repairs hold with a 10 ps margin, which now includes the SRAM inputs that
+  the later SRAM clock leaves short;
+* routes again.
+
+With the SPEF read back per corner, the ECO's timing of the routed
+partition read -18.3 ps of setup, as sign-off did. The final stage's report
+had read +44 ps from the same SPEF, because it timed with the extraction's
+own annotation; ``finish.tcl`` now reads the SPEF back for each corner too.
+
+The first ECO route stripped only the nets of new, resized or moved cells.
+The router then laid every net afresh over the old wires::
+
+   Completing 30% with 819624 violations.
+
+so the stage now strips every signal wire and routes all nets from their
+guides, which takes as long as the first detailed route.
+
+==========================  ===========  ============
+ECO step (tributary-eco-2)  before       after
+==========================  ===========  ============
+setup, SS                   -18.3 ps     +5.2 ps (15 cells resized, 11 of them to a faster Vt)
+hold, 10 ps margin          -15.0 ps     met (235 hold buffers)
+SRAM clock buffers          0            8
+==========================  ===========  ============
+
+Top, second pass
+----------------
+
+The top's first sign-off groups (``sig-top-timing-1``) led to four changes:
+
+* The south pins (AHB-Lite, scan, fabric clock) are placed on M5 only.
+* ``scan_out[c]`` had two drivers in the written netlist. After the tail
+  splice the net that the last partition drives still carried the port's
+  name, and the netlist writer joined it to the port. The stitch script
+  renames that net.
+* The six scan-in hops that missed setup ran from the south pins to the
+  first top register of chains at the die's ends, about 420 um away in
+  half a period. The top's registers now follow the partitions in each
+  chain, so those hops are register to register.
+* The flow no longer relaxes SI paths, so it repairs what the functional
+  mode times.
+
+Repairing the equalizer inputs' hold in the flow (design review R2-3) was
+tried in two runs. The hold repair at the tree inserted 10,232 and 10,259
+``BUFx2`` (1,896 endpoints, worst -180.6 ps at ``capture_data[303]``), 4,781
+of them in the west capture fence, and global routing then overflowed at
+the west end alone (``top-flow-4``, three iterations on the same
+database)::
+
+   Total          8900538       1426824           16.03%            29 / 23 / 21410
+
+with all 21,394 of the overflow at x below 40 um and y from 80 to 220 um,
+in a fence twice the spine's height. Freeing the kit's delay cells
+(``HB2xp67`` to ``HB4xp67``) did not help, because the hold repair still
+chose ``BUFx2`` (10,672). At the tree the west capture registers reached
+the clock between 776 and 879 ps at SS against a mean of 790 ps over all
+registers (station registers 758 to 902 ps), and building the tree without
+``-repair_clock_nets`` left the same spread (925 to 1,050 ps). The flow
+again leaves the equalizer hold to sign-off.

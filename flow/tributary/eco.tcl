@@ -78,7 +78,10 @@ global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
+write_db $stage/8_eco.odb
+
+# Stop on any net that the router left open, after the database is written.
+if {![design_is_routed -verbose]} {
+  file rename -force $stage/8_eco.odb $stage/8_eco_open.odb
   error "the ECO route left nets unrouted"
 }
-write_db $stage/8_eco.odb
