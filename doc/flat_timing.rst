@@ -145,8 +145,8 @@ write it with ``--tcl`` and rebuild the partition::
     python3 scripts/budget.py --flat build/flat/flat_timing.json \
       --record constraints/budgets_flat.json --tcl constraints/cpr_tributary_budgets.tcl
 
-Note that ``make budgets`` writes the starting budgets from the estimates
-again whenever ``scripts/budget.py`` changes.
+``make budgets`` writes the starting budgets from the estimates again, and
+runs only on request.
 
 Status
 ------

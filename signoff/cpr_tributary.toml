@@ -33,7 +33,7 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no test-mode logic of its own; the port is kept so that every partition and the top carry the same scan interface"
 
-# Port budgets of the partition, from scripts/budget.py (constraints/budgets_start.json)
+# Port budgets of the partition, from scripts/budget.py, rebudgeted once from flat timing (constraints/budgets_flat.json)
 [[timing.port]]
 name = "scan_e*"
 modes = ["func"]
@@ -47,8 +47,8 @@ input_ns = [0.013, 0.401]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.013, 0.635]
-output_ns = [-0.034, 0.591]
+input_ns = [0.029, 0.592]
+output_ns = [-0.037, 0.432]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -65,7 +65,7 @@ input_ns = [0.013, 4.52]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.013, 7.16]
-output_ns = [-0.034, 6.66]
+input_ns = [0.029, 6.67]
+output_ns = [-0.037, 4.87]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Open the incremental global route before any edit, so that every net the
+# ECO adds gets guides; nets added ahead of it were left without (six SRAM
+# clock nets in tributary-eco-3).
+global_route -start_incremental
+
 # Move the SRAMs' clock pins off each register leaf onto a buffer of their
 # own beside the leaf's driver. Each pin loads 25 fF, and the leaves that the
 # tree step hung up to three SRAMs on reached 118 ps of clock slew at TT.
@@ -49,7 +54,6 @@ if {$sram_buffers == 0} {
 }
 
 # repair what the extracted timing shows, sizes first
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
 detailed_placement
