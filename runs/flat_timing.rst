@@ -1,0 +1,81 @@
+Flat timing and the rebudget
+============================
+
+Before: flat-before
+-------------------
+
+``make flat-timing`` on the routed top of ``top-flow-5`` (netlist and SPEF
+of its final stage) over the routed partition of ``signoff-tributary-1``
+(the sign-off run's netlist and SPEF) on all eight instances, with the
+starting budgets. Every loaded net was annotated at both corners, and each
+corner took about five minutes on four threads. Worst slack in ps:
+
+================  ==========  =========  =========
+instance          SS setup    SS hold    FF hold
+================  ==========  =========  =========
+u_tributary_n0    -18.3       16.6       -0.3
+u_tributary_n1    -18.3       16.6       -0.1
+u_tributary_n2    -18.3       16.6       -9.6
+u_tributary_n3    -18.3       16.6       -5.1
+u_tributary_s0    -18.3       -3.8       -14.0
+u_tributary_s1    -18.3       16.6       -0.1
+u_tributary_s2    -40.0       16.6       -8.5
+u_tributary_s3    -18.3       16.6       -5.1
+top               -20.8       -144.9     -114.3
+================  ==========  =========  =========
+
+The -18.3 ps inside every instance is the lane miss that the partition's
+sign-off also found, and it is the same in all eight contexts. The other
+misses cross the partition's pins:
+
+* ``u_tributary_s2`` setup, -40.0 ps: the scan inputs' hop from the south
+  scan pins to the first partition of chains 0 to 7. The wire reaches the
+  partition with up to 518 ps of slew, which lengthens the SI setup time
+  inside it.
+* ``u_tributary_s0`` hold, -3.8 ps at SS and -14.0 ps at FF, and 0 to
+  -9.6 ps on other instances at FF: outputs into the station registers
+  and inputs from them.
+* ``top`` hold, -144.9 ps: the equalizer inputs into the west capture
+  registers (design review R2-3).
+
+At SS the instances' clock pins see the clock between 355 and 449 ps, their
+port registers 206 to 223 ps later, with 40 to 42 ps of skew among the port
+registers of each instance.
+
+Rebudget
+--------
+
+``scripts/budget.py --flat build/flat_before/flat_timing.json`` moved each
+budget group until the worst partition side equals the worst top side over
+all eight instances (``constraints/budgets_flat.json``):
+
+=============  ==================  ==================  ==============
+group          outside, before     outside, after      minimum
+=============  ==================  ==================  ==============
+data inputs    635.8 ps (0.716)    592.3 ps (0.667)    13 to 29 ps
+test inputs    401.4 ps (0.452)    401.4 ps (0.452)    13 ps
+outputs        591.4 ps (0.666)    432.5 ps (0.487)    -34 to -37 ps
+=============  ==================  ==================  ==============
+
+Worst sides in ps, over all instances, before and after:
+
+=====================  ==============  ===============  ==============  ===============
+group and check        inside before   outside before   inside after    outside after
+=====================  ==============  ===============  ==============  ===============
+data inputs, setup     -79.4           7.2              -35.9           -36.3
+data inputs, hold      -26.9           4.6              -10.9           -11.4
+outputs, setup         -84.7           234.0            74.2            75.0
+outputs, hold          -50.0           -55.2            -53.0           -52.2
+=====================  ==============  ===============  ==============  ===============
+
+The record gives the same split for each instance. The partition side of the
+split is pessimistic: it counts from the mean of all the partition's
+registers, early or late, and so leaves out the clock reconvergence credit
+between the port register and that mean. The partition's own sign-off,
+which keeps that credit, met every output path in both checks with the
+starting budgets, where the split reads -85 ps (setup) and -50 ps (hold).
+The budgets moved in the direction that the split gives, and by more than a
+split with the credit would have moved them.
+
+The partition was routed, and its ECO stage was run, with the starting
+budgets. Its final stage and its sign-off run use the new ones.
