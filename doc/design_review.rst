@@ -177,11 +177,16 @@ Second review
        early taps of the trunk, and the planned skew to the stations is
        part of the spine's setup and hold budgets (plan, Clocking).
      - Open. The sign-off budgets count from the mean arrival of the top's
-       registers, so the tree is balanced (plan, Clocking). In the first
-       top tree the west capture registers sit about 50 ps after that mean
-       and the equalizer inputs miss hold by over 100 ps; the flow leaves
-       that hold to sign-off. A trial that moved the capture subtrees up
-       the trunk made it worse (-188 ps).
+       registers, so the tree is balanced (plan, Clocking). The top's tree
+       spreads the west capture registers over about 100 ps around that
+       mean (776 to 879 ps at SS against 790 ps, top-flow-3), and the
+       equalizer inputs miss hold by up to 145 ps at SS in flat timing
+       (flat-before). A trial that moved the capture subtrees up the trunk
+       made it worse (-188 ps). Repairing the hold in the flow took about
+       4,800 buffers in the west fence, and global routing then overflowed
+       there (top-flow-4), so the flow leaves that hold to sign-off, where
+       it is listed. A capture subtree balanced on its own is the next
+       step.
    * - R2-4
      - With seven lanes a 225th beat in 256 cycles is dropped and sets a
        sticky status that no port carries, so the loss is never reported.

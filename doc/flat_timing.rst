@@ -151,11 +151,8 @@ runs only on request.
 Status
 ------
 
-Flat timing has not been run on routed layouts, and no rebudget has been
-made. The scripts were tried on netlists written from placed databases of
-both levels, with parasitics estimated from placement, after clock tree
-synthesis at both levels but with the top's tree not yet balanced to the
-partitions. Every loaded net read as annotated, but the slack means
-nothing yet. There a corner
-took about six minutes on three threads and 3.6 GB of memory. Extracted
-parasitics of the routed layouts are larger, so expect more of both.
+Flat timing has been run on the routed layouts of both levels, before and
+after the partition's ECO stage, and the partition's ports were rebudgeted
+once from the first run. The figures and the rebudget are recorded in the
+project's run record of flat timing. Each corner took about five minutes on
+four threads.

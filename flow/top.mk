@@ -83,7 +83,7 @@ TOP_PDN := \
 .PHONY: bumps
 bumps:
 	$(PYTHON) scripts/bumps.py --out signoff/cpr_top.bumps.toml --width 846.504 --height 309.42 \
-	  --mesh-width 1.6 --mesh-spacing 15.9 --mesh-pitch 35 --m8-offset 8.75 --m9-offset 8.75
+	  --mesh-width 1.6 --mesh-spacing 15.9 --mesh-pitch 35 --m8-offset 8.75 --m9-offset 8.75 --def build/top/final.def
 
 # placement
 TOP_PLACE := \

@@ -170,21 +170,36 @@ partition read -18.3 ps of setup, as sign-off did. The final stage's report
 had read +44 ps from the same SPEF, because it timed with the extraction's
 own annotation; ``finish.tcl`` now reads the SPEF back for each corner too.
 
-The first ECO route stripped only the nets of new, resized or moved cells.
-The router then laid every net afresh over the old wires::
+The first ECO route (``tributary-eco-1``) stripped only the nets of new,
+resized or moved cells. The router then laid every net afresh over the old
+wires::
 
    Completing 30% with 819624 violations.
 
 so the stage now strips every signal wire and routes all nets from their
-guides, which takes as long as the first detailed route.
+guides, which takes as long as the first detailed route (43 minutes on 8
+threads). The next two runs (``tributary-eco-2`` and ``-3``) routed to no
+violation and then stopped on the open-net check::
 
-==========================  ===========  ============
-ECO step (tributary-eco-2)  before       after
-==========================  ===========  ============
-setup, SS                   -18.3 ps     +5.2 ps (15 cells resized, 11 of them to a faster Vt)
-hold, 10 ps margin          -15.0 ps     met (235 hold buffers)
-SRAM clock buffers          0            8
-==========================  ===========  ============
+   [WARNING ODB-0232] Net sram_clknet_014976 is not routed.
+
+Six of the eight new SRAM clock nets had no guides: they were made before
+``global_route -start_incremental`` and so were never marked for the
+incremental route. The stage now opens the incremental route before its
+first edit, and writes its database ahead of the check.
+
+=============================  ===========  ============
+``tributary-eco-4``            before       after
+=============================  ===========  ============
+setup, SS, extracted           -18.3 ps     +5.2 ps (15 cells resized, 11 of them to a faster Vt)
+hold, 10 ps margin             -15.0 ps     met (235 hold buffers)
+SRAM clock buffers             0            8
+router violations              0            0 (5 iterations)
+=============================  ===========  ============
+
+The repair figures are the ECO's own, on the extracted wires before it
+routes again; the sign-off figures of the result are in
+``runs/signoff_tributary.txt``.
 
 Top, second pass
 ----------------

@@ -79,3 +79,38 @@ split with the credit would have moved them.
 
 The partition was routed, and its ECO stage was run, with the starting
 budgets. Its final stage and its sign-off run use the new ones.
+
+After: flat-after
+-----------------
+
+The same run on the same top (``top-flow-5``) over the partition after its
+ECO stage (``tributary-eco-4``), whose final stage and sign-off
+(``sig-tributary-2``) use the new budgets. Worst slack in ps:
+
+================  ==========  =========  =========
+instance          SS setup    SS hold    FF hold
+================  ==========  =========  =========
+u_tributary_n0    -4.8        9.0        -19.5
+u_tributary_n1    -4.8        24.5       -19.5
+u_tributary_n2    -4.8        23.4       -19.5
+u_tributary_n3    -4.8        20.6       -19.5
+u_tributary_s0    -4.8        -37.2      -35.5
+u_tributary_s1    -4.8        24.5       -19.5
+u_tributary_s2    -38.8       23.9       -19.5
+u_tributary_s3    -4.8        20.5       -19.5
+top               -20.8       -144.9     -114.3
+================  ==========  =========  =========
+
+Inside every instance the setup miss fell from -18.3 to -4.8 ps, and the
+FF hold miss of -19.5 ps is the ECO's own (SRAM write data into bank 0,
+whose clock now comes from its own buffer, and which the ECO timed without
+the new net's parasitics). Across the pins the outputs of
+``u_tributary_s0`` into the station registers lost about 22 ps of hold at
+FF (-14.0 to -35.5 ps): the top was placed and routed against the
+partition's views from before the ECO, and its hold buffers were not
+repaired again. The scan inputs' hop into ``u_tributary_s2`` and the
+equalizer inputs are unchanged, since the top is the same.
+
+The flat slack of a layout does not depend on the budgets; what the
+rebudget changed is the split given above, and the partition's own
+sign-off, which now counts its ports from the new budgets.

@@ -1,16 +1,32 @@
 name,figure,value
+cpr_top,bench_lanes,6
+cpr_top,bench_symbols_per_cycle,6
+cpr_top,cell_area_um2,3935.23
+cpr_top,core_area_um2,260745
+cpr_top,die_area_um2,261925
+cpr_top,excepted_endpoints,1420
+cpr_top,exceptions,16
+cpr_top,hold_slack_ns,-0.145823
+cpr_top,lane_occupancy,1
+cpr_top,max_delays_ns,10.888
+cpr_top,period_ns,0.888
+cpr_top,power_mw,24.8587
+cpr_top,setup_slack_ns,-0.020765
+cpr_top,synth_cells,11185
+cpr_top,timed_endpoints,18080
+cpr_top,wire_length_um,743561
 cpr_tributary,bench_lanes,6
 cpr_tributary,bench_symbols_per_cycle,6
-cpr_tributary,cell_area_um2,9603.18
+cpr_tributary,cell_area_um2,9622.76
 cpr_tributary,core_area_um2,24333.4
 cpr_tributary,die_area_um2,24760.3
 cpr_tributary,excepted_endpoints,0
 cpr_tributary,exceptions,4
-cpr_tributary,hold_slack_ns,-0.003541
+cpr_tributary,hold_slack_ns,-0.019502
 cpr_tributary,lane_occupancy,1
 cpr_tributary,period_ns,0.888
-cpr_tributary,power_mw,71.8571
-cpr_tributary,setup_slack_ns,-0.018322
+cpr_tributary,power_mw,71.9537
+cpr_tributary,setup_slack_ns,-0.004841
 cpr_tributary,synth_cells,72005
 cpr_tributary,timed_endpoints,26244
-cpr_tributary,wire_length_um,378474
+cpr_tributary,wire_length_um,378650

@@ -32,3 +32,17 @@ ci-2,both,4_1_global_place,,,,,,,33e3f82,clean clone: .ci/run 11 passed 0 failed
 top-route-1,top,7_route,,,,,64,,57d06ed,stopped at iteration 57: 31 to 98 violations at the south pins under the M7 straps since iteration 17; late iterations up to 10 min
 top-route-2,top,final,,,,,65,,01a423e,eight detailed-route iterations: 6682 to 65 violations at the south pins; GDS with the partition merged; 24976 cells; SLVT 6.5%
 sig-top-timing-1,top,signoff,-0.399,,-0.151,,,,88678e0,layout and timing groups only: slack (scan-in hops, equalizer hold), structure (scan_out drivers), electrical (57 slow pins) fail; placement grid macros crossings corners parasitics pass
+tributary-eco-1,tributary,8_eco,,,,,,,7558385,ECO route with only the touched nets stripped: the router laid every net over the old wires (819624 violations at 30% of iteration 0); stopped
+tributary-eco-3,tributary,8_eco,,,,,0,,b778833,routed to 0 violations but six SRAM clock nets had no guides (made before global_route -start_incremental); database kept as 8_eco_open.odb
+tributary-eco-4,tributary,8_eco,0.005,,0.010,,0,,88b3062,8 SRAM clock buffers; 15 cells resized; 235 hold buffers; 0 violations in 5 iterations (43 min on 8 threads); slack figures are the ECO's own before it routes again
+top-flow-3,top,6_grt,-0.181,,,,,,7558385,hold repair of the equalizer inputs: 10232 hold buffers (4746 in the west fence); scan-in hops -181 ps to chain heads at the die's ends; global route stopped in overflow iterations
+top-flow-4,top,6_grt,-0.091,,,21410,,,328ec71,top flops after the partitions in each chain; 10259 hold buffers; global route overflow 21410 (3 iterations) all at x < 40 um in the west fence; stopped
+top-flow-5,top,final,-0.021,-0.027,-0.016,0,89,,4bb5812,equalizer hold left to sign-off; pins on M5; 2368 + 759 hold buffers; 89 router violations after 8 iterations in the east alignment fence; flow's final report
+flat-before,both,flat,-0.040,,-0.145,,,,72aff18,top-flow-5 over signoff-tributary-1 on 8 instances; rebudget: data inputs 0.716 to 0.667 (min 13 to 29 ps), outputs 0.666 to 0.487 (min -34 to -37 ps)
+sig-tributary-2,tributary,signoff,-0.005,-0.010,-0.020,,0,9623,88b3062,SIGNOFF OPEN: 25 passed; open rtl slack clocks; clock slew 88 ps on 2 pins; ir 0.32%; power 72.0 mW; flat budgets
+sig-top-1,top,signoff,-0.021,,-0.146,,89,3935,88b3062,SIGNOFF FAIL: 20 passed; structure (stale pending row) routing ir drc lvs slack clocks electrical levels fail; V6 spacing 57964 markers from the grid's M6-M7 vias
+sig-top-ir-1,top,signoff,,,,,,,88b3062,ir with bumps on the routed straps: VDD 3.43% and VSS 2.72% against 2%
+flat-after,both,flat,-0.039,,-0.145,,,,88b3062,top-flow-5 over tributary-eco-4; inside -4.8 ps setup and -19.5 ps FF hold in every instance; s0 outputs -35.5 ps FF hold
+scan-final-1,both,final,,,,,,,88b3062,scan_flush: partition 8 of 8 chains (11 s), top 9 of 9 chains (1327 s) on the final netlists
+targets-3,both,final,,,,,,,88b3062,make targets: 6 of 8; utilization 55.2% and combined drop 3.75% and 3.03% miss; port registers 42.1 ps at most
+ci-3,both,4_1_global_place,,,,,,,88b3062,clean clone: .ci/run 11 passed 0 failed

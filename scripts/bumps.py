@@ -2,6 +2,34 @@
 # Top-level bump sources for the drop analysis
 
 import argparse
+import re
+import sys
+
+
+# Centre lines of the M9 (vertical) and M8 (horizontal) straps of each
+# supply in a DEF, in um. The grid generator counts the mesh from the die's
+# far edges, so the straps do not sit where the pitch alone puts them.
+def read_straps(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    straps = {}
+    for entry in re.split(r"\n\s*- ", section)[1:]:
+        net = entry.split()[0]
+        if net not in ("VDD", "VSS"):
+            continue
+        found = {"M8": set(), "M9": set()}
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"(M8|M9) \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", entry):
+            if layer == "M9" and x1 in (x0, "*"):
+                found["M9"].add(int(x0) / units)
+            elif layer == "M8" and y1 in (y0, "*"):
+                found["M8"].add(int(y0) / units)
+        straps[net] = {layer: sorted(values) for layer, values in found.items()}
+    for net in ("VDD", "VSS"):
+        if net not in straps:
+            sys.exit(f"bumps.py: FAIL {path} has no special net {net}")
+    return straps
 
 
 def main():
@@ -14,6 +42,7 @@ def main():
     parser.add_argument("--mesh-pitch", type=float, required=True)
     parser.add_argument("--m8-offset", type=float, required=True)
     parser.add_argument("--m9-offset", type=float, required=True)
+    parser.add_argument("--def", dest="def_file", help="routed top DEF: bumps on its straps")
     args = parser.parse_args()
 
     # One bump of each rail where an M9 strap of its net crosses an M8 strap
@@ -27,17 +56,24 @@ def main():
         "",
         "[power]",
     ]
+    straps = read_straps(args.def_file) if args.def_file else None
     for index, net in enumerate(("VDD", "VSS")):
-        xs = []
-        x = args.m9_offset + index * step + half
-        while x + half <= args.width:
-            xs.append(x)
-            x += args.mesh_pitch
-        ys = []
-        y = args.m8_offset + index * step + half
-        while y + half <= args.height:
-            ys.append(y)
-            y += args.mesh_pitch
+        if straps:
+            xs = straps[net]["M9"]
+            ys = straps[net]["M8"]
+            if not xs or not ys:
+                sys.exit(f"bumps.py: FAIL {args.def_file} has no M8 or M9 strap of {net}")
+        else:
+            xs = []
+            x = args.m9_offset + index * step + half
+            while x + half <= args.width:
+                xs.append(x)
+                x += args.mesh_pitch
+            ys = []
+            y = args.m8_offset + index * step + half
+            while y + half <= args.height:
+                ys.append(y)
+                y += args.mesh_pitch
         points = [f'["M9", {x:.3f}, {y:.3f}]' for y in ys for x in xs]
         print(f"bumps.py: {net}: {len(xs)} x {len(ys)} = {len(points)} bumps")
         lines.append(f"sources.{net} = [")

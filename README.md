@@ -13,11 +13,12 @@ clock.
 
 ![Routed top level](runs/top_final.png)
 
-Both levels have been taken through clock trees, routing, fill and GDS. The
-partition has had a whole run of the sign-off command in both modes, and
-the top a run of its layout and timing groups only. Neither level is
-signed off: every miss is listed in `signoff/pending` with its figure and
-cause, and summarized under Status below.
+Both levels have been taken through clock trees, routing, fill and GDS,
+and each has had a whole run of the sign-off command in both modes. Neither
+level is signed off: the partition ends SIGNOFF OPEN with three checks on
+its pending list, and the top ends SIGNOFF FAIL. Every miss is listed in
+`signoff/pending` with its figure and cause, and summarized under Status
+below.
 
 ## Targets and results
 
@@ -29,27 +30,26 @@ Liberty views, and `make flat-timing` times both levels together.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition setup -18.3 ps on 12 endpoints; top -399 ps on 6 scan-in hops | signoff-tributary-1, sig-top-timing-1 |
-| hold, both modes | no negative slack at any corner | partition -3.5 ps on 2 scan-in endpoints; top -151 ps on 1,054 equalizer inputs (R2-3) | signoff-tributary-1, sig-top-timing-1 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition setup -4.8 ps on 4 endpoints; top -20.8 ps on 2 endpoints; flat -38.8 ps (scan inputs into u_tributary_s2) | sig-tributary-2, sig-top-1, flat-after |
+| hold, both modes | no negative slack at any corner | partition -19.5 ps on 5 SRAM write-data endpoints at FF; top -146 ps on 1,040 equalizer inputs (R2-3) | sig-tributary-2, sig-top-1 |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst, 5ce8150 |
-| tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | signoff-tributary-1 |
-| partition cells | about 30,000 (limit 60,000 at synthesis) | 72,005 at synthesis (65,735 logic) | signoff-tributary-1, bf383de |
-| top cells | about 12,000 (limit 24,000) | 11,185 at synthesis, 24,976 routed | top-synth, top-route-2 |
+| tributary rate | one symbol per lane and cycle (occupancy at least 0.99) | 6 symbols a cycle, occupancy 1.00 | sig-tributary-2 |
+| partition cells | about 30,000 (limit 60,000 at synthesis) | 72,005 at synthesis | sig-tributary-2 |
+| top cells | about 12,000 (limit 24,000) | 11,185 at synthesis, 24,938 routed | sig-top-1, make targets |
 | partition outline | about 1.6:1, long edge on the spine | 197.64 x 125.28 um, 1.58:1 | make targets |
-| starting utilization | 53% | 55.2% (miss, listed) | make targets, tributary floorplan |
-| SLVT share | at most 35% at each level | partition 20.0%, top 6.5% (final databases) | make targets |
+| starting utilization | 53% | 55.2% (miss, listed) | make targets |
+| SLVT share | at most 35% at each level | partition 19.9%, top 6.5% | make targets |
 | channels between partitions | at most 10 um | 9.72 um | make targets |
-| partition routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | signoff routing |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38%, top not yet run | signoff ir, make targets |
-| partition power | about 100 mW expected | 71.9 mW on the workload (SRAMs 38.2 mW) | signoff-tributary-1 |
-| port register skew | within 30 ps of the mean arrival | partition 22.6 ps; top not yet run | signoff clocks |
-| clock slew | at most 60 ps at TT | partition 118 ps on 58 pins (miss, listed); top not yet run | signoff clocks |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32% and 0.31%; top 3.43% (VDD) and 2.72% (VSS); together 3.75% and 3.03% (misses) | sig-tributary-2, sig-top-ir-1, make targets |
+| partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-2 |
+| port register skew | 5% of the period (44.4 ps) at the sign-off corners | partition met; top 74 ps at SS (17 of 1,560 registers over); flat 42.1 ps at most in every instance | sig-tributary-2, sig-top-1, make targets |
+| clock slew | at most 60 ps at TT | partition 88 ps on 2 pins; top 191 ps on 283 pins | sig-tributary-2, sig-top-1 |
 | partition half latency | constant, equal in all instances | 265 edges, checked every half | partition bench |
-| top half latency | equal in all eight tributaries | 269 edges in all eight, 8 halves each | scripts/check_latency.py |
+| top half latency | equal in all eight tributaries | 269 edges in all eight, 8 halves each | make targets |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | signoff coverage |
-| mutants | 26 of 30 and 14 of 20 caught | partition 30 and 19, top 27 and 17 | signoff mutants |
-| scan | every chain shifts on the final netlists | partition: all 8 chains shift; top: the placed netlists shift, the final one is not yet run | make scan-flush |
-| DRC, LVS, routing | clean | partition clean; top not yet run | signoff drc, lvs, routing |
+| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-2, sig-top-1 |
+| scan | every chain shifts on the final netlists | partition 8 of 8, top 9 of 9 chains | make scan-flush (scan-final-1) |
+| DRC, LVS, routing | clean | partition clean; top 89 router violations and 6 shorts at the east alignment fence | sig-tributary-2, sig-top-1 |
 
 ## Documents
 
@@ -96,8 +96,10 @@ of it.
 ## Build
 
 - `make tributary`: the partition from synthesis through floorplan, power
-  grid, placement with scan, clock tree, global and detailed route, fill
-  and GDS, then the floorplan check.
+  grid, placement with scan, clock tree, global and detailed route, the
+  ECO stage on the routed database (SRAM clock buffers, sizing and hold
+  repair on extracted timing, then a new route), fill and GDS, then the
+  floorplan check.
 - `make top`: the top with the partition as a black box, from its abstract
   and timing views (one corner a session), through the same stages to GDS,
   and the layout pictures.
@@ -123,33 +125,40 @@ commit message.
 Closed:
 
 - Both levels go from RTL to GDS with the project's own flow, one script a
-  stage: scan insertion with nine top chains, clock trees (the partition's
-  SRAMs hung on register leaves, the top's tree balanced to each
-  partition's pin and insertion), global and detailed routing, fill, GDS,
-  and the partition's abstract and Liberty views, one corner a session.
-- The partition's whole sign-off run in both modes (signoff-tributary-1): 25
-  checks pass, among them drc, lvs, routing, ir (0.38%), power (71.9 mW),
-  equiv, gatesim, crossings, coverage and mutants.
-- The project's own checks: `make targets` (utilization, aspect, channels,
-  SLVT share, combined drop, equal latency), `make scan-flush` (every chain
-  of the final netlists), `make flat-timing` and the rebudget mode of
-  scripts/budget.py, each seen to fail on a bad input (tests/README.rst).
+  stage, and each has had a whole sign-off run in both modes:
+  `sig-tributary-2` (SIGNOFF OPEN, 25 checks pass, among them drc, lvs,
+  routing, ir, power, equiv, gatesim, crossings, coverage and mutants) and
+  `sig-top-1` (SIGNOFF FAIL; the checks that fail are listed below and in
+  `signoff/pending`). Its `structure` check failed only on a pending row
+  for the scan-out drivers that the run found fixed; the row is removed. The top's drop was run again with bumps on its
+  routed straps (`sig-top-ir-1`), because the first bump plan missed them.
+- Flat timing of all eight contexts, before and after, and the one
+  rebudget of the partition's ports (runs/flat_timing.rst,
+  constraints/budgets_flat.json). The partition's final stage and sign-off
+  use the new budgets.
+- The project's own checks: `make targets` (6 of 8 met, runs/targets.txt),
+  `make scan-flush` on both final netlists (8 and 9 chains shift), and
+  `make flat-timing`, each seen to fail on a bad input (tests/README.rst).
 - Coverage at both levels is in CI, mutants pass at both levels, and every
   review finding has its test or run (doc/design_review.rst).
+- CI on a clean clone: 11 passed, 0 failed (ci-3, 88b3062).
 
 Open (each in `signoff/pending`, with figure, cause and run):
 
-- Partition sign-off misses: setup -18.3 ps on 12 lane endpoints, hold
-  -3.5 ps on two scan-in endpoints, clock slew 118 ps on 58 pins of the leaf
-  that carries four SRAMs, and one address register renamed by synthesis
-  that the `rtl` check pairs with the wrong bit. No ECO has been run.
+- Partition: setup -4.8 ps on 4 lane endpoints, hold -19.5 ps at FF on
+  bank 0's SRAM write data, clock slew 88 ps on 2 pins, and the `rtl`
+  check's pairing of a register that synthesis merged and renamed.
 - Starting utilization 55.2% against 53%.
-- The top is routed to GDS (top-route-2, 65 router violations left at its
-  eight-iteration limit, all at the south edge, where the AHB-Lite, scan
-  and fabric clock pins lie on M7 under the top's M7 straps; moving them
-  onto M5 is the fix). Its whole sign-off run in both modes has not been
-  made, so the combined drop and the top's clock figures are not measured. Flat timing across both levels and the one
-  rebudget need the top's final netlist and parasitics.
-- R2-3: the west capture registers are clocked about 50 ps after the mean
-  arrival, and the equalizer inputs miss hold; the flow leaves that hold
-  to sign-off.
+- Top: the equalizer inputs miss hold by up to 146 ps (R2-3). The top's
+  tree spreads its port registers (74 ps of port skew, 191 ps of clock
+  slew at TT on 283 pins), and repairing the equalizer hold in the flow
+  overflowed global routing at the west end.
+- Top: 89 router violations and 6 shorts in the east alignment fence after
+  the eight-iteration route limit; setup -20.8 ps on two counter paths;
+  20 pins over the slew limit; drop 3.43% and 2.72% against 2%, so the two
+  levels together exceed 3%.
+- The top was placed and routed against the partition's views from before
+  its ECO stage, and signed off with the views after it; a clean `make`
+  builds the top against the later views. The partition's stages up to
+  detailed routing were built with the starting budgets, and its ECO stage
+  too; `make` now builds them with the flat budgets.
