@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-# partition share of the 3% drop per rail
-ir_drop_pct = 1.0
+# partition share of the 3% drop per rail; the top has the other 2.4%
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -35,3 +35,10 @@ max = 8
 figure = "lane_occupancy"
 value = "bench_symbols_per_cycle / bench_lanes"
 min = 0.99
+
+# outline at 53% starting utilization of the frozen netlist (cells and SRAMs),
+# 1.6:1, within about 1.5 points of utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25000
+max = 26600
