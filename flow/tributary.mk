@@ -31,6 +31,7 @@ TRIBUTARY_SYNTH := \
   RTL_FILES='$(TRIBUTARY_RTL)' \
   SYNTH_VT='LVT RVT SLVT' \
   SYNTH_ARGS=-booth \
+  KEEP_REGISTERS='u_input_turn.g_bank*.address' \
   SYNTH_EXTRA_MAPS=$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
   ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
   CLOCK_PERIOD_PS=888 \
@@ -41,10 +42,10 @@ TRIBUTARY_SYNTH := \
   BUFFER_CELL='BUFx2_ASAP7_75t_L A Y'
 
 # floorplan
-TRIBUTARY_WIDTH := 197.64
+TRIBUTARY_WIDTH := 201.258
 TRIBUTARY_FLOORPLAN := \
   CORE_WIDTH=$(TRIBUTARY_WIDTH) \
-  CORE_HEIGHT=123.12 \
+  CORE_HEIGHT=125.28 \
   CORE_MARGIN=1.08 \
   UTILIZATION=0.53 \
   MACRO_LEFS=$(PLATFORM_DIR)/lef/$(TRIBUTARY_SRAM).lef \
@@ -89,11 +90,13 @@ TRIBUTARY_CTS := \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
   CTS_CLUSTER_SIZE=24 \
   CTS_CLUSTER_DIAMETER=30 \
+  SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL \
   HOLD_MARGIN=10
 
 # routing
 TRIBUTARY_ROUTE := \
   HOLD_MARGIN=10 \
+  SETUP_MARGIN=10 \
   ROUTE_ADJUSTMENT=0.25 \
   ROUTE_ADJUSTMENT_M2=0.4 \
   ROUTE_SEED=42 \
@@ -202,10 +205,9 @@ $(TRIBUTARY)/7_route.hash: $(TRIBUTARY)/6_grt.odb FORCE
 $(TRIBUTARY)/7_route.odb: $(TRIBUTARY)/7_route.hash
 	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE)) flow/common/detail_route.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/7_route.log
 
-# ECO on the routed database: SRAM clock buffers, then sizing and hold repair on extracted timing
+# ECO on the routed database: sizing and hold repair on extracted timing
 TRIBUTARY_ECO := \
-  SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL \
-  ECO_SETUP_MARGIN=5
+  ECO_SETUP_MARGIN=15
 
 $(TRIBUTARY)/8_eco.hash: $(TRIBUTARY)/7_route.odb FORCE
 	$(call content_stamp,$< flow/tributary/eco.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_ROUTE) $(TRIBUTARY_ECO))

@@ -126,7 +126,6 @@ module cpr_input_turn
   // bank pins, registered: writes in even cycles, reads in odd cycles
   logic       bank_enable [8];
   logic       bank_write;
-  logic [7:0] bank_address [8];
   logic       write_next;
   logic [7:0] write_address_next;
   logic [31:0] bank_words [8];
@@ -144,6 +143,7 @@ module cpr_input_turn
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [2:0] read_lane;
+    logic [7:0] address;
     logic [31:0] read_word;
 
     assign read_lane = 3'(b) - read_slot[4:2];
@@ -158,11 +158,13 @@ module cpr_input_turn
       end
     end
 
+    // Each bank has its own address register beside its pin channel; synthesis
+    // keeps the copies (flow/common/synth.tcl, KEEP_REGISTERS).
     always_ff @(posedge clk) begin
       if (!even_cycle) begin
-        bank_address[b] <= write_address_next;
+        address <= write_address_next;
       end else begin
-        bank_address[b] <= {read_half_now, read_lane, read_slot[1:0], read_slot[6:5]};
+        address <= {read_half_now, read_lane, read_slot[1:0], read_slot[6:5]};
       end
     end
 
@@ -170,7 +172,7 @@ module cpr_input_turn
       .clk         (clk),
       .chip_enable (bank_enable[b]),
       .write_enable(bank_write),
-      .address     (bank_address[b]),
+      .address     (address),
       .write_data  (write_words[b]),
       .read_data   (read_word)
     );

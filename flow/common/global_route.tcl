@@ -18,7 +18,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
-repair_timing -setup -repair_tns 100
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt

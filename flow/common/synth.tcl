@@ -40,7 +40,18 @@ set synth_args {}
 foreach map $::env(SYNTH_EXTRA_MAPS) {
   lappend synth_args -extra-map $map
 }
-synth -top $design -flatten -noabc {*}$::env(SYNTH_ARGS) {*}$synth_args
+synth -top $design -flatten -noabc {*}$::env(SYNTH_ARGS) {*}$synth_args -run begin:coarse
+
+# Keep register copies that the RTL makes for placement. Without keep,
+# opt_merge folds copies with equal next state into one register.
+yosys proc
+yosys flatten
+foreach pattern [expr {[info exists ::env(KEEP_REGISTERS)] ? $::env(KEEP_REGISTERS) : ""}] {
+  select -assert-min 1 w:$pattern %ci1 t:\$*dff* %i
+  select -count w:$pattern %ci1 t:\$*dff* %i
+  setattr -set keep 1 w:$pattern %ci1 t:\$*dff* %i
+}
+synth -top $design -flatten -noabc {*}$::env(SYNTH_ARGS) {*}$synth_args -run coarse:
 opt -purge
 
 # name each flip-flop after the register it holds

@@ -16,8 +16,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# hang each SRAM on the nearest leaf buffer of its clock
+# Hang each SRAM on the nearest leaf of its clock, through a buffer of its
+# own at the leaf buffers' level, and move the registers left on branching
+# nets down to a leaf.
+lower_branch_sinks $block
 attach_macro_clocks $block $srams
+buffer_macro_clocks $block $::env(SRAM_MASTER) $::env(SRAM_CLOCK_BUFFER)
 detailed_placement
 
 # Read the SDC again with the tree in place, so that the port budgets count

@@ -27,32 +27,6 @@ foreach inst [$block getInsts] {
 # clock nets in tributary-eco-3).
 global_route -start_incremental
 
-# Move the SRAMs' clock pins off each register leaf onto a buffer of their
-# own beside the leaf's driver. Each pin loads 25 fF, and the leaves that the
-# tree step hung up to three SRAMs on reached 118 ps of clock slew at TT.
-set sram_pins {}
-foreach sram [get_cells -filter "ref_name == $::env(SRAM_MASTER)"] {
-  set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
-  dict lappend sram_pins [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set sram_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {leaf pins} $sram_pins {
-  set driver [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "eco: $leaf has [llength $driver] drivers"
-  }
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins \
-    -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clkbuf_$sram_buffers -net_name sram_clknet_$sram_buffers
-  puts "eco: [llength $pins] SRAM clock pins of $leaf on sram_clkbuf_$sram_buffers"
-  incr sram_buffers
-}
-if {$sram_buffers == 0} {
-  error "eco: no SRAM clock pin found"
-}
-
 # repair what the extracted timing shows, sizes first
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
@@ -89,3 +63,12 @@ if {![design_is_routed -verbose]} {
   file rename -force $stage/8_eco.odb $stage/8_eco_open.odb
   error "the ECO route left nets unrouted"
 }
+
+# time the result again on its own extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage/8_eco_final.spef
+read_spef -corner slow $stage/8_eco_final.spef
+read_spef -corner fast $stage/8_eco_final.spef
+puts "eco: rerouted setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/8_eco_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/8_eco_hold.txt

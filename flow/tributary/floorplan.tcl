@@ -157,4 +157,12 @@ foreach {label value} [list \
 }
 close $report
 
+# Stop when the outline no longer gives the planned utilization, so that a
+# grown netlist is met by a new outline and not by a denser core.
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {abs($utilization - $::env(UTILIZATION)) > 0.01} {
+  error [format "utilization %.4f is more than a point off %.2f: set the core to %s x %s um" \
+    $utilization $::env(UTILIZATION) $wanted_width $wanted_height]
+}
+
 write_db $::env(STAGE_DIR)/2_floorplan.odb
