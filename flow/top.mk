@@ -36,17 +36,16 @@ TOP_SYNTH := \
   TIELO_CELL='TIELOx1_ASAP7_75t_L L' \
   BUFFER_CELL='BUFx2_ASAP7_75t_L A Y'
 
-# The partition's abstract comes from its own database once that has a power
-# grid, and from its planned outline until then. Its timing views need it placed.
+# The partition's abstract and timing views come from its final database, a
+# real prerequisite, so that a clean checkout builds the partition first and
+# no top stage reads views from an earlier partition stage.
 TOP_VIEWS := build/tributary/views
-TOP_PARTITION_DB := $(firstword $(wildcard build/tributary/final.odb build/tributary/6_grt.odb build/tributary/4_place.odb build/tributary/3_pdn.odb))
-TOP_PARTITION_PLACED := $(firstword $(wildcard build/tributary/final.odb build/tributary/6_grt.odb build/tributary/4_place.odb))
-TOP_PARTITION_TREE := $(if $(filter %final.odb %6_grt.odb,$(TOP_PARTITION_PLACED)),1,0)
-TOP_PARTITION_SPEF := $(if $(filter %final.odb,$(TOP_PARTITION_PLACED)),build/tributary/final.spef)
+TOP_PARTITION_DB := build/tributary/final.odb
+TOP_PARTITION_SPEF := build/tributary/final.spef
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
-TOP_PARTITION_LEF := $(if $(TOP_PARTITION_DB),$(TOP_VIEWS)/cpr_tributary.lef,$(TOP_PROVISIONAL)/cpr_tributary.lef)
-TOP_PARTITION_VIEWS := $(if $(TOP_PARTITION_PLACED),$(TOP_VIEWS)/cpr_tributary_slow.lib $(TOP_VIEWS)/cpr_tributary_fast.lib $(TOP_VIEWS)/cpr_tributary_typical.lib)
-TOP_PARTITION_LIBS := $(if $(TOP_PARTITION_PLACED),slow $(TOP_VIEWS)/cpr_tributary_slow.lib fast $(TOP_VIEWS)/cpr_tributary_fast.lib)
+TOP_PARTITION_LEF := $(TOP_VIEWS)/cpr_tributary.lef
+TOP_PARTITION_VIEWS := $(TOP_VIEWS)/cpr_tributary_slow.lib $(TOP_VIEWS)/cpr_tributary_fast.lib $(TOP_VIEWS)/cpr_tributary_typical.lib
+TOP_PARTITION_LIBS := slow $(TOP_VIEWS)/cpr_tributary_slow.lib fast $(TOP_VIEWS)/cpr_tributary_fast.lib
 
 # The provisional outline is the planned height and the width of the partition's pin file.
 TOP_PROVISIONAL_SETTINGS = \
@@ -93,6 +92,12 @@ TOP_PLACE := \
 # clock tree
 TOP_CTS := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  PARTITION_LATENCY=$(TOP_VIEWS)/cpr_tributary_slow.latency \
+  TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL \
+  TRUNK_PITCH=70 \
+  PARTITION_TAP_BUFFER=BUFx24_ASAP7_75t_SL \
+  DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
+  DELAY_STEP=18 \
   CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
   CTS_CLUSTER_SIZE=24 \
@@ -164,9 +169,9 @@ $(TOP_PROVISIONAL)/cpr_tributary.lef: $(TOP_PROVISIONAL)/abstract.hash
 	env $(TOP_COMMON) $(TOP_PROVISIONAL_SETTINGS) ABSTRACT_SOURCE= PORTS_FILE=$(TOP_PROVISIONAL)/cpr_tributary_ports.v ABSTRACT_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
 
-# Abstract and timing views of the partition's own database. The database is
-# hashed but not a prerequisite, so that the top never reruns the partition flow.
-$(TOP_VIEWS)/abstract.hash: FORCE
+# Abstract and timing views of the partition's final database, each corner in
+# a session of its own
+$(TOP_VIEWS)/abstract.hash: $(TOP_PARTITION_DB) FORCE
 	$(call content_stamp,$(TOP_PARTITION_DB) flow/top/abstract.tcl,)
 
 $(TOP_VIEWS)/cpr_tributary.lef: $(TOP_VIEWS)/abstract.hash
@@ -174,13 +179,16 @@ $(TOP_VIEWS)/cpr_tributary.lef: $(TOP_VIEWS)/abstract.hash
 	env $(TOP_COMMON) ABSTRACT_SOURCE=$(TOP_PARTITION_DB) ABSTRACT_LEF=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
 
-$(TOP_VIEWS)/timing.hash: FORCE
-	$(call content_stamp,$(TOP_PARTITION_PLACED) $(TOP_PARTITION_SPEF) flow/top/timing_model.tcl constraints/cpr_tributary_func.sdc constraints/cpr_tributary_budgets.tcl,)
+$(TOP_VIEWS)/timing.hash: $(TOP_PARTITION_DB) FORCE
+	$(call content_stamp,$(TOP_PARTITION_DB) $(TOP_PARTITION_SPEF) flow/top/timing_model.tcl constraints/cpr_tributary_func.sdc constraints/cpr_tributary_budgets.tcl,)
+
+$(TOP_VIEWS)/cpr_tributary_%.latency: $(TOP_VIEWS)/cpr_tributary_%.lib
+	@test -s $@
 
 $(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
 	@mkdir -p $(TOP_LOGS)
 	env $(TOP_COMMON) SDC_FILE=constraints/cpr_tributary_func.sdc MACRO_LIBS=$(TOP_SRAM_LIB) \
-	  PARTITION_DB=$(TOP_PARTITION_PLACED) PARTITION_SPEF=$(TOP_PARTITION_SPEF) PARTITION_TREE=$(TOP_PARTITION_TREE) \
+	  PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_SPEF=$(TOP_PARTITION_SPEF) PARTITION_TREE=1 \
 	  CORNER=$* TIMING_MODEL=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/timing_model.tcl 2>&1 | tee $(TOP_LOGS)/timing_model_$*.log
 
@@ -209,8 +217,8 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 # clock trunk and trees, hold repair and port budgets from the built tree
 TOP_TIMED_INPUTS := $(TOP_PARTITION_VIEWS) flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS)
 
-$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb FORCE
-	$(call content_stamp,$< flow/top/cts.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb $(TOP_VIEWS)/cpr_tributary_slow.latency FORCE
+	$(call content_stamp,$< flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/fences.tcl $(TOP_VIEWS)/cpr_tributary_slow.latency $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
