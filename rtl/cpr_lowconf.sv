@@ -13,6 +13,8 @@ module cpr_lowconf (
 
   logic [2:0]  threshold_local;
   logic        rst_local_n;
+  logic        low_valid_q;
+  logic [15:0] low_q;
   logic [4:0]  low_bits;
   logic [4:0]  increment_q;
   logic [32:0] sum;
@@ -30,11 +32,21 @@ module cpr_lowconf (
     rst_local_n <= rst_n;
   end
 
+  // Register each soft bit's low flag beside the east alignment registers,
+  // because the sum of sixteen flags does not reach a counter that far away
+  // in one cycle. The count then lags the beat by one more cycle.
+  always_ff @(posedge dsp_clk) begin
+    low_valid_q <= fec_valid;
+    for (int i = 0; i < 16; i++) begin
+      low_q[i] <= is_low(fec_data[4*i +: 4], threshold_local);
+    end
+  end
+
   // count the soft bits at or below the threshold
   always_comb begin
     low_bits = '0;
     for (int i = 0; i < 16; i++) begin
-      low_bits = low_bits + {4'd0, is_low(fec_data[4*i +: 4], threshold_local)};
+      low_bits = low_bits + {4'd0, low_q[i]};
     end
   end
 
@@ -42,7 +54,7 @@ module cpr_lowconf (
   always_ff @(posedge dsp_clk) begin
     if (!rst_local_n) begin
       increment_q <= '0;
-    end else if (fec_valid) begin
+    end else if (low_valid_q) begin
       increment_q <= low_bits;
     end else begin
       increment_q <= '0;
