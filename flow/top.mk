@@ -61,7 +61,8 @@ TOP_PROVISIONAL_SETTINGS = \
 TOP_FLOORPLAN := \
   PARTITION_LEF=$(TOP_PARTITION_LEF) \
   SPINE_FILE=$(TOP_DIR)/spine.tcl \
-  END_UTILIZATION=0.5 \
+  END_UTILIZATION=0.4 \
+  PIN_SPREAD=20 \
   CHANNEL_MAX=10 \
   MACRO_HALO=1.08 \
   TAP_DISTANCE=25
@@ -87,6 +88,8 @@ bumps:
 # placement
 TOP_PLACE := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  HOP_PITCH=100 \
+  HOP_BUFFER=BUFx8_ASAP7_75t_SL \
   PLACE_DENSITY=0.6
 
 # clock tree
@@ -111,7 +114,8 @@ TOP_ROUTE := \
   ROUTE_ADJUSTMENT=0.25 \
   ROUTE_ADJUSTMENT_M2=0.4 \
   ROUTE_SEED=42 \
-  ROUTE_END_ITERATION=8
+  ROUTE_END_ITERATION=64 \
+  SLEW_MARGIN=20
 
 # fill and stream out, with the partition's own layout
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/tributary/final.gds
@@ -209,7 +213,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
-	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/fences.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
+	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/hops.tcl flow/top/fences.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call TOP_OPENROAD,$(TOP_PLACE)) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log

@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 # repair with global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_design
+repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

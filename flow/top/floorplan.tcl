@@ -245,8 +245,12 @@ proc place_edge_pins {pins x y0 y1} {
   }
   puts "floorplan: $count pins on [llength $slots] tracks at x = [um $x]"
 }
-place_edge_pins $west_pins 0 $spine_bottom $spine_top
-place_edge_pins $east_pins $width $spine_bottom $spine_top
+# Spread the edge pins a little beyond the spine's height into the end
+# regions beside the partitions, so that pin access does not crowd the fences
+# (72 of the 89 router violations of top-flow-5 sat in the east fence).
+set pin_spread [ord::microns_to_dbu $::env(PIN_SPREAD)]
+place_edge_pins $west_pins 0 [expr {$spine_bottom - $pin_spread}] [expr {$spine_top + $pin_spread}]
+place_edge_pins $east_pins $width [expr {$spine_bottom - $pin_spread}] [expr {$spine_top + $pin_spread}]
 
 # The AHB, fabric clock and scan pins sit under the central channel of the south row.
 set channel_left [expr {$margin_x + $end_width + 2 * $column_pitch - $channel}]

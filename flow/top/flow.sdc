@@ -12,11 +12,3 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 # scan input at the functional period, since its case analysis holds scan_en
 # at 0 but leaves the SI checks in place (sig-top-timing-1 failed six
 # scan_in hops that the flow had relaxed).
-
-# The west capture registers spread over 100 ps about the mean arrival that
-# the equalizer budget counts from, so every input needs about 100 ps of hold
-# buffers. Repaired here, the 4,800 buffers that this took overflowed global
-# routing at the west end (top-flow-4). The flow leaves that hold to sign-off,
-# where it is listed (design review R2-3).
-set_false_path -hold -from [get_ports {eq_*}]
-

@@ -22,9 +22,17 @@ buffer_ports -inputs -outputs
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture
 fence_port_paths {fec_*} east_align
+# Buffer every long hop into a partition's input along its way, up the channel
+# and then along the spine, because no repeater can stand over a partition and
+# repair_design left the scan-in hop to u_tributary_s2 at 432 ps of slew.
+source flow/top/hops.tcl
+buffer_partition_hops $::env(HOP_PITCH) $::env(HOP_BUFFER)
+
 # Cap wire length as well, because the partitions' views set no slew limit on
 # their pins and a bare 600 um hop between two of them was left unbuffered.
-repair_design -max_wire_length 150
+# Repair slew with margin, since routing adds to it (20 pins over the limit in
+# sig-top-1).
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 
 # Legalize with room to move repeaters that repair_design drops over a
 # partition, half a partition's height away from the nearest row.
