@@ -339,11 +339,21 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is recomputed from the first synthesis at six lanes
-(run ``tributary-synth-2``): 8,668 um2 of cells with scan flip-flops and taps
-and 4,213 um2 of SRAMs give a core of 197.64 by 123.12 um at 52.9% and a die
-of 197.64 by 125.28 um, an aspect of 1.58:1. The height is 232 row pairs, so
-the mirrored copies of the north row stay on the row grid. The north edge
+The partition outline is derived from the frozen netlist at 53% starting
+utilization and an aspect of 1.6:1, as the floorplan report computes it
+(run ``tributary-flow-6``). The netlist holds 9,149.0 um2 of cells with scan
+flip-flops and taps, and the twelve SRAMs take 4,213.4 um2, so the core needs
+13,362.4 / 0.53 = 25,212 um2. Its height is the square root of a sixteenth
+of that, 125.5 um, rounded to whole row pairs of 0.54 um (232 pairs, 125.28
+um), so that the mirrored copies of the north row stay on the row grid. The
+width is 25,212 / 125.28 = 201.25 um, rounded up to the site grid, 201.258
+um. With 1.08 um above and below the core for the outer rails, the die is
+201.258 by 127.44 um (25,648 um2, aspect 1.58:1), and the utilization at the
+floorplan is 53.00%. The floorplan stops when the utilization is more than a
+point off 53%, so a netlist that grows gets a new outline and not a denser
+core. The earlier outline of 197.64 by 125.28 um was kept from the first
+synthesis and reached 55.2% with the final netlist.
+The north edge
 faces the spine and carries every data and control pin in the spine
 stations' bit order (constraints/cpr_tributary.pins, written by
 scripts/pin_order.py): the input bits in the western part and the output
