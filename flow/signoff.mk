@@ -1,22 +1,78 @@
 # Hand-off views and sign-off of both levels
 
+# Every view that chip integration takes, of both levels, in one folder. The
+# sources default to this checkout's final databases; name other ones to
+# write the views of a finished build, e.g.
+#   make handoff HANDOFF_TRIBUTARY=/path/tributary HANDOFF_TOP=/path/top
 HANDOFF := build/handoff
+HANDOFF_TRIBUTARY ?= build/tributary
+HANDOFF_TRIBUTARY_VIEWS ?= $(HANDOFF_TRIBUTARY)/views
+HANDOFF_TOP ?= build/top
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_CONSTRAINTS := cpr_tributary_func.sdc cpr_tributary_shift.sdc cpr_tributary_budgets.tcl cpr_top_func.sdc cpr_top_shift.sdc
+
+HANDOFF_VIEWS := $(foreach level,cpr_tributary cpr_top,\
+  $(addprefix $(HANDOFF)/$(level),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
+  $(addprefix $(HANDOFF)/,$(HANDOFF_CONSTRAINTS))
 
 .PHONY: handoff signoff signoff-tributary signoff-top
 
-# every view that chip integration takes, for each level
-handoff: build/tributary/final.gds $(TOP_VIEWS)/cpr_tributary.lef $(TOP_PARTITION_VIEWS) build/top/final.gds
-	@mkdir -p $(HANDOFF)/cpr_tributary $(HANDOFF)/cpr_top
-	cp build/tributary/final.gds $(HANDOFF)/cpr_tributary/cpr_tributary.gds
-	cp $(TOP_VIEWS)/cpr_tributary.lef $(TOP_PARTITION_VIEWS) $(HANDOFF)/cpr_tributary/
-	cp build/tributary/final.v $(HANDOFF)/cpr_tributary/cpr_tributary.v
-	cp build/tributary/final.spef $(HANDOFF)/cpr_tributary/cpr_tributary.spef
-	cp constraints/cpr_tributary_func.sdc constraints/cpr_tributary_shift.sdc constraints/cpr_tributary_budgets.tcl $(HANDOFF)/cpr_tributary/
-	cp build/top/final.gds $(HANDOFF)/cpr_top/cpr_top.gds
-	cp build/top/final.v $(HANDOFF)/cpr_top/cpr_top.v
-	cp build/top/final.spef $(HANDOFF)/cpr_top/cpr_top.spef
-	cp constraints/cpr_top_func.sdc constraints/cpr_top_shift.sdc $(HANDOFF)/cpr_top/
-	@ls -l $(HANDOFF)/*
+handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+# partition views, as written by its flow
+$(HANDOFF)/cpr_tributary.gds: $(HANDOFF_TRIBUTARY)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cpr_tributary.v: $(HANDOFF_TRIBUTARY)/final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TRIBUTARY)/final.v $@
+
+$(HANDOFF)/cpr_tributary.spef: $(HANDOFF_TRIBUTARY)/final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TRIBUTARY)/final.spef $@
+
+$(HANDOFF)/cpr_tributary.lef: $(HANDOFF_TRIBUTARY_VIEWS)/cpr_tributary.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cpr_tributary_%.lib: $(HANDOFF_TRIBUTARY_VIEWS)/cpr_tributary_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# top layout with the partition merged in, netlist and parasitics
+$(HANDOFF)/cpr_top.gds: $(HANDOFF_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cpr_top.v: $(HANDOFF_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final.v $@
+
+$(HANDOFF)/cpr_top.spef: $(HANDOFF_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final.spef $@
+
+# top abstract from its final database
+$(HANDOFF)/cpr_top.lef: $(HANDOFF_TOP)/final.gds flow/top/abstract.tcl
+	@mkdir -p $(HANDOFF)/logs
+	env $(TOP_COMMON) ABSTRACT_DESIGN=cpr_top ABSTRACT_SOURCE=$(HANDOFF_TOP)/final.odb ABSTRACT_LEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/top/abstract.tcl 2>&1 | tee $(HANDOFF)/logs/abstract_top.log
+
+# Top timing views, one corner a session, over the partition's view of the same corner.
+$(HANDOFF)/cpr_top_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF)/cpr_tributary_%.lib flow/top/timing_model.tcl constraints/cpr_top_func.sdc
+	@mkdir -p $(HANDOFF)/logs
+	env $(TOP_COMMON) SDC_FILE=constraints/cpr_top_func.sdc MACRO_LIBS='$(TOP_SRAM_LIB) $(HANDOFF)/cpr_tributary_$*.lib' \
+	  PARTITION_DB=$(HANDOFF_TOP)/final.odb PARTITION_SPEF=$(HANDOFF_TOP)/final.spef PARTITION_TREE=1 \
+	  CORNER=$* TIMING_MODEL=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/top/timing_model.tcl 2>&1 | tee $(HANDOFF)/logs/timing_model_top_$*.log
+
+# constraint sets of both levels, with the budgets that the partition's SDCs source
+$(addprefix $(HANDOFF)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Both levels from the sources to GDS, the sign-off command on each, and the
 # project's own checks. The partition is signed off first, because the top's

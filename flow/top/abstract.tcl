@@ -1,5 +1,10 @@
-# Partition abstract
+# Abstract view
 set partition cpr_tributary
+
+# name the top for its own hand-off abstract
+if {[info exists ::env(ABSTRACT_DESIGN)]} {
+  set partition $::env(ABSTRACT_DESIGN)
+}
 set lef_out $::env(ABSTRACT_LEF)
 file mkdir [file dirname $lef_out]
 
@@ -65,11 +70,11 @@ if {[$block getName] ne $partition} {
   error "expected the block $partition, found [$block getName]"
 }
 
-# Stop on a partition without supply pins, because the top grid could not reach it.
+# Stop on a block without supply pins, because the grid above could not reach it.
 foreach net {VDD VSS} {
   set supply [$block findNet $net]
   if {$supply eq "NULL" || [llength [$supply getBTerms]] == 0} {
-    error "the partition has no $net pins"
+    error "$partition has no $net pins"
   }
 }
 
@@ -80,7 +85,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$unplaced > 0} {
-  error "$unplaced partition pins are not placed"
+  error "$unplaced pins of $partition are not placed"
 }
 
 write_abstract_lef -bloat_occupied_layers $lef_out

@@ -1,4 +1,4 @@
-# Partition timing view
+# Timing view
 # Load one corner alone, because with both loaded the fast view gets the slow
 # corner's clock-to-output.
 set corner $::env(CORNER)
@@ -47,5 +47,6 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -scene $corner -library_name cpr_tributary_$corner $::env(TIMING_MODEL)
+set design [[ord::get_db_block] getName]
+write_timing_model -scene $corner -library_name ${design}_$corner $::env(TIMING_MODEL)
 puts "timing model: $::env(TIMING_MODEL)"
