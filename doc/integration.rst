@@ -691,7 +691,7 @@ What was run
   wrote all 19 views in about 75 s, and ``scripts/check_handoff.py`` passed
   them, four Liberty views marked as estimates. The check failed on the same
   folder with ``cpr_top.spef`` removed, and with a view emptied and another
-  removed (runs/handoff.rst).
+  removed (the run record of the hand-off views).
 * The partition's typical view, written again with the changed timing view
   script, is identical to the one that sign-off used.
 * The tables of this document and the pin table of the interface description

@@ -46,3 +46,5 @@ flat-after,both,flat,-0.039,,-0.145,,,,88b3062,top-flow-5 over tributary-eco-4; 
 scan-final-1,both,final,,,,,,,88b3062,scan_flush: partition 8 of 8 chains (11 s), top 9 of 9 chains (1327 s) on the final netlists
 targets-3,both,final,,,,,,,88b3062,make targets: 6 of 8; utilization 55.2% and combined drop 3.75% and 3.03% miss; port registers 42.1 ps at most
 ci-3,both,4_1_global_place,,,,,,,88b3062,clean clone: .ci/run 11 passed 0 failed
+handoff-1,both,handoff,,,,,,,2d84993,make handoff on the final databases of sig-tributary-2 and sig-top-1: 19 views in 75 s; check_handoff PASS with 4 Liberty views marked as estimates; top LEF and Liberty new
+tributary-synth-hier-1,tributary,1_synth,,,,,,,4aaa6f0,make size-table: hierarchy kept; 74898 cells with 12 SRAMs (flat 72005); lanes 55469 (9245 each); 6268 flip-flops; 172 s

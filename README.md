@@ -51,6 +51,11 @@ Liberty views, and `make flat-timing` times both levels together.
 | scan | every chain shifts on the final netlists | partition 8 of 8, top 9 of 9 chains | make scan-flush (scan-final-1) |
 | DRC, LVS, routing | clean | partition clean; top 89 router violations and 6 shorts at the east alignment fence | sig-tributary-2, sig-top-1 |
 
+The partition's cells go mostly to its six lanes (55,469 of 74,898 in a
+synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
+635,386 cells against the estimated 252,000 (implementation plan, section
+Size; sig-tributary-2 and sig-top-1, before the new outline).
+
 ## Documents
 
 The documents are in `doc/`, in reStructuredText:
@@ -64,6 +69,9 @@ The documents are in `doc/`, in reStructuredText:
   each.
 - Kythnos-CPR flat timing: how both levels are timed together and how the
   partition's ports are rebudgeted from it.
+- Kythnos-CPR integration notes: the hand-off views, placement and
+  orientation of the eight instances, supplies and bumps, clock insertion,
+  port budgets and the constraint set, reset and scan, SRAM power.
 
 The run table and the records of the runs that decided something are in
 `runs/`, and the test plan, with every check of the project's own and each
@@ -103,8 +111,12 @@ of it.
 - `make top`: the top with the partition as a black box, from its abstract
   and timing views (one corner a session), through the same stages to GDS,
   and the layout pictures.
-- `make handoff`: every hand-off view of both levels under `build/handoff`:
-  GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC.
+- `make handoff`: every hand-off view of both levels in `build/handoff`
+  (GDS with the partition merged into the top, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF and SDC), listed and checked by `scripts/check_handoff.py`.
+- `make doc-tables`: the generated tables of the documents (pin order, cells
+  by unit, budgets, clock insertion and SRAM power) written again from the
+  build.
 - `make signoff`: both levels from a clean checkout to GDS, the sign-off
   command on each, `make targets` (the targets that the command does not
   measure), `make scan-flush` and `make flat-timing`. It fails if any step
