@@ -126,7 +126,8 @@ together).
 Clocks
 ------
 
-``dsp_clk`` enters each partition at one pin in the middle of its spine edge.
+``dsp_clk`` enters each partition at one pin of its spine edge, between the
+input and the output pins.
 The partition's tree is built and balanced inside it, and its Liberty views
 carry the insertion from that pin to the registers as the minimum and maximum
 clock tree path (rise and fall in the table). The partition's port budgets
