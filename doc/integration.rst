@@ -585,7 +585,7 @@ both read:
 * ``cpr_tributary_budgets.tcl``, the budget shares and minimum delays, which
   both SDCs source from their own folder, so keep the three files together.
 
-Both SDCs source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``)
+Both SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
 and take their port delays relative to ``at_mean_arrival dsp_clk``. Before
 the tree is built this is the clock itself. After it, the delays refer to the
 register nearest the mean arrival at every corner, so read the SDC once the

@@ -16,10 +16,15 @@ HANDOFF_VIEWS := $(foreach level,cpr_tributary cpr_top,\
   $(addprefix $(HANDOFF)/$(level),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
   $(addprefix $(HANDOFF)/,$(HANDOFF_CONSTRAINTS))
 
-.PHONY: handoff signoff signoff-tributary signoff-top
+.PHONY: handoff handoff-views signoff signoff-tributary signoff-top
 
-handoff: $(HANDOFF_VIEWS)
+# The views are made in a second make, because the partition's timing views
+# find its database when the makefiles are read.
+handoff: $(HANDOFF_TRIBUTARY)/final.gds $(HANDOFF_TOP)/final.gds
+	$(MAKE) --no-print-directory handoff-views
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+handoff-views: $(HANDOFF_VIEWS)
 
 # partition views, as written by its flow
 $(HANDOFF)/cpr_tributary.gds: $(HANDOFF_TRIBUTARY)/final.gds
