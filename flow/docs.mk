@@ -8,6 +8,7 @@ DOC_PARTITION_VIEWS ?= build/tributary/views
 DOC_PARTITION_NETLIST ?= build/tributary/final.v
 DOC_SIGNOFF ?= build/signoff
 DOC_SIGNOFF_RUNS ?= the latest sign-off runs
+DOC_FLAT_RUN ?= flat-before
 DOC_SIZE_DIR := build/size
 
 .PHONY: doc-tables pin-table size-table integration-tables
@@ -22,7 +23,7 @@ pin-table:
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --budgets constraints/budgets_flat.json \
 	  --report $(DOC_SIGNOFF)/cpr_tributary/report.json --power $(DOC_SIGNOFF)/cpr_tributary/power/instances.tsv \
-	  --views $(DOC_PARTITION_VIEWS) --runs '$(DOC_SIGNOFF_RUNS)' --doc doc/integration.rst
+	  --views $(DOC_PARTITION_VIEWS) --runs '$(DOC_SIGNOFF_RUNS)' --flat-run '$(DOC_FLAT_RUN)' --doc doc/integration.rst
 
 # cells by unit: the partition synthesized with its hierarchy kept, in the flow's settings
 size-table:

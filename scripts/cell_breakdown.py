@@ -197,7 +197,7 @@ def main():
         sources = "a synthesis with the hierarchy kept, the partition's final netlist and the sign-off reports of both levels"
         if args.runs:
             sources += f" ({args.runs})"
-        lines = [".. list-table::", "   :header-rows: 1", "   :widths: 55 15 15 15", "",
+        lines = ([f"These figures come from {args.runs}.", ""] if args.runs else []) + [".. list-table::", "   :header-rows: 1", "   :widths: 55 15 15 15", "",
                  "   * - Unit", "     - Cells", "     - Each", "     - Flip-flops"]
         for row in rows:
             lines += [f"   * - {row[0]}"] + [f"     - {cell}".rstrip() for cell in row[1:]]

@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import doc_section  # noqa: E402
@@ -124,6 +125,7 @@ def main():
     parser.add_argument("--power", required=True, help="power/instances.tsv of the same run")
     parser.add_argument("--views", required=True, help="folder of the partition's Liberty views")
     parser.add_argument("--runs", default="", help="the runs that the report and views come from")
+    parser.add_argument("--flat-run", default="", help="the flat timing run that the rebudget record comes from")
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
 
@@ -136,14 +138,19 @@ def main():
         report = json.load(handle)
     runs = f" ({args.runs})" if args.runs else ""
 
-    lines = table([11, 6, 16, 11, 11, 9, 9, 9, 9],
+    caption = []
+    if args.flat_run:
+        caption = textwrap.wrap(f"Every slack here splits the flat slack of run {args.flat_run}, once at the "
+                                "budgets before the rebudget and once at those after it.", 78) + [""]
+    lines = caption + table([11, 6, 16, 11, 11, 9, 9, 9, 9],
                   ["Group", "Check", "Instance", "Budget before (ps)", "Budget after (ps)", "Inside before",
                    "Outside before", "Inside after", "Outside after"], budget_rows(record))
     doc_section.replace(args.doc, "budgets", "scripts/integration_tables.py", "make integration-tables",
                         args.budgets, lines)
     print(f"integration_tables: budgets from {args.budgets}")
 
-    lines = table([10, 20, 20, 25, 25],
+    caption = [f"These figures come from {args.runs}.", ""] if args.runs else []
+    lines = caption + table([10, 20, 20, 25, 25],
                   ["Corner", "View, min clock tree path (ps)", "View, max clock tree path (ps)",
                    "Mean register arrival (ps)", "Farthest port register from the mean (ps)"],
                   clock_rows(report, args.views))
@@ -151,7 +158,7 @@ def main():
                         f"the partition's Liberty views and its sign-off report{runs}", lines)
     print(f"integration_tables: clocks from {args.report} and {args.views}")
 
-    lines = table([50, 50], ["Figure (estimate)", "Value"], power_rows(report, args.power))
+    lines = caption + table([50, 50], ["Figure (estimate)", "Value"], power_rows(report, args.power))
     doc_section.replace(args.doc, "sram-power", "scripts/integration_tables.py", "make integration-tables",
                         f"the partition's sign-off report{runs}", lines)
     print(f"integration_tables: SRAM power from {args.power}")
