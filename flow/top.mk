@@ -192,7 +192,7 @@ $(TOP_VIEWS)/cpr_tributary_%.latency: $(TOP_VIEWS)/cpr_tributary_%.lib
 $(TOP_VIEWS)/cpr_tributary_%.lib: $(TOP_VIEWS)/timing.hash
 	@mkdir -p $(TOP_LOGS)
 	env $(TOP_COMMON) SDC_FILE=constraints/cpr_tributary_func.sdc MACRO_LIBS=$(TOP_SRAM_LIB) \
-	  PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_SPEF=$(TOP_PARTITION_SPEF) PARTITION_TREE=1 \
+	  PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_SPEF=$(TOP_PARTITION_SPEF) PARTITION_TREE=1 PORT_INPUTS='in_* cfg_*' \
 	  CORNER=$* TIMING_MODEL=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/timing_model.tcl 2>&1 | tee $(TOP_LOGS)/timing_model_$*.log
 
