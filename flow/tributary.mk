@@ -207,7 +207,8 @@ $(TRIBUTARY)/7_route.odb: $(TRIBUTARY)/7_route.hash
 
 # ECO on the routed database: sizing and hold repair on extracted timing
 TRIBUTARY_ECO := \
-  ECO_SETUP_MARGIN=15
+  ECO_SETUP_MARGIN=15 \
+  ECO_KEEP_MARGIN=5
 
 $(TRIBUTARY)/8_eco.hash: $(TRIBUTARY)/7_route.odb FORCE
 	$(call content_stamp,$< flow/tributary/eco.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_ROUTE) $(TRIBUTARY_ECO))

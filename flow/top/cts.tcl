@@ -65,6 +65,10 @@ report_clock_groups $record "after balancing" $dsp_taps
 close $record
 detailed_placement
 
+# Read the SDC again, because the port budgets count from the registers' mean
+# arrival, which the delay buffers have just moved.
+source flow/common/constraints.tcl
+
 # repair hold at both corners, then setup
 estimate_parasitics -placement
 report_clock_skew

@@ -16,6 +16,15 @@ read_spef -corner slow $stage/8_eco_routed.spef
 read_spef -corner fast $stage/8_eco_routed.spef
 puts "eco: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
+# Keep the routed database when it meets both checks with the margin that
+# sign-off's own extraction may take back, since a repair routes every net again.
+set keep_margin [expr {[info exists ::env(ECO_KEEP_MARGIN)] ? $::env(ECO_KEEP_MARGIN) : 5}]
+if {[worst_slack -max] >= $keep_margin && [worst_slack -min] >= $keep_margin} {
+  puts "eco: nothing to repair, the routed database is kept"
+  write_db $stage/8_eco.odb
+  exit
+}
+
 # note each cell's master and place, to find what the ECO touches
 set before {}
 foreach inst [$block getInsts] {
