@@ -122,16 +122,19 @@ proc cell_area {insts} {
 # Take in every cell of the capture and alignment units as well: a valid
 # flip-flop whose output also feeds logic in the spine escaped the port
 # search and was placed 270 um from its pin.
-proc unit_cells {pattern} {
+proc unit_cells {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      lappend found $inst
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
     }
   }
   return $found
 }
-set west_flops [lsort -unique [concat [port_flops eq_*] [unit_cells *.u_west_capture.*]]]
+set west_flops [lsort -unique [concat [port_flops eq_*] [unit_cells {*.u_west_capture.* capture_valid*}]]]
 set east_flops [lsort -unique [concat [port_flops fec_*] [unit_cells *.u_east_align.*]]]
 set west_area [cell_area $west_flops]
 set east_area [cell_area $east_flops]
