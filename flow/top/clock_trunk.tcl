@@ -283,6 +283,18 @@ proc report_clock_groups {handle title trunk} {
     }
   }
   puts $handle [format "  trunk and tap inputs: slew %.1f" $trunk_slew]
+  set stations {}
+  dict for {name mean} $means {
+    if {[string match stations_* $name]} {
+      lappend stations $mean
+    }
+  }
+  set station_mean [expr {[tcl::mathop::+ {*}$stations] / [llength $stations]}]
+  foreach name {west_capture east_align} {
+    if {[dict exists $means $name]} {
+      puts $handle [format "  %s against the stations' mean: %+.1f" $name [expr {[dict get $means $name] - $station_mean}]]
+    }
+  }
   dict for {name mean} $means {
     if {[regexp {^stations_(\d)$} $name -> column] && [dict exists $means partition_$column]} {
       set target [expr {[dict get $means partition_$column] + $port_latency}]
@@ -294,11 +306,31 @@ proc report_clock_groups {handle title trunk} {
 
 # Pad each tap with delay buffers ahead of its tap buffer: the partition taps
 # to the latest partition pin, and the register groups to that pin plus the
-# partition's port-register latency. Returns how many buffers were added.
-proc balance_spine_taps {trunk port_latency} {
+# partition's port-register latency. The west capture and east alignment
+# registers stay EDGE_EARLY ahead of the stations: their port budgets count
+# from a register at the mean arrival, without reconvergence credit, so the
+# derate on the whole insertion falls on the equalizer inputs' hold, and the
+# outputs' clock-to-output covers the same lead. Returns how many buffers
+# were added.
+proc balance_spine_taps {trunk port_latency round} {
   set block [ord::get_db_block]
   set delay_buffer $::env(DELAY_BUFFER)
+
+  # the delay of one delay buffer, measured once some are in place
   set step $::env(DELAY_STEP)
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match *_delay_* [$inst getName]] && [llength $delays] < 50} {
+      set input [get_pins [$inst getName]/A]
+      set output [get_pins [$inst getName]/Y]
+      lappend delays [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    }
+  }
+  if {[llength $delays] > 0} {
+    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+
+  # targets from the latest partition pin as it stands now
   set means {}
   set latest 0.0
   dict for {name tap} [dict get $trunk taps] {
@@ -309,17 +341,23 @@ proc balance_spine_taps {trunk port_latency} {
       dict set means $name $most
     }
   }
+
+  # The first round adds most of what each tap needs and later rounds trim,
+  # because a delay buffer cannot be taken out again once it overshoots.
+  set share [expr {$round == 1 ? 0.8 : 1.0}]
   set added 0
   dict for {name tap} [dict get $trunk taps] {
     lassign $tap tap_net sinks x y
     if {[string match partition_* $name]} {
       set target $latest
+    } elseif {$name in {west_capture east_align}} {
+      set target [expr {$latest + $port_latency - $::env(EDGE_EARLY)}]
     } else {
       set target [expr {$latest + $port_latency}]
     }
     set need [expr {$target - [dict get $means $name]}]
-    set count [expr {int(floor($need / $step + 0.5))}]
-    puts [format "balance_spine_taps: %-16s %7.1f ps to go, %d delay buffers" $name $need [larger 0 $count]]
+    set count [expr {int(floor($share * $need / $step + 0.3))}]
+    puts [format "balance_spine_taps: %-16s %7.1f ps to go, %d delay buffers of %.1f ps" $name $need [larger 0 $count] $step]
     if {$count <= 0} {
       continue
     }

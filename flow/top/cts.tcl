@@ -54,7 +54,7 @@ set record [open $reports/5_cts_balance.txt w]
 report_clock_groups $record "before balancing" $dsp_taps
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  set added [balance_spine_taps $dsp_taps $port_latency]
+  set added [balance_spine_taps $dsp_taps $port_latency $round]
   puts "cts: balancing round $round added $added delay buffers"
   if {$added == 0} {
     break

@@ -136,8 +136,12 @@ proc unit_cells {patterns} {
 }
 set west_flops [lsort -unique [concat [port_flops eq_*] [unit_cells {*.u_west_capture.* capture_valid*}]]]
 set east_flops [lsort -unique [concat [port_flops fec_*] [unit_cells *.u_east_align.*]]]
-set west_area [cell_area $west_flops]
-set east_area [cell_area $east_flops]
+# Count the port buffer of every pin and the hold buffers that the clock-tree
+# stage expects on every input into the ends' area.
+set buffer [$db findMaster $::env(END_BUFFER)]
+set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
+set west_area [expr {[cell_area $west_flops] + [llength [get_ports eq_*]] * (1 + $::env(END_HOLD_BUFFERS)) * $buffer_area}]
+set east_area [expr {[cell_area $east_flops] + [llength [get_ports fec_*]] * $buffer_area}]
 set end_area [expr {max($west_area, $east_area)}]
 set end_width [expr {int(ceil(($end_area / ($spine_height * $::env(END_UTILIZATION))) / [um $grid])) * $grid}]
 puts [format "floorplan: port cells %.1f um2 west, %.1f um2 east, ends %.3f um wide" $west_area $east_area [um $end_width]]
