@@ -4,19 +4,23 @@
 module cpr_top_tb;
   import cpr_pkg::*;
 
-  localparam int MAX_OPS = 1024;
-  localparam int MAX_HALVES = 512;
-  localparam int MAX_DATA = 16384;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_OPS = 4096;
+  localparam int MAX_HALVES = 1024;
+  localparam int MAX_DATA = 65536;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_REPORTS = 12;
+  localparam int MAX_TRIBUTARY_HALVES = 256;
   localparam int TOP_LATENCY = 269;
   localparam real FAB_PERIOD_NS = 2.0;
+  localparam int MIN_RESET_DSP = 12;
+  localparam int MIN_RESET_FAB = 5;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEATS = 8'h01;
   localparam logic [7:0] OP_IDLE = 8'h02;
   localparam logic [7:0] OP_RESET_DSP = 8'h03;
   localparam logic [7:0] OP_SYNC = 8'h04;
+  localparam logic [7:0] OP_RESET_FAB_DSP = 8'h05;
   localparam logic [7:0] OP_WRITE = 8'h10;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_WAIT_STATUS = 8'h12;
@@ -33,6 +37,11 @@ module cpr_top_tb;
   localparam int BEFORE_WAIT = 0;
   localparam int BEFORE_IDLE = 1;
   localparam int BEFORE_BUSY = 2;
+  localparam int PLACE_NONE = 0;
+  localparam int PLACE_BEFORE_DSP = 1;
+  localparam int PLACE_AFTER_DSP = 2;
+  localparam int PLACE_BEFORE_FAB = 3;
+  localparam int PLACE_AFTER_FAB = 4;
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
 
@@ -113,6 +122,8 @@ module cpr_top_tb;
   bit          fab_done = 1'b0;
   int          dsp_hold = 0;
   bit          dsp_own = 1'b0;
+  int          fab_hold = 0;
+  bit          fab_own = 1'b0;
   int          forks_pending = 0;
   realtime     dsp_fall_time = -1000.0;
   int          progress = 0;
@@ -120,7 +131,7 @@ module cpr_top_tb;
   int          driven [8];
   int          driven_edge [8][MAX_BEATS];
   int          tributary_halves [8];
-  int          tributary_half [8][64];
+  int          tributary_half [8][MAX_TRIBUTARY_HALVES];
   int          position [8];
   int          half_start [8];
   longint      partial [8];
@@ -205,8 +216,20 @@ module cpr_top_tb;
       dsp_rst_n = 1'b1;
       dsp_own = 1'b0;
     end
+    if (fab_hold > 0) begin
+      fab_rst_n = 1'b0;
+      fab_own = 1'b1;
+      fab_hold--;
+    end else if (fab_own) begin
+      fab_rst_n = 1'b1;
+      fab_own = 1'b0;
+    end
     for (int t = 0; t < 8; t++) begin
       if (mask[t]) begin
+        if (driven[t] >= MAX_BEATS) begin
+          $display("BENCH FAIL more than %0d beats on tributary %0d", MAX_BEATS, t);
+          $finish;
+        end
         draw_beat(t, amplitude, noise_bits, beat);
         eq_data[128 * t +: 128] = beat;
         driven_edge[t][driven[t]] = dsp_edge + 1;
@@ -236,6 +259,9 @@ module cpr_top_tb;
         end
         OP_RESET_DSP: begin
           dsp_hold = int'(op[127:96]);
+        end
+        OP_RESET_FAB_DSP: begin
+          fab_hold = int'(op[127:96]);
         end
         OP_SYNC: begin
           eq_valid = '0;
@@ -441,10 +467,12 @@ module cpr_top_tb;
     end
   endtask
 
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value);
-    while (forks_pending > 0) @(negedge fab_clk);
-    repeat (4) @(negedge fab_clk);
-    fab_aligned = 1'b1;
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input bit at_once);
+    if (!at_once) begin
+      while (forks_pending > 0) @(negedge fab_clk);
+      repeat (4) @(negedge fab_clk);
+      fab_aligned = 1'b1;
+    end
     for (int poll = 0; poll < 400; poll++) begin
       group_ops[0] = {OP_READ, 20'h0, STATUS_ADDRESS, 96'h0};
       ahb_run(1);
@@ -457,10 +485,43 @@ module cpr_top_tb;
   // resets started by the fabric program run beside it
   int pulse_delay = 0;
   int pulse_length = 0;
+  int pulse_place = 0;
   bit pulse_go = 1'b0;
   int fab_reset_delay = 0;
   int fab_reset_cycles = 0;
+  int fab_reset_place = 0;
   bit fab_reset_go = 1'b0;
+
+  // Move a reset change from a falling edge of dsp_clk to 1 ps before or after
+  // a rising edge of either clock. Zero-delay simulation has no setup window,
+  // so the two sides of an edge stand for the two ways a synchronizer resolves.
+  task automatic place_change(input int place);
+    case (place)
+      PLACE_BEFORE_DSP: #(period_ns / 2.0 - 0.001);
+      PLACE_AFTER_DSP: begin
+        @(posedge dsp_clk);
+        #0.001;
+      end
+      PLACE_BEFORE_FAB: begin
+        @(posedge fab_clk);
+        #(FAB_PERIOD_NS - 0.001);
+      end
+      PLACE_AFTER_FAB: begin
+        @(posedge fab_clk);
+        #0.001;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // hold a placed reset for whole periods of the clock it is placed on
+  task automatic hold_placed(input int place, input int dsp_periods, input int fab_periods);
+    if (place == PLACE_BEFORE_FAB || place == PLACE_AFTER_FAB) begin
+      #(fab_periods * FAB_PERIOD_NS);
+    end else begin
+      #(dsp_periods * period_ns);
+    end
+  endtask
 
   initial begin
     forever begin
@@ -468,23 +529,34 @@ module cpr_top_tb;
       if (pulse_go) begin
         pulse_go = 1'b0;
         repeat (pulse_delay) @(negedge dsp_clk);
+        place_change(pulse_place);
         dsp_rst_n = 1'b0;
         dsp_fall_time = $realtime;
-        repeat (pulse_length) @(negedge dsp_clk);
+        if (pulse_place == PLACE_NONE) begin
+          repeat (pulse_length) @(negedge dsp_clk);
+        end else begin
+          hold_placed(pulse_place, pulse_length, MIN_RESET_FAB);
+        end
         dsp_rst_n = 1'b1;
         forks_pending--;
       end
     end
   end
 
+  // A forked fabric reset is timed in ns, because it starts between fab_clk edges.
   initial begin
     forever begin
       @(negedge dsp_clk);
       if (fab_reset_go) begin
         fab_reset_go = 1'b0;
         repeat (fab_reset_delay) @(negedge dsp_clk);
+        place_change(fab_reset_place);
         fab_rst_n = 1'b0;
-        repeat (fab_reset_cycles) @(negedge fab_clk);
+        if (fab_reset_place == PLACE_NONE) begin
+          #(fab_reset_cycles * FAB_PERIOD_NS);
+        end else begin
+          hold_placed(fab_reset_place, MIN_RESET_DSP, fab_reset_cycles);
+        end
         fab_rst_n = 1'b1;
         forks_pending--;
       end
@@ -515,7 +587,7 @@ module cpr_top_tb;
           index += count;
         end
         OP_WAIT_STATUS: begin
-          wait_status(op[127:96], op[95:64]);
+          wait_status(op[127:96], op[95:64], op[32]);
           index++;
         end
         OP_WAIT_FAB: begin
@@ -533,6 +605,7 @@ module cpr_top_tb;
             forks_pending++;
             fab_reset_delay = int'(op[63:32]);
             fab_reset_cycles = int'(op[127:96]);
+            fab_reset_place = int'(op[31:0]);
             fab_reset_go = 1'b1;
           end else begin
             if (!fab_aligned) @(negedge fab_clk);
@@ -547,6 +620,7 @@ module cpr_top_tb;
           forks_pending++;
           pulse_delay = int'(op[127:96]);
           pulse_length = int'(op[95:64]);
+          pulse_place = int'(op[63:32]);
           pulse_go = 1'b1;
           index++;
         end
@@ -679,6 +753,10 @@ module cpr_top_tb;
     if (half_count > 0) $readmemh({folder, "/halves.hex"}, halves, 0, half_count - 1);
     if (beat_count > 0) $readmemh({folder, "/data.hex"}, beats, 0, beat_count - 1);
     for (int i = 0; i < half_count; i++) begin
+      if (tributary_halves[halves[i][103:96]] >= MAX_TRIBUTARY_HALVES) begin
+        $display("BENCH FAIL %s has more halves on one tributary than the bench", folder);
+        $finish;
+      end
       tributary_half[halves[i][103:96]][tributary_halves[halves[i][103:96]]] = i;
       tributary_halves[halves[i][103:96]]++;
     end

@@ -20,6 +20,7 @@ OP_BEATS = 0x01
 OP_IDLE = 0x02
 OP_RESET_DSP = 0x03
 OP_SYNC = 0x04
+OP_RESET_FAB_DSP = 0x05
 
 # operations of the fabric program
 OP_WRITE = 0x10
@@ -47,6 +48,22 @@ BEFORE_WAIT = 0 << 16
 BEFORE_IDLE = 1 << 16
 BEFORE_BUSY = 2 << 16
 SEQUENTIAL = 1 << 18
+
+# where a forked reset changes: at a falling edge of dsp_clk, or 1 ps before
+# or after a rising edge of dsp_clk or fab_clk
+PLACE_NONE = 0
+PLACE_BEFORE_DSP = 1
+PLACE_AFTER_DSP = 2
+PLACE_BEFORE_FAB = 3
+PLACE_AFTER_FAB = 4
+PLACES = (PLACE_NONE, PLACE_BEFORE_DSP, PLACE_AFTER_DSP, PLACE_BEFORE_FAB, PLACE_AFTER_FAB)
+
+# sizes of the bench's tables
+BENCH_OPS = 4096
+BENCH_HALVES = 1024
+BENCH_DATA = 65536
+BENCH_BEATS = 16384
+BENCH_TRIBUTARY_HALVES = 256
 
 DSP_RESET_EDGES = 12
 FAB_RESET_CYCLES = 5
@@ -112,6 +129,9 @@ class TopRun:
         self.segment_config = None
         self.segment_traffic = False
         self.reset_windows = []
+        self.fab_windows = []
+        self.exact_changes = []
+        self.count_unknown = [False] * 8
         self.pending_dsp_reset = None
         self.pending_fab_reset = False
         self.pending_pulses = 0
@@ -141,10 +161,17 @@ class TopRun:
         return False
 
     def _counting(self, fec_edge):
-        for start, end in self.reset_windows:
+        for start, end in self.reset_windows + self.fab_windows:
             if start <= fec_edge <= end + 2:
                 return False
         return True
+
+    def _near_fab_reset(self, fec_edge):
+        """Whether a fec_ beat is too close to a fabric reset for an exact count."""
+        for start, end in self.fab_windows:
+            if start - 4 <= fec_edge <= end + 6:
+                return True
+        return False
 
     def _edge(self, mask, amplitude=0, noise_bits=0):
         edge = self.edge
@@ -163,20 +190,30 @@ class TopRun:
             halves = tributary.halves_done
             out_valid, out_data, overflow = tributary.step(rst_n, valid, data, forget, shift, 0)
             self.overflow[t] |= overflow
-            if tributary.halves_done != halves and self.switch_low is not None:
+            if tributary.halves_done != halves and self.switch_low is not None \
+                    and self.segment_config != self._config_before(edge):
                 assert not (self.switch_low - 60 < edge < self.switch_high + 60), \
                     f"{self.name}: a half ends too close to a configuration change"
             if out_valid:
                 self._record(t, tributary.last_tag, out_data, edge)
-                if self._counting(edge + 4):
+                if self._near_fab_reset(edge + 4):
+                    self.count_unknown[t] = True
+                elif self._counting(edge + 4):
                     self.counters[t] = min(cm.COUNTER_MAX,
                                            self.counters[t] + cm.low_confidence(out_data, threshold))
         self.edge += 1
 
+    def _config_before(self, edge):
+        config = self.config
+        for start, value in self.exact_changes:
+            if edge >= start:
+                config = value
+        return config
+
     def _config_at(self, edge):
         if self.switch_low is not None and edge >= self.switch_low:
             return self.segment_config
-        return self.config
+        return self._config_before(edge)
 
     def _config_change(self, low, high, control):
         """Register a configuration change between DSP edges low and high of
@@ -265,6 +302,57 @@ class TopRun:
         self.counters = [0] * 8
         self._config_change(self.edge, self.edge + length + 60, self.control)
 
+    def program_fab_reset(self, length=DSP_RESET_EDGES):
+        """Fabric reset from the DSP program, falling before the next beat.
+
+        The synchronizer of dsp_clk samples it low at that beat's edge a, so
+        the DSP configuration holds the reset values from edge a + 2, and a
+        half whose last beat is sampled at a + 3 or later uses them. The
+        counters are cleared as by a DSP reset, and the data path runs on."""
+        self.dsp_ops.append((OP_RESET_FAB_DSP, length, 0, 0, 0))
+        self.fab_windows.append((self.edge, self.edge + length))
+        self.exact_changes.append((self.edge + 3, decode_control(CONTROL_RESET)))
+        self.control = CONTROL_RESET
+        self.counters = [0] * 8
+
+    def forced_beats(self, count, mask=0xFF, amplitude=90, noise_bits=5):
+        """Beats on every edge, whether or not the input rule allows them."""
+        self.segment_traffic = True
+        parameters = amplitude | (noise_bits << 8)
+        for _ in range(count):
+            self._emit(OP_BEATS, mask, parameters)
+            self._edge(mask, amplitude, noise_bits)
+
+    def ragged(self, count, rng, mask=0xFF, busy=0.8, longest=6, amplitude=90, noise_bits=5):
+        sent = 0
+        while sent < count:
+            if rng.random() < busy:
+                self.beats(1, mask, amplitude, noise_bits)
+                sent += 1
+            else:
+                self.idle(rng.randint(1, longest))
+
+    def window_drops(self, t, clear_on_reset=True):
+        """Beats of tributary t that the input rule drops, with or without a
+        DSP reset emptying the partition's window."""
+        accepted = []
+        drops = 0
+        for edge in self.offered[t]:
+            in_reset = False
+            for start, end in self.reset_windows:
+                if start + 2 <= edge <= end + 1:
+                    in_reset = True
+                    if clear_on_reset:
+                        accepted = []
+            if in_reset:
+                continue
+            accepted = [e for e in accepted if e > edge - 256]
+            if len(accepted) < self.half_beats:
+                accepted.append(edge)
+            else:
+                drops += 1
+        return drops
+
     # fabric side
 
     def write(self, address, data, flags=WAIT_NONE):
@@ -288,16 +376,20 @@ class TopRun:
 
     def read_counter(self, t, flags=RESP_OKAY):
         assert not self.segment_traffic, "counter read while traffic runs"
-        self.read(LOWCONF + 4 * t, self.counters[t], 0xFFFFFFFF, flags)
+        mask = 0 if self.count_unknown[t] else 0xFFFFFFFF
+        self.read(LOWCONF + 4 * t, self.counters[t], mask, flags)
         if (flags & 3) != RESP_ERROR:
             self.counters[t] = 0
+            self.count_unknown[t] = False
 
     def read_counters(self):
         for t in range(8):
             self.read_counter(t)
 
-    def wait_status(self, mask, value):
-        self.fab_ops.append((OP_WAIT_STATUS, mask, value, 0, 0))
+    def wait_status(self, mask, value, at_once=False):
+        """Poll STATUS until it matches, after the forked resets have ended
+        and four more cycles, or at once."""
+        self.fab_ops.append((OP_WAIT_STATUS, mask, value, 1 if at_once else 0, 0))
         self.fab_estimate += 12
 
     def settle(self):
@@ -311,20 +403,21 @@ class TopRun:
         self.fab_ops.append((OP_WAIT_DSP, edges, 0, 0, 0))
         self.fab_estimate += edges * DSP_PERIOD / FAB_PERIOD
 
-    def fab_reset(self, cycles=FAB_RESET_CYCLES, delay=None):
-        """Fabric reset, blocking, or forked after delay DSP edges."""
+    def fab_reset(self, cycles=FAB_RESET_CYCLES, delay=None, place=PLACE_NONE):
+        """Fabric reset, blocking, or forked after delay DSP edges and placed
+        as place says."""
         if delay is None:
             self.fab_ops.append((OP_RESET_FAB, cycles, 0, 0, 0))
         else:
-            self.fab_ops.append((OP_RESET_FAB, cycles, 1, delay, 0))
+            self.fab_ops.append((OP_RESET_FAB, cycles, 1, delay, place))
         self.control = CONTROL_RESET
         self._fab_change(CONTROL_RESET, transfer=cycles + 16)
         self.fab_estimate += cycles + 4
         self.pending_fab_reset = True
 
-    def dsp_pulse(self, delay, length=DSP_RESET_EDGES):
+    def dsp_pulse(self, delay, length=DSP_RESET_EDGES, place=PLACE_NONE):
         """DSP reset from the fabric program, for sweeps with the DSP side idle."""
-        self.fab_ops.append((OP_PULSE_DSP, delay, length, 0, 0))
+        self.fab_ops.append((OP_PULSE_DSP, delay, length, place, 0))
         self.pending_pulses += 1
 
     def dsp_ops_since_sync(self):
@@ -347,6 +440,7 @@ class TopRun:
         if self.pending_fab_reset and not self.segment_traffic:
             self.counters = [0] * 8
         self.config = decode_control(self.control)
+        self.exact_changes = []
         self.pending_fab_reset = False
         self.pending_pulses = 0
         self.switch_low = None
@@ -373,6 +467,13 @@ class TopRun:
         for half in self.halves:
             records.append((half["tributary"], half["last"], len(data), len(half["beats"])))
             data.extend(half["beats"])
+        assert len(self.dsp_ops) <= BENCH_OPS and len(self.fab_ops) <= BENCH_OPS, \
+            f"{self.name}: more operations than the bench holds"
+        assert len(records) <= BENCH_HALVES and len(data) <= BENCH_DATA, \
+            f"{self.name}: more halves or beats than the bench holds"
+        assert max(self.driven) <= BENCH_BEATS, f"{self.name}: too many beats on one tributary"
+        assert all(sum(1 for half in self.halves if half["tributary"] == t) <= BENCH_TRIBUTARY_HALVES
+                   for t in range(8)), f"{self.name}: too many halves on one tributary"
         header = [self.seed_word(t) for t in range(8)]
         header += [self.figure[0], self.figure[1], self.aligned, len(records),
                    len(data), self.phase_ps]
@@ -538,12 +639,12 @@ def run_both_resets():
 def run_read_reset_sweep():
     run = new_run("read_reset_sweep", 6, 250)
     run.sync()
-    offsets = list(range(-12, 27, 3))
     kinds = ("dsp", "fab", "both")
     step = 0
-    for offset in offsets:
-        for kind in kinds:
+    for offset in range(-12, 25):
+        for kind_index, kind in enumerate(kinds):
             t = step % 8
+            place = PLACES[(offset + kind_index) % len(PLACES)]
             step += 1
             run.half(mask=1 << t, amplitude=85, noise_bits=6)
             run.drain()
@@ -551,12 +652,12 @@ def run_read_reset_sweep():
             count = run.counters[t]
             run.counters = [0] * 8
 
-            # reset at the offset from the read's address phase
+            # reset at the offset from the read's address phase, each edge placed in turn
             flags = RESP_EITHER
             if kind in ("dsp", "both"):
-                run.dsp_pulse(max(offset, 0))
+                run.dsp_pulse(max(offset, 0), place=place)
             if kind in ("fab", "both"):
-                run.fab_reset(delay=max(offset, 0))
+                run.fab_reset(delay=max(offset, 0), place=place)
                 flags |= OR_ZERO
             if offset < 0:
                 run.dsp_wait(-offset)
@@ -573,15 +674,16 @@ def run_config_reset_sweep():
     run.sync()
     kinds = ("dsp", "fab", "both")
     step = 0
-    for offset in range(0, 27, 2):
-        for kind in kinds:
+    for offset in range(0, 27):
+        for kind_index, kind in enumerate(kinds):
             value = control_word((7 * step + 3) % 32, step % 8, (3 * step + 1) % 8)
+            place = PLACES[(offset + kind_index) % len(PLACES)]
             step += 1
             run.write(CONTROL, value)
             if kind in ("dsp", "both"):
-                run.dsp_pulse(offset)
+                run.dsp_pulse(offset, place=place)
             if kind in ("fab", "both"):
-                run.fab_reset(delay=offset)
+                run.fab_reset(delay=offset, place=place)
             run.settle()
             run.read_control()
             run.sync()
