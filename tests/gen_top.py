@@ -803,6 +803,30 @@ def run_overflow():
     run.read(STATUS, STATUS_ACTIVE, 0x3FF)
     run.read_counters()
     run.sync()
+
+    # an illegal beat on every other tributary, each flag held until its own bit is written
+    others = 0xFF & ~(1 << 3)
+    drops = [tributary.drops for tributary in run.tributaries]
+    run.half(mask=others, amplitude=90, noise_bits=5)
+    for t in range(8):
+        if (others >> t) & 1:
+            run.illegal_beat(t)
+    run.half(mask=others, amplitude=90, noise_bits=5)
+    run.drain()
+    run.sync()
+    expected = 0
+    for t, tributary in enumerate(run.tributaries):
+        expected |= (tributary.drops > drops[t]) << t
+    assert expected == others
+    for clear in (0x0F, 0x30, 0xC0):
+        run.read(STATUS, STATUS_ACTIVE | expected, 0x3FF)
+        run.write(STATUS, clear)
+        run.settle()
+        run.fab_wait(4)
+        expected &= ~clear
+    run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+    run.read_counters()
+    run.sync()
     return run
 
 
