@@ -766,7 +766,8 @@ def run_counter_sum():
 
 def run_config_change():
     run = new_run("config_change", 10, 1777)
-    settings = [(24, 0, 2, 100), (31, 3, 0, 30), (0, 7, 7, 10), (12, 2, 5, 50), (31, 0, 4, 120)]
+    settings = [(24, 0, 2, 100), (31, 3, 0, 30), (0, 7, 7, 10), (12, 2, 5, 50), (31, 0, 4, 120),
+                (19, 7, 6, 12)]
     for forget, shift, threshold, amplitude in settings:
         run.sync()
         run.write(CONTROL, control_word(forget, shift, threshold))
