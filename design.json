@@ -69,7 +69,8 @@
       "+test=ahb_back_to_back",
       "+test=counter_sum",
       "+test=config_change",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=reset_traffic"
     ],
     "timescale": "1ns/1ps"
   },

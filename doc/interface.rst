@@ -505,7 +505,8 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Let ``r`` be the first ``fab_clk`` edge at which the synchronizer samples
-``fab_rst_n`` high.
+``fab_rst_n`` high, and ``f`` the first ``dsp_clk`` edge at which the
+synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +524,10 @@ Let ``r`` be the first ``fab_clk`` edge at which the synchronizer samples
        resend below is complete. The overflow flags stay as the partitions
        hold them.
    * - DSP configuration
-     - Returns to the reset values during the reset, which the partitions
-       apply from their next half. After the reset the fabric side sends
-       ``CONTROL`` again, which changes nothing.
+     - Returns to the reset values at edge ``f + 2``. A half whose last
+       ``eq_`` beat is sampled at edge ``f + 3`` or later uses them, and an
+       earlier half keeps the values it had. After the reset the fabric side
+       sends ``CONTROL`` again, which changes nothing.
    * - Counters
      - Cleared. Beats driven on ``fec_`` within about three ``dsp_clk``
        cycles of the reset's start or end in the DSP domain may or may not

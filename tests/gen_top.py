@@ -1,6 +1,7 @@
 """Top-level case generator"""
 
 import os
+import random
 
 from model import cpr_model as cm
 
@@ -305,9 +306,9 @@ class TopRun:
     def program_fab_reset(self, length=DSP_RESET_EDGES):
         """Fabric reset from the DSP program, falling before the next beat.
 
-        The synchronizer of dsp_clk samples it low at that beat's edge a, so
-        the DSP configuration holds the reset values from edge a + 2, and a
-        half whose last beat is sampled at a + 3 or later uses them. The
+        The synchronizer of dsp_clk samples it low at that beat's edge f, so
+        the DSP configuration holds the reset values from edge f + 2, and a
+        half whose last beat is sampled at f + 3 or later uses them. The
         counters are cleared as by a DSP reset, and the data path runs on."""
         self.dsp_ops.append((OP_RESET_FAB_DSP, length, 0, 0, 0))
         self.fab_windows.append((self.edge, self.edge + length))
@@ -831,9 +832,103 @@ def run_overflow():
     return run
 
 
+def run_reset_traffic():
+    run = new_run("reset_traffic", 12, 1290)
+    run.sync()
+
+    # DSP reset with the windows three quarters full and beats on every edge
+    # through it; the whole half from edge b + 2 on keeps the input rule only
+    # because the reset empties the partitions' windows
+    run.beats(run.half_beats - 40, amplitude=95, noise_bits=5)
+    run.dsp_reset()
+    run.forced_beats(DSP_RESET_EDGES + 2 + run.half_beats, amplitude=95, noise_bits=5)
+    for t in range(8):
+        assert run.window_drops(t, clear_on_reset=False) > run.window_drops(t) == 0, \
+            "the half after the reset does not depend on the window being emptied"
+    run.drain()
+    run.sync()
+    run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+    run.read_counters()
+    run.sync()
+
+    # accesses as soon as STATUS[8] reads 1 after a DSP reset: a write is held
+    # until the resend is complete, and a counter read is served
+    for step, write_first in enumerate((True, False)):
+        value = control_word(11 + 9 * step, 2 + step, 3 + step)
+        run.dsp_pulse(0)
+        run.wait_status(STATUS_ACTIVE, 0, at_once=True)
+        run.wait_status(STATUS_ACTIVE, STATUS_ACTIVE, at_once=True)
+        if write_first:
+            run.write(CONTROL, value, WAIT_HELD)
+            run.read(LOWCONF + 4 * step, 0)
+        else:
+            run.read(LOWCONF + 4 * step, 0)
+            run.write(CONTROL, value, WAIT_ANY)
+        run.read_control()
+        run.settle()
+        run.sync()
+        run.half(amplitude=60 + 20 * step, noise_bits=5)
+        run.drain()
+        run.sync()
+        run.read_counters()
+        run.sync()
+
+    # A fabric reset from the DSP program returns the DSP configuration to
+    # its reset values at a known edge. Sweep it from 4 edges before to 7
+    # after the last beat of a half, on both parities of that beat: the half
+    # uses either the written values or the reset values, never a mixture.
+    # Alternate tributaries take part in turn, so each meets every other edge.
+    for parity in (0, 1):
+        for offset in range(-4, 8):
+            mask = 0x55 if offset % 2 == 0 else 0xAA
+            forget = (8, 13, 30, 4)[(offset + 4) % 4]
+            value = control_word(forget, 1 + (offset + 4) % 3, 2)
+            run.write(CONTROL, value)
+            run.read_control()
+            run.sync()
+            if (run.edge + run.half_beats - 1) % 2 != parity:
+                run.idle(1)
+            reset_edge = run.edge + run.half_beats - 1 + offset
+            before = min(run.half_beats, reset_edge - run.edge)
+            run.beats(before, mask, amplitude=55, noise_bits=5)
+            run.idle(reset_edge - run.edge)
+            run.program_fab_reset()
+            run.beats(run.half_beats - before, mask, amplitude=55, noise_bits=5)
+            run.drain()
+            run.sync()
+            run.read_control()
+            run.read_counters()
+            run.sync()
+
+    # resets of each kind at a random edge of random traffic
+    rng = random.Random(40)
+    for kind in ("dsp", "fab", "both", rng.choice(("dsp", "fab", "both"))):
+        threshold = rng.randrange(8) if kind == "dsp" else 2
+        run.write(CONTROL, control_word(rng.randrange(32), rng.randrange(8), threshold))
+        run.read_control()
+        run.sync()
+        mask = rng.randrange(1, 256)
+        amplitude = rng.randint(30, 120)
+        run.ragged(rng.randint(100, 3 * run.half_beats), rng, mask=mask, busy=rng.uniform(0.5, 0.95),
+                   longest=rng.randint(1, 12), amplitude=amplitude)
+        if kind in ("fab", "both"):
+            run.program_fab_reset()
+        if kind in ("dsp", "both"):
+            run.dsp_reset()
+        run.ragged(rng.randint(2 * run.half_beats, 3 * run.half_beats), rng, mask=mask,
+                   busy=rng.uniform(0.5, 0.95), longest=rng.randint(1, 12), amplitude=amplitude)
+        run.drain()
+        run.sync()
+        run.read_control()
+        run.read_counters()
+        run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+        run.sync()
+    return run
+
+
 TOP_RUNS = [run_workload, run_gaps, run_dsp_reset, run_fab_reset, run_both_resets,
             run_read_reset_sweep, run_config_reset_sweep, run_back_to_back,
-            run_counter_sum, run_config_change, run_overflow]
+            run_counter_sum, run_config_change, run_overflow, run_reset_traffic]
 
 
 def write_all(out, lanes):
