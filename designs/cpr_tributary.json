@@ -46,7 +46,8 @@
       "+test=seed_order",
       "+test=first_block",
       "+test=spacing",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

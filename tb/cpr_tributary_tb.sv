@@ -4,7 +4,7 @@
 module cpr_tributary_tb;
   import cpr_pkg::*;
 
-  localparam int MAX_EDGES = 8192;
+  localparam int MAX_EDGES = 32768;
   localparam int MAX_REPORTS = 12;
 
   localparam int TAG_CHECK = 1;
