@@ -36,9 +36,10 @@ check model python3 -m model.selftest
 check tributary_function signoff run signoff/cpr_tributary.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_tributary_function
 check top_function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_top_function
 
-# lane counts six and seven, and the four-state run
+# lane counts six and seven, the four-state run and the counter at all ones
 check lanes python3 scripts/bench_lanes.py
 check four_state python3 scripts/four_state.py
+check counter_saturation python3 scripts/lowconf_bench.py
 check equal_latency python3 scripts/check_latency.py
 
 # partition flow through global placement, and the floorplan and scan targets

@@ -572,6 +572,110 @@ def lanes_runs(lanes):
     return runs
 
 
+# low-confidence counter alone
+
+def soft_word(rng, values):
+    """A fec_ beat whose sixteen soft bits are drawn from values."""
+    word = 0
+    for i in range(16):
+        word |= (rng.choice(values) & 0xF) << (4 * i)
+    return word
+
+
+def run_saturation(seed):
+    """Edges for the counter bench: counts near all ones, checked only after
+    the increments in flight have landed, so the counter's depth is free."""
+    rng = random.Random(seed)
+    rows = []
+    state = {"count": 0, "threshold": 2}
+
+    def edge(rst_n=1, clear=0, data=None, preload=None, check=False):
+        valid = data is not None
+        flags = (check << 7) | ((preload is not None) << 6) | (rst_n << 5) | (clear << 4) \
+            | (valid << 3) | state["threshold"]
+        value = preload if preload is not None else (state["count"] if check else 0)
+        rows.append((flags, data or 0, value))
+        if not rst_n:
+            state["count"] = 0
+        elif clear:
+            state["count"] = 0
+        elif preload is not None:
+            state["count"] = preload
+        elif valid:
+            state["count"] = min(cm.COUNTER_MAX,
+                                 state["count"] + cm.low_confidence(data, state["threshold"]))
+
+    def settle():
+        for _ in range(6):
+            edge()
+        edge(check=True)
+
+    def beats(count, values):
+        for _ in range(count):
+            edge(data=soft_word(rng, values))
+        settle()
+
+    for _ in range(3):
+        edge(rst_n=0)
+    settle()
+
+    # cross all ones by many counts at once, stay there, clear
+    state["threshold"] = 7
+    edge(preload=0xFFFF_FF00)
+    settle()
+    beats(20, range(-7, 8))
+    assert state["count"] == cm.COUNTER_MAX
+    beats(10, range(-7, 8))
+    edge(clear=1)
+    settle()
+
+    # reach all ones exactly, then one more count
+    state["threshold"] = 2
+    edge(preload=cm.COUNTER_MAX - 5)
+    settle()
+    nibbles = [0, 1, -2, 2, -1, 7, -7, 3, -3, 5, -8, 7, -7, 3, -3, 6]
+    rng.shuffle(nibbles)
+    word = sum((value & 0xF) << (4 * i) for i, value in enumerate(nibbles))
+    assert cm.low_confidence(word, 2) == 5
+    edge(data=word)
+    settle()
+    assert state["count"] == cm.COUNTER_MAX
+    beats(1, [1, -2, 5])
+    assert state["count"] == cm.COUNTER_MAX
+
+    # nothing low and -8 at the largest threshold add nothing
+    state["threshold"] = 0
+    beats(8, [3, -4, 7, -8])
+    state["threshold"] = 7
+    beats(8, [-8])
+
+    # a clear at all ones, then counting again; a reset at all ones
+    edge(clear=1)
+    settle()
+    beats(12, range(-8, 8))
+    edge(preload=cm.COUNTER_MAX)
+    settle()
+    edge(rst_n=0)
+    settle()
+    beats(4, range(-8, 8))
+    return rows
+
+
+def write_lowconf_case(folder, rows):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "case.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("// edges\n")
+        handle.write(f"{len(rows):08x}\n")
+    with open(os.path.join(folder, "edges.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("// {check, preload, rst_n, clear, valid, threshold}, fec_data, value\n")
+        for flags, data, value in rows:
+            handle.write(f"{flags:02x}{data:016x}{value:08x}\n")
+    checks = sum(1 for flags, _, _ in rows if flags & 0x80)
+    print(f"  {folder}: {len(rows)} edges, {checks} counts checked")
+
+
 def package_lanes():
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "cpr_pkg.sv")
     with open(path) as handle:
@@ -599,6 +703,9 @@ def main():
             write_tributary_case(os.path.join(arguments.out, f"lanes{count}", name), stimulus, window)
 
     gen_top.write_all(arguments.out, lanes)
+
+    print("low-confidence counter case")
+    write_lowconf_case(os.path.join(arguments.out, "lowconf", "saturation"), run_saturation(5))
 
 
 if __name__ == "__main__":

@@ -93,10 +93,11 @@ scripts/run_tests.sh
 
 This is what `.ci/run` calls. It runs the model's self-test; `signoff run
 --only lock,design,bench,mutants,coverage` on each level; the partition
-bench at six and seven lanes; the four-state Icarus run; the equal-latency
-check on the top's RTL; the partition flow through global placement with
-the floorplan and scan target check; a shift through every chain of the
-globally placed partition; and `signoff run --early` on each level. It
+bench at six and seven lanes; the four-state Icarus run; the low-confidence
+counter at all ones; the equal-latency check on the top's RTL; the partition
+flow through global placement with the floorplan and scan target check; a
+shift through every chain of the globally placed partition; and `signoff run
+--early` on each level. It
 prints a PASS or FAIL line for each check and ends with `N passed, M
 failed`. The whole flow and the whole sign-off take hours and are not part
 of it.
