@@ -61,7 +61,8 @@ First review
      - Both sides of every crossing reset by both resets, the whole
        configuration sent again when the DSP domain leaves reset, and a
        counter read open or started during a DSP reset ends with ERROR.
-     - ``top:dsp_reset`` and ``top:read_reset_sweep`` and ``top:config_reset_sweep``.
+     - ``top:dsp_reset``, ``top:read_reset_sweep``, ``top:config_reset_sweep``
+       and ``top:reset_traffic``.
    * - DR5
      - Counting a macro power setting on top of the SRAM Liberty's own
        3.2 mW gives 5.7 mW a SRAM, and even 3.2 mW gives 3 to 4 W/mm2.
@@ -124,7 +125,8 @@ First review
      - medium
      - The carry register is cleared by reset, so the first half's block 0
        is seeded with zero.
-     - ``tributary:reset_mid`` from a random start state, and
+     - ``tributary:reset_mid`` and ``tributary:reset_sweep`` from random
+       start states, ``top:reset_traffic``, and
        scripts/four_state.py.
    * - DR13
      - Up to 16 counts a cycle saturate a 32-bit counter in 0.24 s with no
@@ -132,7 +134,8 @@ First review
      - medium
      - A read clears the counter in the same DSP cycle as its snapshot, and
        a read that ends in ERROR clears nothing.
-     - ``top:counter_sum``.
+     - ``top:counter_sum``, and scripts/lowconf_bench.py (the count at all
+       ones, and cleared there).
 
 Second review
 -------------
@@ -164,7 +167,8 @@ Second review
      - Every reset that drives synchronous-reset logic is synchronized in
        assertion and release by two stages in its destination clock, and
        those cycles are part of the minimum reset length.
-     - ``top:read_reset_sweep`` and ``top:config_reset_sweep``. The structure is held by the sign-off
+     - ``top:read_reset_sweep`` and ``top:config_reset_sweep``, with each reset
+       change placed 1 ps before or after a rising edge of either clock. The structure is held by the sign-off
        ``crossings`` check, which passes on the placed top with the reset
        scheme listed (sig_top_struct); on the final netlist it is open.
    * - R2-3

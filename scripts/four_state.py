@@ -12,7 +12,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 # bench, design description, runs with the bench's four-state checks on
 LEVELS = [
     ("cpr_tributary", "designs/cpr_tributary.json",
-     ["+test=reset_mid", "+test=first_block"]),
+     ["+test=reset_mid", "+test=first_block", "+test=reset_sweep"]),
     ("cpr_top", "design.json",
      ["+test=dsp_reset", "+test=both_resets"]),
 ]
