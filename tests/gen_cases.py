@@ -377,13 +377,10 @@ def run_reset_sweep(lanes, seed):
     half = 32 * lanes
     stimulus.reset(1)
 
-    # A one-edge reset on every edge from two before a half's last beat to
-    # eight after it, on both parities, so that it meets each step of the
-    # swap: the last write, the seed copy, the read start and the
-    # configuration shadows. A beat is offered on the reset edge and on the
-    # edge after it. The gap after that beat lets a half that a reset failed
-    # to discard reach the pins before the next reset. Every step starts
-    # after a reset, so its beats keep the input rule at full rate.
+    # reset on every edge of the swap, both parities, beats on and after each reset
+    # The gap after the first beat of a step lets a half that a reset failed
+    # to discard reach the pins before the next reset. Every step starts after
+    # a reset, so its beats keep the input rule at full rate.
     for parity in (0, 1):
         for offset in range(-2, 9):
             burst(stimulus, 1)
@@ -396,8 +393,7 @@ def run_reset_sweep(lanes, seed):
                 stimulus.idle(offset - 1)
             stimulus.edge(rst_n=0, valid=1)
 
-    # a one-edge reset on each edge from three before a half's first output
-    # beat to two after it
+    # reset on every edge around the first output beat
     for offset in range(-3, 3):
         burst(stimulus, half)
         stimulus.idle(cm.HALF_LATENCY + offset - 1)
@@ -406,8 +402,7 @@ def run_reset_sweep(lanes, seed):
     stimulus.drain()
     assert window_drops(stimulus) == 0, "a beat of the sweeps breaks the input rule"
 
-    # From a random start: ragged traffic at a random configuration, a reset
-    # of one to three edges at a random edge, and a beat on the edge after it.
+    # reset at a random edge of random traffic
     for _ in range(4):
         stimulus.forget = rng.randrange(32)
         stimulus.shift = rng.randrange(8)
@@ -419,10 +414,8 @@ def run_reset_sweep(lanes, seed):
     stimulus.beats_with_gaps(2 * half, rng, busy=0.8)
     stimulus.drain()
 
-    # Below eight lanes, a reset with the window three quarters full and a
-    # beat offered on the reset edge, then a whole half at full rate from the
-    # edge after it, which keeps the input rule only because the reset
-    # empties the window.
+    # Below eight lanes, the half at full rate after the reset keeps the input
+    # rule only because the reset empties the window.
     if lanes < 8:
         drops = window_drops(stimulus)
         stimulus.beats(half - 40)

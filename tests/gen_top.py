@@ -836,9 +836,9 @@ def run_reset_traffic():
     run = new_run("reset_traffic", 12, 1290)
     run.sync()
 
-    # DSP reset with the windows three quarters full and beats on every edge
-    # through it; the whole half from edge b + 2 on keeps the input rule only
-    # because the reset empties the partitions' windows
+    # DSP reset with the windows three quarters full
+    # The whole half from edge b + 2 keeps the input rule only because the
+    # reset empties the partitions' windows.
     run.beats(run.half_beats - 40, amplitude=95, noise_bits=5)
     run.dsp_reset()
     run.forced_beats(DSP_RESET_EDGES + 2 + run.half_beats, amplitude=95, noise_bits=5)
@@ -851,8 +851,7 @@ def run_reset_traffic():
     run.read_counters()
     run.sync()
 
-    # accesses as soon as STATUS[8] reads 1 after a DSP reset: a write is held
-    # until the resend is complete, and a counter read is served
+    # write and counter read as soon as STATUS[8] reads 1 after a DSP reset
     for step, write_first in enumerate((True, False)):
         value = control_word(11 + 9 * step, 2 + step, 3 + step)
         run.dsp_pulse(0)
@@ -873,11 +872,10 @@ def run_reset_traffic():
         run.read_counters()
         run.sync()
 
-    # A fabric reset from the DSP program returns the DSP configuration to
-    # its reset values at a known edge. Sweep it from 4 edges before to 7
-    # after the last beat of a half, on both parities of that beat: the half
-    # uses either the written values or the reset values, never a mixture.
-    # Alternate tributaries take part in turn, so each meets every other edge.
+    # fabric reset on every edge around a half's last beat, both parities
+    # A fabric reset from the DSP program returns the DSP configuration to its
+    # reset values at a known edge, so the generator knows which values each
+    # half uses. Even and odd tributaries take the edges in turn.
     for parity in (0, 1):
         for offset in range(-4, 8):
             mask = 0x55 if offset % 2 == 0 else 0xAA
