@@ -1,6 +1,7 @@
 """Top-level case generator"""
 
 import os
+import random
 
 from model import cpr_model as cm
 
@@ -20,6 +21,7 @@ OP_BEATS = 0x01
 OP_IDLE = 0x02
 OP_RESET_DSP = 0x03
 OP_SYNC = 0x04
+OP_RESET_FAB_DSP = 0x05
 
 # operations of the fabric program
 OP_WRITE = 0x10
@@ -47,6 +49,22 @@ BEFORE_WAIT = 0 << 16
 BEFORE_IDLE = 1 << 16
 BEFORE_BUSY = 2 << 16
 SEQUENTIAL = 1 << 18
+
+# where a forked reset changes: at a falling edge of dsp_clk, or 1 ps before
+# or after a rising edge of dsp_clk or fab_clk
+PLACE_NONE = 0
+PLACE_BEFORE_DSP = 1
+PLACE_AFTER_DSP = 2
+PLACE_BEFORE_FAB = 3
+PLACE_AFTER_FAB = 4
+PLACES = (PLACE_NONE, PLACE_BEFORE_DSP, PLACE_AFTER_DSP, PLACE_BEFORE_FAB, PLACE_AFTER_FAB)
+
+# sizes of the bench's tables
+BENCH_OPS = 4096
+BENCH_HALVES = 1024
+BENCH_DATA = 65536
+BENCH_BEATS = 16384
+BENCH_TRIBUTARY_HALVES = 256
 
 DSP_RESET_EDGES = 12
 FAB_RESET_CYCLES = 5
@@ -112,6 +130,9 @@ class TopRun:
         self.segment_config = None
         self.segment_traffic = False
         self.reset_windows = []
+        self.fab_windows = []
+        self.exact_changes = []
+        self.count_unknown = [False] * 8
         self.pending_dsp_reset = None
         self.pending_fab_reset = False
         self.pending_pulses = 0
@@ -141,10 +162,17 @@ class TopRun:
         return False
 
     def _counting(self, fec_edge):
-        for start, end in self.reset_windows:
+        for start, end in self.reset_windows + self.fab_windows:
             if start <= fec_edge <= end + 2:
                 return False
         return True
+
+    def _near_fab_reset(self, fec_edge):
+        """Whether a fec_ beat is too close to a fabric reset for an exact count."""
+        for start, end in self.fab_windows:
+            if start - 4 <= fec_edge <= end + 6:
+                return True
+        return False
 
     def _edge(self, mask, amplitude=0, noise_bits=0):
         edge = self.edge
@@ -163,20 +191,30 @@ class TopRun:
             halves = tributary.halves_done
             out_valid, out_data, overflow = tributary.step(rst_n, valid, data, forget, shift, 0)
             self.overflow[t] |= overflow
-            if tributary.halves_done != halves and self.switch_low is not None:
+            if tributary.halves_done != halves and self.switch_low is not None \
+                    and self.segment_config != self._config_before(edge):
                 assert not (self.switch_low - 60 < edge < self.switch_high + 60), \
                     f"{self.name}: a half ends too close to a configuration change"
             if out_valid:
                 self._record(t, tributary.last_tag, out_data, edge)
-                if self._counting(edge + 4):
+                if self._near_fab_reset(edge + 4):
+                    self.count_unknown[t] = True
+                elif self._counting(edge + 4):
                     self.counters[t] = min(cm.COUNTER_MAX,
                                            self.counters[t] + cm.low_confidence(out_data, threshold))
         self.edge += 1
 
+    def _config_before(self, edge):
+        config = self.config
+        for start, value in self.exact_changes:
+            if edge >= start:
+                config = value
+        return config
+
     def _config_at(self, edge):
         if self.switch_low is not None and edge >= self.switch_low:
             return self.segment_config
-        return self.config
+        return self._config_before(edge)
 
     def _config_change(self, low, high, control):
         """Register a configuration change between DSP edges low and high of
@@ -265,6 +303,57 @@ class TopRun:
         self.counters = [0] * 8
         self._config_change(self.edge, self.edge + length + 60, self.control)
 
+    def program_fab_reset(self, length=DSP_RESET_EDGES):
+        """Fabric reset from the DSP program, falling before the next beat.
+
+        The synchronizer of dsp_clk samples it low at that beat's edge f, so
+        the DSP configuration holds the reset values from edge f + 2, and a
+        half whose last beat is sampled at f + 3 or later uses them. The
+        counters are cleared as by a DSP reset, and the data path runs on."""
+        self.dsp_ops.append((OP_RESET_FAB_DSP, length, 0, 0, 0))
+        self.fab_windows.append((self.edge, self.edge + length))
+        self.exact_changes.append((self.edge + 3, decode_control(CONTROL_RESET)))
+        self.control = CONTROL_RESET
+        self.counters = [0] * 8
+
+    def forced_beats(self, count, mask=0xFF, amplitude=90, noise_bits=5):
+        """Beats on every edge, whether or not the input rule allows them."""
+        self.segment_traffic = True
+        parameters = amplitude | (noise_bits << 8)
+        for _ in range(count):
+            self._emit(OP_BEATS, mask, parameters)
+            self._edge(mask, amplitude, noise_bits)
+
+    def ragged(self, count, rng, mask=0xFF, busy=0.8, longest=6, amplitude=90, noise_bits=5):
+        sent = 0
+        while sent < count:
+            if rng.random() < busy:
+                self.beats(1, mask, amplitude, noise_bits)
+                sent += 1
+            else:
+                self.idle(rng.randint(1, longest))
+
+    def window_drops(self, t, clear_on_reset=True):
+        """Beats of tributary t that the input rule drops, with or without a
+        DSP reset emptying the partition's window."""
+        accepted = []
+        drops = 0
+        for edge in self.offered[t]:
+            in_reset = False
+            for start, end in self.reset_windows:
+                if start + 2 <= edge <= end + 1:
+                    in_reset = True
+                    if clear_on_reset:
+                        accepted = []
+            if in_reset:
+                continue
+            accepted = [e for e in accepted if e > edge - 256]
+            if len(accepted) < self.half_beats:
+                accepted.append(edge)
+            else:
+                drops += 1
+        return drops
+
     # fabric side
 
     def write(self, address, data, flags=WAIT_NONE):
@@ -288,16 +377,20 @@ class TopRun:
 
     def read_counter(self, t, flags=RESP_OKAY):
         assert not self.segment_traffic, "counter read while traffic runs"
-        self.read(LOWCONF + 4 * t, self.counters[t], 0xFFFFFFFF, flags)
+        mask = 0 if self.count_unknown[t] else 0xFFFFFFFF
+        self.read(LOWCONF + 4 * t, self.counters[t], mask, flags)
         if (flags & 3) != RESP_ERROR:
             self.counters[t] = 0
+            self.count_unknown[t] = False
 
     def read_counters(self):
         for t in range(8):
             self.read_counter(t)
 
-    def wait_status(self, mask, value):
-        self.fab_ops.append((OP_WAIT_STATUS, mask, value, 0, 0))
+    def wait_status(self, mask, value, at_once=False):
+        """Poll STATUS until it matches, after the forked resets have ended
+        and four more cycles, or at once."""
+        self.fab_ops.append((OP_WAIT_STATUS, mask, value, 1 if at_once else 0, 0))
         self.fab_estimate += 12
 
     def settle(self):
@@ -311,20 +404,21 @@ class TopRun:
         self.fab_ops.append((OP_WAIT_DSP, edges, 0, 0, 0))
         self.fab_estimate += edges * DSP_PERIOD / FAB_PERIOD
 
-    def fab_reset(self, cycles=FAB_RESET_CYCLES, delay=None):
-        """Fabric reset, blocking, or forked after delay DSP edges."""
+    def fab_reset(self, cycles=FAB_RESET_CYCLES, delay=None, place=PLACE_NONE):
+        """Fabric reset, blocking, or forked after delay DSP edges and placed
+        as place says."""
         if delay is None:
             self.fab_ops.append((OP_RESET_FAB, cycles, 0, 0, 0))
         else:
-            self.fab_ops.append((OP_RESET_FAB, cycles, 1, delay, 0))
+            self.fab_ops.append((OP_RESET_FAB, cycles, 1, delay, place))
         self.control = CONTROL_RESET
         self._fab_change(CONTROL_RESET, transfer=cycles + 16)
         self.fab_estimate += cycles + 4
         self.pending_fab_reset = True
 
-    def dsp_pulse(self, delay, length=DSP_RESET_EDGES):
+    def dsp_pulse(self, delay, length=DSP_RESET_EDGES, place=PLACE_NONE):
         """DSP reset from the fabric program, for sweeps with the DSP side idle."""
-        self.fab_ops.append((OP_PULSE_DSP, delay, length, 0, 0))
+        self.fab_ops.append((OP_PULSE_DSP, delay, length, place, 0))
         self.pending_pulses += 1
 
     def dsp_ops_since_sync(self):
@@ -347,6 +441,7 @@ class TopRun:
         if self.pending_fab_reset and not self.segment_traffic:
             self.counters = [0] * 8
         self.config = decode_control(self.control)
+        self.exact_changes = []
         self.pending_fab_reset = False
         self.pending_pulses = 0
         self.switch_low = None
@@ -373,6 +468,13 @@ class TopRun:
         for half in self.halves:
             records.append((half["tributary"], half["last"], len(data), len(half["beats"])))
             data.extend(half["beats"])
+        assert len(self.dsp_ops) <= BENCH_OPS and len(self.fab_ops) <= BENCH_OPS, \
+            f"{self.name}: more operations than the bench holds"
+        assert len(records) <= BENCH_HALVES and len(data) <= BENCH_DATA, \
+            f"{self.name}: more halves or beats than the bench holds"
+        assert max(self.driven) <= BENCH_BEATS, f"{self.name}: too many beats on one tributary"
+        assert all(sum(1 for half in self.halves if half["tributary"] == t) <= BENCH_TRIBUTARY_HALVES
+                   for t in range(8)), f"{self.name}: too many halves on one tributary"
         header = [self.seed_word(t) for t in range(8)]
         header += [self.figure[0], self.figure[1], self.aligned, len(records),
                    len(data), self.phase_ps]
@@ -538,12 +640,12 @@ def run_both_resets():
 def run_read_reset_sweep():
     run = new_run("read_reset_sweep", 6, 250)
     run.sync()
-    offsets = list(range(-12, 27, 3))
     kinds = ("dsp", "fab", "both")
     step = 0
-    for offset in offsets:
-        for kind in kinds:
+    for offset in range(-12, 25):
+        for kind_index, kind in enumerate(kinds):
             t = step % 8
+            place = PLACES[(offset + kind_index) % len(PLACES)]
             step += 1
             run.half(mask=1 << t, amplitude=85, noise_bits=6)
             run.drain()
@@ -551,12 +653,12 @@ def run_read_reset_sweep():
             count = run.counters[t]
             run.counters = [0] * 8
 
-            # reset at the offset from the read's address phase
+            # reset at the offset from the read's address phase, each edge placed in turn
             flags = RESP_EITHER
             if kind in ("dsp", "both"):
-                run.dsp_pulse(max(offset, 0))
+                run.dsp_pulse(max(offset, 0), place=place)
             if kind in ("fab", "both"):
-                run.fab_reset(delay=max(offset, 0))
+                run.fab_reset(delay=max(offset, 0), place=place)
                 flags |= OR_ZERO
             if offset < 0:
                 run.dsp_wait(-offset)
@@ -573,15 +675,16 @@ def run_config_reset_sweep():
     run.sync()
     kinds = ("dsp", "fab", "both")
     step = 0
-    for offset in range(0, 27, 2):
-        for kind in kinds:
+    for offset in range(0, 27):
+        for kind_index, kind in enumerate(kinds):
             value = control_word((7 * step + 3) % 32, step % 8, (3 * step + 1) % 8)
+            place = PLACES[(offset + kind_index) % len(PLACES)]
             step += 1
             run.write(CONTROL, value)
             if kind in ("dsp", "both"):
-                run.dsp_pulse(offset)
+                run.dsp_pulse(offset, place=place)
             if kind in ("fab", "both"):
-                run.fab_reset(delay=offset)
+                run.fab_reset(delay=offset, place=place)
             run.settle()
             run.read_control()
             run.sync()
@@ -664,7 +767,8 @@ def run_counter_sum():
 
 def run_config_change():
     run = new_run("config_change", 10, 1777)
-    settings = [(24, 0, 2, 100), (31, 3, 0, 30), (0, 7, 7, 10), (12, 2, 5, 50), (31, 0, 4, 120)]
+    settings = [(24, 0, 2, 100), (31, 3, 0, 30), (0, 7, 7, 10), (12, 2, 5, 50), (31, 0, 4, 120),
+                (19, 7, 6, 12)]
     for forget, shift, threshold, amplitude in settings:
         run.sync()
         run.write(CONTROL, control_word(forget, shift, threshold))
@@ -701,12 +805,128 @@ def run_overflow():
     run.read(STATUS, STATUS_ACTIVE, 0x3FF)
     run.read_counters()
     run.sync()
+
+    # an illegal beat on every other tributary, each flag held until its own bit is written
+    others = 0xFF & ~(1 << 3)
+    drops = [tributary.drops for tributary in run.tributaries]
+    run.half(mask=others, amplitude=90, noise_bits=5)
+    for t in range(8):
+        if (others >> t) & 1:
+            run.illegal_beat(t)
+    run.half(mask=others, amplitude=90, noise_bits=5)
+    run.drain()
+    run.sync()
+    expected = 0
+    for t, tributary in enumerate(run.tributaries):
+        expected |= (tributary.drops > drops[t]) << t
+    assert expected == others
+    for clear in (0x0F, 0x30, 0xC0):
+        run.read(STATUS, STATUS_ACTIVE | expected, 0x3FF)
+        run.write(STATUS, clear)
+        run.settle()
+        run.fab_wait(4)
+        expected &= ~clear
+    run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+    run.read_counters()
+    run.sync()
+    return run
+
+
+def run_reset_traffic():
+    run = new_run("reset_traffic", 12, 1290)
+    run.sync()
+
+    # DSP reset with the windows three quarters full
+    # The whole half from edge b + 2 keeps the input rule only because the
+    # reset empties the partitions' windows.
+    run.beats(run.half_beats - 40, amplitude=95, noise_bits=5)
+    run.dsp_reset()
+    run.forced_beats(DSP_RESET_EDGES + 2 + run.half_beats, amplitude=95, noise_bits=5)
+    for t in range(8):
+        assert run.window_drops(t, clear_on_reset=False) > run.window_drops(t) == 0, \
+            "the half after the reset does not depend on the window being emptied"
+    run.drain()
+    run.sync()
+    run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+    run.read_counters()
+    run.sync()
+
+    # write and counter read as soon as STATUS[8] reads 1 after a DSP reset
+    for step, write_first in enumerate((True, False)):
+        value = control_word(11 + 9 * step, 2 + step, 3 + step)
+        run.dsp_pulse(0)
+        run.wait_status(STATUS_ACTIVE, 0, at_once=True)
+        run.wait_status(STATUS_ACTIVE, STATUS_ACTIVE, at_once=True)
+        if write_first:
+            run.write(CONTROL, value, WAIT_HELD)
+            run.read(LOWCONF + 4 * step, 0)
+        else:
+            run.read(LOWCONF + 4 * step, 0)
+            run.write(CONTROL, value, WAIT_ANY)
+        run.read_control()
+        run.settle()
+        run.sync()
+        run.half(amplitude=60 + 20 * step, noise_bits=5)
+        run.drain()
+        run.sync()
+        run.read_counters()
+        run.sync()
+
+    # fabric reset on every edge around a half's last beat, both parities
+    # A fabric reset from the DSP program returns the DSP configuration to its
+    # reset values at a known edge, so the generator knows which values each
+    # half uses. Even and odd tributaries take the edges in turn.
+    for parity in (0, 1):
+        for offset in range(-4, 8):
+            mask = 0x55 if offset % 2 == 0 else 0xAA
+            forget = (8, 13, 30, 4)[(offset + 4) % 4]
+            value = control_word(forget, 1 + (offset + 4) % 3, 2)
+            run.write(CONTROL, value)
+            run.read_control()
+            run.sync()
+            if (run.edge + run.half_beats - 1) % 2 != parity:
+                run.idle(1)
+            reset_edge = run.edge + run.half_beats - 1 + offset
+            before = min(run.half_beats, reset_edge - run.edge)
+            run.beats(before, mask, amplitude=55, noise_bits=5)
+            run.idle(reset_edge - run.edge)
+            run.program_fab_reset()
+            run.beats(run.half_beats - before, mask, amplitude=55, noise_bits=5)
+            run.drain()
+            run.sync()
+            run.read_control()
+            run.read_counters()
+            run.sync()
+
+    # resets of each kind at a random edge of random traffic
+    rng = random.Random(40)
+    for kind in ("dsp", "fab", "both", rng.choice(("dsp", "fab", "both"))):
+        threshold = rng.randrange(8) if kind == "dsp" else 2
+        run.write(CONTROL, control_word(rng.randrange(32), rng.randrange(8), threshold))
+        run.read_control()
+        run.sync()
+        mask = rng.randrange(1, 256)
+        amplitude = rng.randint(30, 120)
+        run.ragged(rng.randint(100, 3 * run.half_beats), rng, mask=mask, busy=rng.uniform(0.5, 0.95),
+                   longest=rng.randint(1, 12), amplitude=amplitude)
+        if kind in ("fab", "both"):
+            run.program_fab_reset()
+        if kind in ("dsp", "both"):
+            run.dsp_reset()
+        run.ragged(rng.randint(2 * run.half_beats, 3 * run.half_beats), rng, mask=mask,
+                   busy=rng.uniform(0.5, 0.95), longest=rng.randint(1, 12), amplitude=amplitude)
+        run.drain()
+        run.sync()
+        run.read_control()
+        run.read_counters()
+        run.read(STATUS, STATUS_ACTIVE, 0x3FF)
+        run.sync()
     return run
 
 
 TOP_RUNS = [run_workload, run_gaps, run_dsp_reset, run_fab_reset, run_both_resets,
             run_read_reset_sweep, run_config_reset_sweep, run_back_to_back,
-            run_counter_sum, run_config_change, run_overflow]
+            run_counter_sum, run_config_change, run_overflow, run_reset_traffic]
 
 
 def write_all(out, lanes):
