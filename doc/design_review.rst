@@ -200,3 +200,73 @@ Second review
        writing 1.
      - scripts/bench_lanes.py (drop, flag and clear at six and seven
        lanes).
+
+Third review
+------------
+
+The closure plan was reviewed before its runs, and five faults in it were
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The stations were to be balanced to the partition's Liberty clock-tree
+       figure (about 290 ps), which is its latest register. The port
+       registers that exchange data with the stations sit 206 to 223 ps
+       after the clock pin at SS, so every station would be 67 to 85 ps late
+       and that would come off the hold of the 520 outputs into the stations.
+     - high
+     - The partition's timing view writes the mean clock arrival of its port
+       registers at each corner (``cpr_tributary_CORNER.latency``), and the
+       top's tree balances each station group to its partitions' pin plus
+       that figure (plan, Clocking).
+     - The top's clock-tree stage report ``5_cts_balance.txt``, which gives
+       each station group's offset from its partitions' port registers
+       (runs/closure.rst).
+   * - R3-2
+     - The V6 spacing markers of the top were put down to the M6 to M7 strap
+       connection, which already has a cut pitch. They lie outside the
+       partitions, 60 to 70 nm apart, and are the cuts of the rail stack
+       from M2 to M7, whose connection had none.
+     - high
+     - Every via stack of the top's grid has a cut pitch that the deck
+       accepts, and the grid's database is run through ``drc`` before
+       placement.
+     - ``make top-pdn-drc`` (runs/closure.rst).
+   * - R3-3
+     - The top's makefile fixed the partition's database and views with
+       ``:=`` from a ``wildcard`` of ``build/tributary/``, so in a clean
+       checkout they were empty: ``make signoff`` stopped at the hand-off
+       on the provisional abstract, and would have placed the top on it.
+     - high
+     - The partition's final database, abstract and timing views are real
+       prerequisites of the top's stages, and the hand-off builds its views
+       in a second make.
+     - A clean-checkout ``make signoff`` (open, see Status in the README).
+   * - R3-4
+     - The rebudget's record split each instance's flat slack into an inside
+       and an outside part that did not add up to the flat slack
+       (u_tributary_n1's data-input setup split into 2.5 and 223.3 ps against
+       268.0 ps flat), because the split left out the reconvergence credit
+       and the uncertainty that sign-off uses.
+     - medium
+     - The split is computed with the same credit and uncertainty, so its two
+       sides add up to the flat slack.
+     - ``make flat-timing`` on the final pair (open, see runs/closure.rst).
+   * - R3-5
+     - The M8 and M9 straps and bumps were counted from the core's corner with
+       VSS first, so VDD had no strap or bump in the first 26 um of the core
+       and VSS none in the last 32 um, exactly where the west and east fences
+       add cells.
+     - high
+     - A strap pair of each rail stands within half a pitch of both die
+       ends, and the bump file is written from the final DEF as a
+       prerequisite of the top's sign-off.
+     - The top's ``ir`` check (runs/closure.rst).

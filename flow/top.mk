@@ -103,7 +103,7 @@ TOP_CTS := \
   PARTITION_TAP_BUFFER=BUFx24_ASAP7_75t_SL \
   DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   DELAY_STEP=18 \
-  EDGE_EARLY=40 \
+  EDGE_EARLY=30 \
   CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
   CTS_CLUSTER_SIZE=24 \
@@ -113,6 +113,7 @@ TOP_CTS := \
 # routing
 TOP_ROUTE := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  REPAIR_HOOK=flow/top/repair_fences.tcl \
   HOLD_MARGIN=10 \
   ROUTE_ADJUSTMENT=0.25 \
   ROUTE_ADJUSTMENT_M2=0.4 \
@@ -225,14 +226,15 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 TOP_TIMED_INPUTS := $(TOP_PARTITION_VIEWS) flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS)
 
 $(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb $(TOP_VIEWS)/cpr_tributary_slow.latency FORCE
-	$(call content_stamp,$< flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/fences.tcl $(TOP_VIEWS)/cpr_tributary_slow.latency $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
+	$(call content_stamp,$< flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/clock_trunk.tcl flow/top/fences.tcl $(TOP_VIEWS)/cpr_tributary_slow.latency $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
+	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_LOGS)/5_cts_repair.log
 
 # global route and repair with its parasitics
 $(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
-	$(call content_stamp,$< flow/common/global_route.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
+	$(call content_stamp,$< flow/common/global_route.tcl flow/top/repair_fences.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
 
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash
 	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/common/global_route.tcl 2>&1 | tee $(TOP_LOGS)/6_grt.log

@@ -20,6 +20,9 @@ repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt

@@ -224,11 +224,11 @@ proc gated_clock_nets {block net_names} {
 }
 
 # latest SS arrival at a list of sink pins, and its least, mean and most, ps
-proc sink_arrivals {sinks} {
+proc sink_arrivals {sinks {property arrival_max_rise}} {
   set values {}
   foreach iterm $sinks {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend values [get_property $pin arrival_max_rise]
+    lappend values [get_property $pin $property]
   }
   set sorted [lsort -real $values]
   return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]]
@@ -269,6 +269,7 @@ proc report_clock_groups {handle title trunk} {
     set sinks [group_registers [lindex $tap 0]]
     lassign [sink_arrivals $sinks] least mean most
     dict set means $name $mean
+    dict set fast_means $name [lindex [sink_arrivals $sinks arrival_min_rise] 1]
     set slew 0.0
     foreach iterm $sinks {
       set slew [larger $slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]]
@@ -284,15 +285,19 @@ proc report_clock_groups {handle title trunk} {
   }
   puts $handle [format "  trunk and tap inputs: slew %.1f" $trunk_slew]
   set stations {}
+  set fast_stations {}
   dict for {name mean} $means {
     if {[string match stations_* $name]} {
       lappend stations $mean
+      lappend fast_stations [dict get $fast_means $name]
     }
   }
   set station_mean [expr {[tcl::mathop::+ {*}$stations] / [llength $stations]}]
+  set station_fast [expr {[tcl::mathop::+ {*}$fast_stations] / [llength $fast_stations]}]
   foreach name {west_capture east_align} {
     if {[dict exists $means $name]} {
-      puts $handle [format "  %s against the stations' mean: %+.1f" $name [expr {[dict get $means $name] - $station_mean}]]
+      puts $handle [format "  %s against the stations' mean: %+.1f at SS, %+.1f at FF (early)" $name \
+        [expr {[dict get $means $name] - $station_mean}] [expr {[dict get $fast_means $name] - $station_fast}]]
     }
   }
   dict for {name mean} $means {
@@ -305,42 +310,58 @@ proc report_clock_groups {handle title trunk} {
 }
 
 # Pad each tap with delay buffers ahead of its tap buffer: the partition taps
-# to the latest partition pin, and the register groups to that pin plus the
+# to the latest partition pin at SS, and the stations to that pin plus the
 # partition's port-register latency. The west capture and east alignment
-# registers stay EDGE_EARLY ahead of the stations: their port budgets count
-# from a register at the mean arrival, without reconvergence credit, so the
-# derate on the whole insertion falls on the equalizer inputs' hold, and the
-# outputs' clock-to-output covers the same lead. Returns how many buffers
-# were added.
+# registers stay EDGE_EARLY ahead of the stations at FF, where hold binds:
+# their port budgets count from a register at the mean arrival, without
+# reconvergence credit, so the derate on the whole insertion falls on the
+# equalizer inputs' hold, and the outputs' clock-to-output covers the same
+# lead. The ends and the stations track differently between corners, since
+# the ends' clock runs through more trunk wire. Returns how many buffers were
+# added.
 proc balance_spine_taps {trunk port_latency round} {
   set block [ord::get_db_block]
   set delay_buffer $::env(DELAY_BUFFER)
 
-  # the delay of one delay buffer, measured once some are in place
+  # the delay of one delay buffer at SS and at FF, measured once some are in place
   set step $::env(DELAY_STEP)
+  set fast_step [expr {$step * 0.6}]
   set delays {}
+  set fast_delays {}
   foreach inst [$block getInsts] {
     if {[string match *_delay_* [$inst getName]] && [llength $delays] < 50} {
       set input [get_pins [$inst getName]/A]
       set output [get_pins [$inst getName]/Y]
       lappend delays [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      lappend fast_delays [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
     }
   }
   if {[llength $delays] > 0} {
     set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set fast_step [expr {[tcl::mathop::+ {*}$fast_delays] / [llength $fast_delays]}]
   }
 
   # targets from the latest partition pin as it stands now
   set means {}
+  set fast_means {}
   set latest 0.0
   dict for {name tap} [dict get $trunk taps] {
-    lassign [sink_arrivals [group_registers [lindex $tap 0]]] least mean most
+    set registers [group_registers [lindex $tap 0]]
+    lassign [sink_arrivals $registers] least mean most
     dict set means $name $mean
+    dict set fast_means $name [lindex [sink_arrivals $registers arrival_min_rise] 1]
     if {[string match partition_* $name]} {
       set latest [expr {max($latest, $most)}]
       dict set means $name $most
     }
   }
+  set stations {}
+  dict for {name fast_mean} $fast_means {
+    if {[string match stations_* $name]} {
+      lappend stations $fast_mean
+    }
+  }
+  set station_fast [expr {[tcl::mathop::+ {*}$stations] / [llength $stations]}]
 
   # The first round adds most of what each tap needs and later rounds trim,
   # because a delay buffer cannot be taken out again once it overshoots.
@@ -349,15 +370,16 @@ proc balance_spine_taps {trunk port_latency round} {
   dict for {name tap} [dict get $trunk taps] {
     lassign $tap tap_net sinks x y
     if {[string match partition_* $name]} {
-      set target $latest
+      set need [expr {$latest - [dict get $means $name]}]
+      set count [expr {int(floor($share * $need / $step + 0.3))}]
     } elseif {$name in {west_capture east_align}} {
-      set target [expr {$latest + $port_latency - $::env(EDGE_EARLY)}]
+      set need [expr {$station_fast - $::env(EDGE_EARLY) - [dict get $fast_means $name]}]
+      set count [expr {int(floor($share * $need / $fast_step + 0.3))}]
     } else {
-      set target [expr {$latest + $port_latency}]
+      set need [expr {$latest + $port_latency - [dict get $means $name]}]
+      set count [expr {int(floor($share * $need / $step + 0.3))}]
     }
-    set need [expr {$target - [dict get $means $name]}]
-    set count [expr {int(floor($share * $need / $step + 0.3))}]
-    puts [format "balance_spine_taps: %-16s %7.1f ps to go, %d delay buffers of %.1f ps" $name $need [larger 0 $count] $step]
+    puts [format "balance_spine_taps: %-16s %7.1f ps to go, %d delay buffers" $name $need [larger 0 $count]]
     if {$count <= 0} {
       continue
     }

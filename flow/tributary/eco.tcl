@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
 # clock nets in tributary-eco-3).
 global_route -start_incremental
 
-# repair what the extracted timing shows, sizes first
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100
+# Repair what the extracted timing shows by sizing alone. On the routed
+# database the Vt swap and buffer removal moves crashed (signal 11), and
+# buffering found no tree in the incremental route (RSZ-0074), both in
+# tributary-eco-5.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose

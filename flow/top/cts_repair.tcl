@@ -1,0 +1,43 @@
+# Top hold and setup repair after the tree
+source flow/common/libraries.tcl
+source flow/common/partition_views.tcl
+read_db $::env(STAGE_DIR)/5_1_tree.odb
+set reports $::env(REPORT_DIR)
+
+# Read the SDC once, in a session of its own. Repaired in the tree's own
+# session, after the delay buffers had moved the mean arrival that the port
+# budgets count from, hold repair gave each equalizer input five or six
+# buffers where a fresh session of the same database asks for two
+# (7,103 hold buffers in topdev-flow-6).
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -min
+
+# repair hold at both corners, then setup
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
+puts "cts: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold buffers"
+repair_timing -setup -repair_tns 100
+source flow/top/fences.tcl
+fence_port_paths {eq_*} west_capture
+fence_port_paths {fec_*} east_align
+detailed_placement -max_displacement {200 100}
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $::env(STAGE_DIR)/5_cts.odb
+
+# clock tree timing with placement parasitics
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/5_cts_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/5_cts_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/5_cts_hold.txt
