@@ -257,9 +257,14 @@ corrected.
        268.0 ps flat), because the split left out the reconvergence credit
        and the uncertainty that sign-off uses.
      - medium
-     - The split is computed with the same credit and uncertainty, so its two
-       sides add up to the flat slack.
-     - ``make flat-timing`` on the final pair (open, see runs/closure.rst).
+     - Open. Per path the two sides add up by construction (the boundary
+       time less the instance's mean register arrival), but the record
+       takes the least inside and the least outside over all ports of an
+       instance separately, and the inside part is not the partition's own
+       slack, because the reconvergence credit of the flat path is not
+       split. The record is to give the split of each instance's worst
+       flat path, with the credit and uncertainty that sign-off uses.
+     - Open (scripts/budget.py, runs/closure.rst).
    * - R3-5
      - The M8 and M9 straps and bumps were counted from the core's corner with
        VSS first, so VDD had no strap or bump in the first 26 um of the core
