@@ -44,6 +44,16 @@ proc clock_sink_groups {block clock} {
       dict lappend groups [$group getName] $iterm
       continue
     }
+    set early 0
+    foreach pattern $::env(EARLY_SINKS) {
+      if {[string match $pattern [$inst getName]]} {
+        set early 1
+      }
+    }
+    if {$early} {
+      dict lappend groups early_registers $iterm
+      continue
+    }
     if {[dict size $columns] == 0} {
       dict lappend groups registers $iterm
       continue
@@ -294,7 +304,7 @@ proc report_clock_groups {handle title trunk} {
   }
   set station_mean [expr {[tcl::mathop::+ {*}$stations] / [llength $stations]}]
   set station_fast [expr {[tcl::mathop::+ {*}$fast_stations] / [llength $fast_stations]}]
-  foreach name {west_capture east_align} {
+  foreach name {west_capture east_align early_registers} {
     if {[dict exists $means $name]} {
       puts $handle [format "  %s against the stations' mean: %+.1f at SS, %+.1f at FF (early)" $name \
         [expr {[dict get $means $name] - $station_mean}] [expr {[dict get $fast_means $name] - $station_fast}]]
@@ -317,7 +327,9 @@ proc report_clock_groups {handle title trunk} {
 # reconvergence credit, so the derate on the whole insertion falls on the
 # equalizer inputs' hold, and the outputs' clock-to-output covers the same
 # lead. The ends and the stations track differently between corners, since
-# the ends' clock runs through more trunk wire. Returns how many buffers were
+# the ends' clock runs through more trunk wire. Registers named in
+# EARLY_SINKS, which sign-off counts among the port registers although they
+# sit mid-spine, get the ends' target too. Returns how many buffers were
 # added.
 proc balance_spine_taps {trunk port_latency round} {
   set block [ord::get_db_block]
@@ -372,7 +384,7 @@ proc balance_spine_taps {trunk port_latency round} {
     if {[string match partition_* $name]} {
       set need [expr {$latest - [dict get $means $name]}]
       set count [expr {int(floor($share * $need / $step + 0.3))}]
-    } elseif {$name in {west_capture east_align}} {
+    } elseif {$name in {west_capture east_align early_registers}} {
       set need [expr {$station_fast - $::env(EDGE_EARLY) - [dict get $fast_means $name]}]
       set count [expr {int(floor($share * $need / $fast_step + 0.3))}]
     } else {

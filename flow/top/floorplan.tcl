@@ -265,12 +265,15 @@ proc place_edge_pins {pins x y0 y1} {
   }
   puts "floorplan: $count pins on [llength $slots] tracks at x = [um $x]"
 }
-# Spread the edge pins a little beyond the spine's height into the end
-# regions beside the partitions, so that pin access does not crowd the fences
-# (72 of the 89 router violations of top-flow-5 sat in the east fence).
-set pin_spread [ord::microns_to_dbu $::env(PIN_SPREAD)]
-place_edge_pins $west_pins 0 [expr {$spine_bottom - $pin_spread}] [expr {$spine_top + $pin_spread}]
-place_edge_pins $east_pins $width [expr {$spine_bottom - $pin_spread}] [expr {$spine_top + $pin_spread}]
+# Spread the east pins a little beyond the spine's height into the end
+# region beside the partitions, so that pin access does not crowd the fence
+# (72 of the 89 router violations of top-flow-5 sat in the east fence). The
+# west pins stay within the spine: spread there, their nets and the hold
+# buffers overflowed global routing beside the partitions (topdev-flow-8).
+set west_spread [ord::microns_to_dbu $::env(PIN_SPREAD_WEST)]
+set east_spread [ord::microns_to_dbu $::env(PIN_SPREAD_EAST)]
+place_edge_pins $west_pins 0 [expr {$spine_bottom - $west_spread}] [expr {$spine_top + $west_spread}]
+place_edge_pins $east_pins $width [expr {$spine_bottom - $east_spread}] [expr {$spine_top + $east_spread}]
 
 # The AHB, fabric clock and scan pins sit under the central channel of the south row.
 set channel_left [expr {$margin_x + $end_width + 2 * $column_pitch - $channel}]
