@@ -93,35 +93,59 @@ script builds and a tree under each group of the top's registers
   end groups 30 ps ahead of the stations at FF.
 
 The trials ran on the placed top of the earlier partition in a scratch build
-(``topdev``); each row is the tree stage's own report
-(``5_cts_balance.txt``, SS with placement parasitics unless marked).
+(``topdev``), from the tree stage to global route. Each column is the tree
+stage's own report (``5_cts_balance.txt``, SS with placement parasitics; FF
+where marked) and the hold buffers that the repair after it inserted.
 
-==================================  =========  =========  =========  =========
-figure                              cts-2      flow-4     flow-6     flow-8
-==================================  =========  =========  =========  =========
-station groups against their         -2 to +6  -8 to +17  -8 to +17  -8 to +17
+==================================  =========  ==========  ==========  ==========  ==========
+figure                              cts-2      flow-4      flow-6      flow-8      flow-9
+==================================  =========  ==========  ==========  ==========  ==========
+end groups' target                  balanced   -40 SS      -30 FF      -30 FF      -30 FF
+station groups against their        +3 to +6   -8 to +17   -8 to +17   -8 to +17   -12 to +7
 partitions' port registers (ps)
-end groups against the stations      +1        -44        -30 (FF)   -30 (FF)
-partition pins, least to most (ps)   486-504   437-452    437-452    437-452
-top port registers, spread (ps)      12        9          9          9
-trunk and tap input slew (ps)        63        55         55         55
-hold buffers                         621 [1]_  7,076      7,103      5,295
-==================================  =========  =========  =========  =========
+west / east ends against the        -- [1]_    -44 / -47   -66 / -69   -66 / -69   -75 / -56
+stations at SS (ps)
+west / east ends at FF (ps)         --         --          -31 / -32   -31 / -32   -37 / -26
+partition pins, least to most (ps)  486-504    437-452     437-452     437-452     431-447
+trunk and tap input slew (ps)       63         55          55          55          55
+hold repair                         tree       tree        tree        own session own session
+hold buffers                        621 [1]_   7,076       7,103       5,295       9,247
+global route                        --         overflow    --          overflow    overflow
+==================================  =========  ==========  ==========  ==========  ==========
 
 .. [1] cts-2 still left the equalizer inputs' hold to sign-off.
 
-Three causes of the hold buffer count were found on the way:
+The tree itself meets its aims in every trial: the station groups sit within
+17 ps of their partitions' port registers, the 1,551 registers of the two
+ends spread over about 10 ps, and no trunk or tap input sees more than 55 ps
+of slew at SS. The hold repair after it does not fit the west end:
+
+* The equalizer budget counts from a register at the mean arrival, without
+  reconvergence credit, so the 5% derate on the whole insertion (about
+  420 ps at FF, 670 ps at SS) falls on every equalizer input's hold. A
+  fresh session of flow-6's tree asked for 29,389 ps of hold over 1,026
+  equalizer inputs, about two buffers each, and 45,325 ps over all 1,587
+  endpoints.
+* Repaired in the tree's own session, hold took five or six buffers an
+  equalizer input where a fresh session of the same database showed +68 ps
+  with them (flow-6). Repaired in a session of its own after the tree, it
+  took 5,295 (flow-8). Moving the ends further ahead and widening the west
+  end to 28.9 um took it to 9,247 (flow-9); the cause of that rise was not
+  found.
+* With 5,000 and more hold buffers in the west end, global route overflowed
+  there (9,089 overflow at x < 50 um and y 80 to 200 um in a diagnostic
+  route of flow-8, 2,193 of it on edges beside the partitions), as it did
+  with the stock tree (top-flow-4).
+
+Earlier causes found on the way:
 
 * The first balancing used a fixed delay per buffer of 18 ps; measured, a
-  delay buffer takes 23.7 ps at SS, so the stations overshot. The stage now
-  measures it and adds 80% of the need in the first round.
+  delay buffer takes 23.7 ps at SS, so the stations overshot (flow-3). The
+  stage now measures it and adds 80% of the need in the first round.
 * Balanced at SS, the end groups were 24 ps early at SS but 5 ps late at FF,
   because their clock runs through more trunk wire than the stations'. The
   ends are now placed against the stations at FF, where hold binds.
-* The equalizer budget counts from a register at the mean arrival, without
-  reconvergence credit, so the 5% derate on the whole insertion (about
-  420 ps at FF) falls on every equalizer input's hold. With the ends 30 ps
-  ahead at FF a fresh session asked for 29,389 ps of hold over 1,026
-  equalizer inputs, about two buffers each. Hold repair in the tree's own
-  session gave five or six each; in a session of its own after the tree it
-  gave 5,295 in all (flow-8).
+* A valid register of each alignment unit escaped the port search and was
+  placed 270 um from its pin (-1,118 ps on fec_valid[5] at placement,
+  flow-1); the fences now take every cell of the capture and alignment
+  units.

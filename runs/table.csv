@@ -48,3 +48,10 @@ targets-3,both,final,,,,,,,88b3062,make targets: 6 of 8; utilization 55.2% and c
 ci-3,both,4_1_global_place,,,,,,,88b3062,clean clone: .ci/run 11 passed 0 failed
 handoff-1,both,handoff,,,,,,,2d84993,make handoff on the final databases of sig-tributary-2 and sig-top-1: 19 views in 75 s; check_handoff PASS with 4 Liberty views marked as estimates; top LEF and Liberty new
 tributary-synth-hier-1,tributary,1_synth,,,,,,,4aaa6f0,make size-table: hierarchy kept; 74898 cells with 12 SRAMs (flat 72005); lanes 55469 (9245 each); 6268 flip-flops; 172 s
+tributary-flow-6,tributary,7_route,-0.022,,-0.005,0,0,,870a724,outline 201.258 x 127.44 um at 53.0%; per-bank address registers kept; SRAM clock buffers and branch sinks in the tree stage; routed to 0 violations in 45 min; figures extracted before the ECO
+tributary-eco-5,tributary,8_eco,,,,,,,0d25e07,three failed ECO runs: signal 11 in the first setup move; RSZ-0074 with buffering allowed; then killed by the kernel's out-of-memory handler during routing beside a top trial; sizing alone from then on
+topdev-cts-2,top,5_cts,-0.012,,0.002,,,,474d88a,designed trunk on the placed top-flow-5 (earlier partition): stations within 6 ps of their partitions' port registers; 621 hold buffers with the equalizer hold still left to sign-off
+topdev-flow-4,top,5_cts,,,,,,,0d25e07,trunk with ends 40 ps early at SS: 7076 hold buffers in the tree's session; global route overflow at the west end
+topdev-flow-6,top,5_cts,,,,,,,0d25e07,ends 30 ps early at FF: 7103 hold buffers in the tree's session; a fresh session shows +68 ps with them on eq_data[632]
+topdev-flow-8,top,6_grt,0.002,,0.008,9089,,,0d25e07,hold repaired in a session of its own: 5295 buffers; global route overflow 9089 at x < 50 um (diagnostic route)
+topdev-flow-9,top,6_grt,-0.031,,0.001,,,,c16402a,west end 28.9 um and west pins within the spine: 9247 hold buffers; global route in overflow iterations; stopped
