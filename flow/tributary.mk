@@ -216,12 +216,23 @@ $(TRIBUTARY)/8_eco.hash: $(TRIBUTARY)/7_route.odb FORCE
 $(TRIBUTARY)/8_eco.odb: $(TRIBUTARY)/8_eco.hash
 	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_ROUTE) $(TRIBUTARY_ECO)) flow/tributary/eco.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/8_eco.log
 
+# threshold-voltage swap of the paths still short, on the routed wires
+TRIBUTARY_VT := \
+  VT_MARGIN=5 \
+  VT_ROUNDS=6
+
+$(TRIBUTARY)/8_1_vt.hash: $(TRIBUTARY)/8_eco.odb FORCE
+	$(call content_stamp,$< flow/tributary/vt_swap.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_VT))
+
+$(TRIBUTARY)/8_1_vt.odb: $(TRIBUTARY)/8_1_vt.hash
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_VT)) flow/tributary/vt_swap.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/8_1_vt.log
+
 # fill, final database, netlist and extracted timing
-$(TRIBUTARY)/final.hash: $(TRIBUTARY)/8_eco.odb FORCE
+$(TRIBUTARY)/final.hash: $(TRIBUTARY)/8_1_vt.odb FORCE
 	$(call content_stamp,$< flow/common/finish.tcl flow/common/partition_views.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_FILL_CELLS))
 
 $(TRIBUTARY)/final.odb: $(TRIBUTARY)/final.hash
-	$(call TRIBUTARY_OPENROAD,ROUTED_STAGE=8_eco FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/final.log
+	$(call TRIBUTARY_OPENROAD,ROUTED_STAGE=8_1_vt FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/final.log
 
 # Stream out with KLayout. The SRAM's abstract has no layout, so its cells stay empty.
 $(TRIBUTARY)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

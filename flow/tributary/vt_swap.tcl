@@ -1,0 +1,68 @@
+# Partition threshold-voltage swap on the routed database
+source flow/common/libraries.tcl
+read_db $::env(STAGE_DIR)/8_eco.odb
+set stage $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# time both corners on the extracted routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage/8_1_vt_routed.spef
+read_spef -corner slow $stage/8_1_vt_routed.spef
+read_spef -corner fast $stage/8_1_vt_routed.spef
+puts "vt swap: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Swap the cells and flip-flops of every path short of the margin to their
+# SLVT twin. The twins share footprint and pins, so the routed wires stay as
+# they are. A sizing ECO that routes every net again gave its gain back (tributary-eco-4
+# lost 10 ps, tributary-eco-6 31 ps), because the lane loops' nets took
+# other detours.
+set db [ord::get_db]
+set swapped 0
+for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(VT_MARGIN) \
+    -group_path_count 500 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
+        continue
+      }
+      if {[string match ICG* $master]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr round_swaps
+    }
+  }
+  incr swapped $round_swaps
+  puts "vt swap: round $round, [llength $paths] paths within $::env(VT_MARGIN) ps, $round_swaps cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "vt swap: $swapped cells to SLVT, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/8_1_vt_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/8_1_vt_hold.txt
+write_db $stage/8_1_vt.odb
