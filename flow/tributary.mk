@@ -222,10 +222,11 @@ TRIBUTARY_VT := \
   VT_ROUNDS=6
 
 $(TRIBUTARY)/8_1_vt.hash: $(TRIBUTARY)/8_eco.odb FORCE
-	$(call content_stamp,$< flow/tributary/vt_swap.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_VT))
+	$(call content_stamp,$< flow/tributary/vt_swap.tcl flow/tributary/vt_apply.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_VT))
 
 $(TRIBUTARY)/8_1_vt.odb: $(TRIBUTARY)/8_1_vt.hash
 	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_VT)) flow/tributary/vt_swap.tcl 2>&1 | tee $(TRIBUTARY_LOGS)/8_1_vt.log
+	$(call TRIBUTARY_OPENROAD,$(TRIBUTARY_VT)) flow/tributary/vt_apply.tcl 2>&1 | tee -a $(TRIBUTARY_LOGS)/8_1_vt.log
 
 # fill, final database, netlist and extracted timing
 $(TRIBUTARY)/final.hash: $(TRIBUTARY)/8_1_vt.odb FORCE

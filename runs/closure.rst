@@ -59,17 +59,38 @@ detailed route violations             0                   0 (45 min)
 routed setup / hold (extracted)       -18.3 / -3.5 ps     -21.7 / -5.1 ps
 ====================================  ==================  ==================
 
-Partition ECO
--------------
+Partition ECO and threshold-voltage swap
+----------------------------------------
 
 The ECO stage crashed twice on the routed database (``tributary-eco-5``):
 the stock move sequence stopped with signal 11 in its first move, and with
 buffering allowed it stopped with RSZ-0074 (no tree from the incremental
-route for a net). It now repairs setup by sizing and pin swaps alone, with
-15 ps of margin, then hold::
+route for a net). A third run was killed by the kernel's out-of-memory
+handler while a top trial ran beside it. The stage now repairs setup by
+sizing and pin swaps alone, with 15 ps of margin, then hold
+(``tributary-eco-6``)::
 
+    eco: routed setup -21.7 ps, hold -5.1 ps
     final |  0 |  54 |  0 |  0 | 62 | +0.0% |  9.791 | ... | g_lane[1].u_lane.u1_l...
     [INFO RSZ-0032] Inserted 125 hold buffers.
+    eco: rerouted setup -21.5 ps, hold 8.1 ps
+
+Every net is routed again after the edits, and the lane loops' nets took
+other detours: the 31 ps that sizing gained were lost (10 ps in
+tributary-eco-4). A new stage (``8_1_vt``, flow/tributary/vt_swap.tcl)
+swaps the cells and flip-flops of each path within 5 ps of failing to their
+SLVT twins, which share footprint and pins, so the wires stay as routed
+(``tributary-vt-1``)::
+
+    vt swap: round 1, 18 paths within 5 ps, 55 cells to SLVT, setup -4.3 ps
+    vt swap: round 6, 1 paths within 5 ps, 1 cells to SLVT, setup -1.1 ps
+    vt swap: 73 cells to SLVT, setup -1.1 ps, hold 8.1 ps
+
+The first version wrote its database after ``extract_parasitics``, which
+drops the router's patches, and sig-tributary-3 failed ``routing`` (22,385
+M2 minimum-area markers), ``drc`` and ``lvs`` on it. The stage now writes
+the swaps to a list and applies them to the routed database in a session of
+its own.
 
 Top clock trunk
 ---------------

@@ -17,16 +17,16 @@ cpr_top,timed_endpoints,18080
 cpr_top,wire_length_um,743561
 cpr_tributary,bench_lanes,6
 cpr_tributary,bench_symbols_per_cycle,6
-cpr_tributary,cell_area_um2,9622.76
-cpr_tributary,core_area_um2,24333.4
-cpr_tributary,die_area_um2,24760.3
+cpr_tributary,cell_area_um2,9489.22
+cpr_tributary,core_area_um2,25213.6
+cpr_tributary,die_area_um2,25648.3
 cpr_tributary,excepted_endpoints,0
 cpr_tributary,exceptions,4
-cpr_tributary,hold_slack_ns,-0.019502
+cpr_tributary,hold_slack_ns,0.00812
 cpr_tributary,lane_occupancy,1
 cpr_tributary,period_ns,0.888
-cpr_tributary,power_mw,71.9537
-cpr_tributary,setup_slack_ns,-0.004841
-cpr_tributary,synth_cells,72005
-cpr_tributary,timed_endpoints,26244
-cpr_tributary,wire_length_um,378650
+cpr_tributary,power_mw,72.0393
+cpr_tributary,setup_slack_ns,-0.001068
+cpr_tributary,synth_cells,71655
+cpr_tributary,timed_endpoints,26424
+cpr_tributary,wire_length_um,366980

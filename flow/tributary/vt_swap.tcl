@@ -22,6 +22,7 @@ puts "vt swap: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.
 # lost 10 ps, tributary-eco-6 31 ps), because the lane loops' nets took
 # other detours.
 set db [ord::get_db]
+set swaps {}
 set swapped 0
 for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(VT_MARGIN) \
@@ -53,6 +54,7 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
         continue
       }
       $inst swapMaster $twin
+      dict set swaps [$inst getName] [$twin getName]
       incr round_swaps
     }
   }
@@ -65,4 +67,11 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
 puts "vt swap: $swapped cells to SLVT, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/8_1_vt_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/8_1_vt_hold.txt
-write_db $stage/8_1_vt.odb
+# Write the swaps for a session of their own to apply: extract_parasitics
+# drops the router's patches, so a database written here would lose them
+# (22,385 M2 minimum-area markers in sig-tributary-3).
+set list [open $stage/8_1_vt_swaps.txt w]
+dict for {name master} $swaps {
+  puts $list [list $name $master]
+}
+close $list

@@ -105,13 +105,18 @@ of it.
 ## Build
 
 - `make tributary`: the partition from synthesis through floorplan, power
-  grid, placement with scan, clock tree, global and detailed route, the
-  ECO stage on the routed database (SRAM clock buffers, sizing and hold
-  repair on extracted timing, then a new route), fill and GDS, then the
+  grid, placement with scan, clock tree (SRAM clock buffers at the leaf
+  level), global and detailed route, the ECO stage on the routed database
+  (sizing and hold repair on extracted timing, then a new route, kept
+  unchanged when it already meets both checks), a threshold-voltage swap of
+  the paths still short on the routed wires, fill and GDS, then the
   floorplan check.
-- `make top`: the top with the partition as a black box, from its abstract
-  and timing views (one corner a session), through the same stages to GDS,
-  and the layout pictures.
+- `make top`: the top with the partition as a black box, from the
+  partition's final database (its abstract and timing views, one corner a
+  session, and its port registers' mean latency), through floorplan, grid,
+  placement with repeaters on the hops into the partitions, the clock trunk
+  and trees (flow/top/clock_trunk.tcl), hold and setup repair, global and
+  detailed route to GDS, and the layout pictures.
 - `make handoff`: every hand-off view of both levels in `build/handoff`
   (GDS with the partition merged into the top, LEF, Liberty at SS, TT and FF,
   netlist, SPEF and SDC), listed and checked by `scripts/check_handoff.py`.
@@ -129,9 +134,17 @@ Tcl script per stage in `flow/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit ef5b2e2 (the top's scan chain order, the last change that a run called for). After it, an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit message.
+The RTL is frozen at commit ef5b2e2 (the top's scan chain order, the last
+change that a run called for). After it, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message. Two
+such changes followed:
+
+- 870a724: each input bank has its own address register in its generate
+  block, kept through synthesis, because the array was merged and renamed
+  and failed the `rtl` check (sig-tributary-2).
+- 9766449: the low-confidence flags are registered beside the east
+  alignment registers, because two counter paths missed setup by 20.8 ps
+  (sig-top-1). The counts lag one more cycle.
 
 ## Status
 
