@@ -170,3 +170,28 @@ Earlier causes found on the way:
   placed 270 um from its pin (-1,118 ps on fec_valid[5] at placement,
   flow-1); the fences now take every cell of the capture and alignment
   units.
+Partition sign-off
+------------------
+
+The whole run of the partition on its new outline (``sig-tributary-4``,
+896e77e, both modes, 14 cores, about 20 minutes) ends SIGNOFF OPEN with 27
+checks passed. The only open item is setup::
+
+    fail setup/func/SS: -0.001068 ns (at least 0), g_lane[1].u_lane.x0_b[4]$_DFF_P_/QN
+         to g_lane[1].u_lane.v1_low[15]$_DFF_P_/D; 1 of 13138 endpoints miss
+
+==============================  ==================  ==================
+figure                          sig-tributary-2     sig-tributary-4
+==============================  ==================  ==================
+die                             24,760 um2, 55.2%   25,648 um2, 53.0%
+setup, SS                       -4.8 ps, 4 ends     -1.1 ps, 1 end
+hold, FF                        -19.5 ps            +8.1 ps
+clock slew, TT                  88 ps on 2 pins     46.9 ps
+port register skew, SS          23.2 ps             20.8 ps
+rtl                             fail                pass
+drop, VDD and VSS               0.32%, 0.31%        0.25%, 0.26%
+power                           72.0 mW             72.0 mW
+==============================  ==================  ==================
+
+The top was not rebuilt on this partition: its trials above ran on the
+earlier outline, and no run of the top has the new partition's views.

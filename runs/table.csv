@@ -55,3 +55,8 @@ topdev-flow-4,top,5_cts,,,,,,,0d25e07,trunk with ends 40 ps early at SS: 7076 ho
 topdev-flow-6,top,5_cts,,,,,,,0d25e07,ends 30 ps early at FF: 7103 hold buffers in the tree's session; a fresh session shows +68 ps with them on eq_data[632]
 topdev-flow-8,top,6_grt,0.002,,0.008,9089,,,0d25e07,hold repaired in a session of its own: 5295 buffers; global route overflow 9089 at x < 50 um (diagnostic route)
 topdev-flow-9,top,6_grt,-0.031,,0.001,,,,c16402a,west end 28.9 um and west pins within the spine: 9247 hold buffers; global route in overflow iterations; stopped
+tributary-eco-6,tributary,8_eco,-0.0215,,0.0081,,0,,0d25e07,sizing ECO at 15 ps margin: 54 resized and 62 pin swaps to +9.8 ps on the wires before; 125 hold buffers; routed again to 0 violations; the new routes gave back 31 ps
+tributary-vt-1,tributary,8_1_vt,-0.0011,,0.0081,,,,896e77e,73 cells and flip-flops of the paths within 5 ps swapped to SLVT on the routed wires; applied in a session of its own
+sig-tributary-3,tributary,signoff,-0.0011,,0.0081,,,25648,97eccf5,SIGNOFF FAIL: 22 passed; setup -1.1 ps on 1 endpoint; routing drc lvs failed on router patches that the swap stage's extraction dropped; stale pending rows for hold clock slew rtl
+ci-4,both,4_1_global_place,,,,,,,c16402a,clean clone: 11 passed 1 failed (tributary_flow: the met utilization was still a pending row); 31 min beside a partition ECO
+sig-tributary-4,tributary,signoff,-0.0011,,0.0081,,0,25648,896e77e,SIGNOFF OPEN: 27 passed; open slack (setup -1.1 ps on 1 endpoint); drc lvs routing rtl clocks pass; ir 0.25% and 0.26%; clock slew 46.9 ps at TT; port skew 20.8 ps; power 72.0 mW
