@@ -114,10 +114,15 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_PARTITION_LEF)
 
+# stream a DEF with the cells' and the partition's layouts merged in
+TOP_STREAM = GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_top -rd in_def=$(1) \
+  -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= -rd out_file=$(2).tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
+  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
 TOP_OPENROAD = env $(TOP_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_INPUTS := flow/common/libraries.tcl flow/common/partition_views.tcl
 
-.PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-place top-picture
+.PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-pdn-drc top-place top-picture
 .PHONY: top-cts top-grt top-route top-final top-gds
 top: top-gds top-picture runs/top_final.png
 top-spine: $(TOP_DIR)/spine.tcl
@@ -199,6 +204,21 @@ $(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	$(call TOP_OPENROAD,$(TOP_PDN)) flow/top/pdn.tcl 2>&1 | tee $(TOP_LOGS)/3_pdn.log
 
+$(TOP_DIR)/3_pdn.def: $(TOP_DIR)/3_pdn.odb ;
+
+# the grid alone through the deck, before anything is placed or routed over it
+$(TOP_DIR)/3_pdn_grid.odb: $(TOP_DIR)/3_pdn.odb flow/top/grid_only.tcl
+	$(call TOP_OPENROAD,) flow/top/grid_only.tcl 2>&1 | tee $(TOP_LOGS)/3_pdn_grid.log
+
+$(TOP_DIR)/3_pdn_grid.def: $(TOP_DIR)/3_pdn_grid.odb ;
+
+$(TOP_DIR)/3_pdn_grid.gds: $(TOP_DIR)/3_pdn_grid.def $(TOP_DIR)/klayout.lyt build/tributary/final.gds
+	$(call TOP_STREAM,$<,$@) 2>&1 | tee $(TOP_LOGS)/3_pdn_gds.log
+	mv $@.tmp.gds $@
+
+top-pdn-drc: $(TOP_DIR)/3_pdn_grid.gds
+	signoff run signoff/cpr_top.toml -D stage=3_pdn_grid --only drc -j $(TOP_THREADS) --out build/sig_pdn_drc
+
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
 	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/fences.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
@@ -241,10 +261,10 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_DIR))
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt build/tributary/final.gds
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_top -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= -rd out_file=$@.tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/gds.log
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt build/tributary/final.gds
+	$(call TOP_STREAM,$<,$@) 2>&1 | tee $(TOP_LOGS)/gds.log
 	mv $@.tmp.gds $@
 
 # layout picture for the README and the run records

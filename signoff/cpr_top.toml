@@ -1,14 +1,14 @@
 include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps.toml"]
 design = "design.json"
 
-# signoff run ... -D stage=4_place reads an earlier database
+# signoff run ... -D stage=4_place reads an earlier database (and 3_pdn_grid its GDS too)
 [vars]
 stage = "final"
 
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/$stage.odb"
-gds = "build/top/final.gds"
+gds = "build/top/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -19,14 +19,16 @@ add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(ME
   -pitch $::env(MESH_PITCH) -offset $::env(M8_OFFSET) -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
   -pitch $::env(MESH_PITCH) -offset $::env(M9_OFFSET) -extend_to_boundary
+
+# Give every via array above M1 a cut pitch, because pdngen's defaults break
+# the deck's cut spacing. The rail stack's V6 cuts stood 66 nm apart (34 nm
+# of space against 45), and the pitch applies to each cut layer of the stack.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
-# Space the V8 cuts wider than pdngen's default, which breaks the deck's spacing.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The partitions' supply pins are M6 straps, which the top's M7 straps cross.
-# Space the V6 cuts at 78 nm, because pdngen's default breaks V6 spacing.
 define_pdn_grid -name partition -macro -cells cpr_tributary -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
@@ -52,4 +54,6 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The DEF gives the bump plan its straps and the deck its layout.
 write_db $::env(STAGE_DIR)/3_pdn.odb
+write_def $::env(STAGE_DIR)/3_pdn.def
