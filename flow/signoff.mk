@@ -24,7 +24,8 @@ handoff: build/tributary/final.gds $(TOP_VIEWS)/cpr_tributary.lef $(TOP_PARTITIO
 signoff-tributary: build/tributary/final.gds
 	signoff run signoff/cpr_tributary.toml
 
-signoff-top: build/top/final.gds
+# The bumps are placed on the final straps first, so that they follow the die.
+signoff-top: build/top/final.gds bumps
 	signoff run signoff/cpr_top.toml
 
 signoff: handoff

@@ -67,23 +67,25 @@ TOP_FLOORPLAN := \
   MACRO_HALO=1.08 \
   TAP_DISTANCE=25
 
-# power grid: M7 straps every 10.8 um, M8 and M9 straps every 35 um per rail
+# Power grid: M7 straps every 10.8 um per rail, and M8 and M9 straps in VDD
+# and VSS pairs at most 35 um apart per rail. The script fits the pairs to
+# the die.
 TOP_PDN := \
   M7_WIDTH=0.544 \
   M7_SPACING=0.544 \
   M7_PITCH=10.8 \
   M7_OFFSET=2.7 \
   MESH_WIDTH=1.6 \
-  MESH_SPACING=15.9 \
-  MESH_PITCH=35 \
-  M8_OFFSET=8.75 \
-  M9_OFFSET=8.75
+  MESH_SPACING=7.15 \
+  MESH_PITCH=35
 
-# bump sources of the drop analysis, committed with their generator
+# Bump sources of the drop analysis, committed with their generator. They are
+# taken from the straps of a top DEF, the final one unless TOP_BUMPS_DEF names
+# another, and are written again before every sign-off of the top.
+TOP_BUMPS_DEF ?= $(TOP_DIR)/final.def
 .PHONY: bumps
-bumps:
-	$(PYTHON) scripts/bumps.py --out signoff/cpr_top.bumps.toml --width 846.504 --height 309.42 \
-	  --mesh-width 1.6 --mesh-spacing 15.9 --mesh-pitch 35 --m8-offset 8.75 --m9-offset 8.75 --def build/top/final.def
+bumps: $(TOP_BUMPS_DEF)
+	$(PYTHON) scripts/bumps.py --def $(TOP_BUMPS_DEF) --out signoff/cpr_top.bumps.toml
 
 # placement
 TOP_PLACE := \

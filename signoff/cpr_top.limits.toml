@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 24000
 
 [limits]
-# top share of the 3% drop per rail
-ir_drop_pct = 2.0
+# top share of the 3% drop per rail; the partition has the other 0.6%
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
