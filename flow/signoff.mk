@@ -28,6 +28,16 @@ signoff-tributary: build/tributary/final.gds
 signoff-top: build/top/final.gds bumps
 	signoff run signoff/cpr_top.toml
 
+# Picture of the top's drop from the ir folder of a sign-off run, scaled to the
+# limit, with the partitions filled with their own worst pin.
+TOP_DROP_RUN ?= build/signoff/cpr_top
+TOP_DROP_DEF ?= build/top/final.def
+TOP_DROP_MAP ?= runs/top_drop.png
+.PHONY: top-drop-map
+top-drop-map:
+	$(PYTHON) scripts/drop_map.py --ir $(TOP_DROP_RUN)/ir --def $(TOP_DROP_DEF) --lef $(TOP_PARTITION_LEF) \
+	  --bumps signoff/cpr_top.bumps.toml --limits signoff/cpr_top.limits.toml --supply 0.7 --out $(TOP_DROP_MAP)
+
 signoff: handoff
 	@failed=""; \
 	for step in signoff-tributary signoff-top targets scan-flush flat-timing; do \
