@@ -67,14 +67,16 @@ TOP_FLOORPLAN := \
   MACRO_HALO=1.08 \
   TAP_DISTANCE=25
 
-# Power grid: M7 straps every 10.8 um per rail, and M8 and M9 straps in VDD
-# and VSS pairs at most 35 um apart per rail. The script fits the pairs to
-# the die.
+# Power grid: M7 straps every 10.8 um per rail over the spine and at most
+# 5.4 um apart over the partitions, and M8 and M9 straps in VDD and VSS pairs
+# at most 35 um apart per rail. The script fits each set of straps to the die,
+# the rows and the partitions.
 TOP_PDN := \
   M7_WIDTH=0.544 \
   M7_SPACING=0.544 \
   M7_PITCH=10.8 \
   M7_OFFSET=2.7 \
+  M7_PARTITION_PITCH=5.4 \
   MESH_WIDTH=1.6 \
   MESH_SPACING=7.15 \
   MESH_PITCH=35

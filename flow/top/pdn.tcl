@@ -39,13 +39,72 @@ lassign [fit_mesh [$die yMin] [$die yMax] [$core yMin]] m8_pitch m8_offset
 lassign [fit_mesh [$die xMin] [$die xMax] [$core xMin]] m9_pitch m9_offset
 puts "pdn: M8 pairs every $m8_pitch um from $m8_offset um, M9 pairs every $m9_pitch um from $m9_offset um"
 
+# Fit VDD and VSS pairs of M7 straps between low and high, at most limit
+# apart. Flush pairs have their outer edges on low and high; the others are
+# centred in equal shares of the span. Returns the pitch, the first strap's
+# centre and the number of pairs.
+proc fit_pairs {low high limit flush} {
+  set width $::env(M7_WIDTH)
+  set outer [expr {2 * $width + $::env(M7_SPACING)}]
+  if {$flush} {
+    set span [expr {$high - $low - $outer}]
+    set steps [expr {max(1, int(ceil($span / $limit)))}]
+    set pitch [expr {floor(1000.0 * $span / $steps) / 1000.0}]
+    return [list $pitch [expr {$low + $width / 2.0}] [expr {$steps + 1}]]
+  }
+  set steps [expr {int(ceil(($high - $low) / $limit))}]
+  set pitch [expr {floor(1000.0 * ($high - $low) / $steps) / 1000.0}]
+  return [list $pitch [expr {$low + ($pitch - $outer + $width) / 2.0}] $steps]
+}
+
+# Find the partition columns and the rows of the end regions beside them,
+# which the partitions' halos cut short.
+set partition_low [$die xMax]
+set partition_high [$die xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_tributary"} {
+    set partition [$inst getMaster]
+    set partition_low [expr {min($partition_low, [[$inst getBBox] xMin])}]
+    set partition_high [expr {max($partition_high, [[$inst getBBox] xMax])}]
+  }
+}
+set west_high [$core xMin]
+set east_low [$core xMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $partition_low} {
+    set west_high [expr {max($west_high, [$box xMax])}]
+  }
+  if {[$box xMin] >= $partition_high} {
+    set east_low [expr {min($east_low, [$box xMin])}]
+  }
+}
+
+# M7 straps over the spine, every M7_PITCH per rail. Between the end regions
+# they keep their phase from the core's west edge, where the routed top had
+# them. Over each end region a pair sits at both ends of the rows, so that no
+# rail there is fed from one end only.
+set pitch $::env(M7_PITCH)
+set outer [expr {2 * $::env(M7_WIDTH) + $::env(M7_SPACING)}]
+set first [expr {int(ceil(([um $west_high] - [um [$core xMin]] - $::env(M7_OFFSET) + $::env(M7_WIDTH) / 2.0) / $pitch))}]
+set last [expr {int(floor(([um $east_low] - [um [$core xMin]] - $::env(M7_OFFSET) - $outer + $::env(M7_WIDTH) / 2.0) / $pitch))}]
+set middle_start [expr {[um [$core xMin]] + $::env(M7_OFFSET) + $first * $pitch}]
+set m7_regions [list \
+  [fit_pairs [um [$core xMin]] [um $west_high] $pitch 1] \
+  [list $pitch $middle_start [expr {$last - $first + 1}]] \
+  [fit_pairs [um $east_low] [um [$core xMax]] $pitch 1]]
+
 # M1 and M2 rails, M7 straps and an M8 and M9 mesh, with the M9 straps as the top's supply pins
 # M6 stays free in the spine for signals, so the rails reach M7 through via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
-  -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET) -extend_to_boundary
+foreach region $m7_regions {
+  lassign $region pitch centre count
+  puts [format "pdn: %d M7 pairs every %.3f um from x = %.3f um" $count $pitch $centre]
+  add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
+    -pitch $pitch -offset [format %.3f [expr {$centre - [um [$core xMin]]}]] -number_of_straps $count -extend_to_boundary
+}
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
   -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
@@ -59,9 +118,16 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The partitions' supply pins are M6 straps, which the top's M7 straps cross.
-define_pdn_grid -name partition -macro -cells cpr_tributary -voltage_domains CORE -grid_over_boundary
+# The partitions' supply pins are M6 straps. Over the partitions the M7 straps
+# carry the partitions' current and are denser than over the spine; pdngen
+# cuts the spine's straps at the partition edges.
+lassign [fit_pairs 0 [um [$partition getWidth]] $::env(M7_PARTITION_PITCH) 0] pitch centre count
+puts [format "pdn: %d M7 pairs every %.3f um over each partition" $count $pitch]
+define_pdn_grid -name partition -macro -cells cpr_tributary -voltage_domains CORE -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid partition -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
+  -pitch $pitch -offset [format %.3f $centre]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
