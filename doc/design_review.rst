@@ -69,9 +69,10 @@ First review
      - No SRAM power is added to the Liberty's figure. Bumps near 35 um a
        rail over the SRAM stacks, with wide M8 and M9 straps.
      - Partition: sign-off ``ir`` 0.38% of the supply (signoff-tributary-1).
-       Top: scripts/bumps.py gives 216 bumps a rail on the M8 and M9 crossings
-       as the drop sources (signoff/cpr_top.bumps.toml); the top's whole
-       sign-off run is open.
+       Top: scripts/bumps.py gives 250 bumps a rail on the M8 and M9
+       crossings of the final DEF as the drop sources
+       (signoff/cpr_top.bumps.toml); sign-off ``ir`` 1.63% and 1.61% of the
+       supply (sig-top-ir-3); the top's whole sign-off run is open.
    * - DR6
      - Clock gates in front of 1,552 spine and port registers leave gated
        branches unbalanced, and shift hold behind them is not timed.

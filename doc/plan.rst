@@ -405,12 +405,132 @@ Power
 -----
 
 Each SRAM counts 3.2 mW from its Liberty at the workload's clock (above the
-specification's 2.5 mW), so the twelve of a partition take about 38 mW. With
-the logic, the partition is expected near 100 mW on 0.025 mm2, about
-4 W/mm2. The drop limit of 3% per rail is shared as 1% inside the partition
-and 2% in the top. The bump plan starts at about 35 um per rail, with bumps
-over the SRAM stacks and wide M8 and M9 straps, and is set from the first
-drop analysis, which needs the routed layouts.
+specification's 2.5 mW), so the twelve of a partition take about 38 mW. The
+drop limit of 3% per rail is shared as 0.6% inside the partition and 2.4% in
+the top. The drop is analysed at the typical corner (0.7 V), so the top's
+share is 16.8 mV per rail.
+
+The top's grid has M1 and M2 rails under its own rows, M7 straps, and an M8
+and M9 mesh whose M9 straps are the top's supply pins and carry the bumps. M6
+is left to the spine's signals, so each M7 strap reaches the rails through a
+via stack from M2. The partitions' supply pins are their M6 straps (0.288 um
+wide, 4.32 um apart per rail), which the top's M7 straps cross. Every
+position is computed by ``flow/top/pdn.tcl`` from the die, the rows and the
+partitions in the database, so the grid follows a new partition outline
+without edits. The strap widths are the widest that the kit allows on M7
+(0.544 um, the last entry of its width table) and 1.6 um on M8 and M9.
+
+Currents
+~~~~~~~~
+
+The currents below come from the workload's power per instance in the
+top's sign-off (sig-top-ir-1), at 0.7 V. The partitions draw nearly all of
+it, but the capture fence draws more per area than a partition does.
+
+============================  ==========  ===========  ================
+region                        power (mW)  area (um2)   current (uA/um2)
+============================  ==========  ===========  ================
+each partition                72.0        24,760       4.15
+west end of the spine         2.5         749          4.8
+east end of the spine         1.6         749          3.1
+rest of the spine             20.3        47,400       0.61
+============================  ==========  ===========  ================
+
+A strap fed at both ends of a span ``L`` and loaded evenly with a current
+``I`` drops ``I R / 8`` at its middle, where ``R`` is the resistance of the
+span. The sign-off takes 0.4 ohm a square on M7 to M9. The rails are M1 and
+M2 of 18 nm in parallel, about 28 ohm per um, and each serves a band of
+0.54 um.
+
+Mesh
+~~~~
+
+The M8 and M9 straps come in VDD and VSS pairs, 8.75 um apart centre to
+centre, at most 35 um apart per rail, with one bump of each rail where its M8
+and M9 straps cross. Along each axis of length ``L`` the pitch is
+``L / (n + 0.5)`` for the smallest ``n`` that keeps it within 35 um, and the
+end pairs are centred a quarter pitch inside the die edges. Both rails thus
+have a strap and a bump within half a pitch of every edge of the die. The
+first mesh was counted from the core's corner with VSS first, which left VDD
+no strap in the first 26 um of the core and VSS none in the last 32 um,
+where the capture and alignment fences sit. On the current die
+(846.504 by 309.42 um) there are 25 M9 pairs every 34.551 um and 10 M8 pairs
+every 32.57 um, so 250 bumps per rail. An M8 strap over a partition collects
+a band of 32.57 um between bumps 34.55 um apart, which drops
+``J P8 P9^2 rho / (8 w) = 5.1 mV`` (0.72%) at mid-span.
+
+M7 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Over a partition an M7 strap every ``p`` per rail carries ``J p`` per um
+between M8 straps ``P8 = 32.57`` um apart, which drops
+``J p P8^2 rho / (8 w)``: 4.4 mV at 10.8 um and 2.2 mV at 5.4 um. The
+routed top has no signal on M7 over the partitions, so a dense pitch costs
+no routing. The sign-off's analysis, however, feeds a partition's current
+into the centre and the two ends of each M6 pin strap rather than along it,
+so most of it enters along the partition's middle column, and the M7 straps
+next to that column carry it. The drop therefore depends on the pitch more
+than the even-load figure says. These are the worst partition pins of drop
+analyses on sig-top-1's routed database with only the grid rebuilt (the
+first row with the first grid, the others with the new mesh):
+
+=====================  ============  ============
+M7 over partitions     VDD (mV)      VSS (mV)
+=====================  ============  ============
+10.8 um, old mesh      20.5          19.0
+10.8 um                18.8          13.0
+5.4 um                 9.6           9.8
+2.7 um                 9.1           8.2
+=====================  ============  ============
+
+Halving the pitch from 10.8 um halves the drop, and halving it again gains
+less than 2 mV for twice the vias, so the limit is 5.4 um. The script
+spreads the pairs evenly over the partition's width (37 pairs every
+5.341 um on the current outline) in a grid of the partition's own. pdngen
+then cuts the spine's straps at the partition edges and adds a strap to a
+channel that would be left without one.
+
+M7 over the spine
+~~~~~~~~~~~~~~~~~
+
+In the middle of the spine a rail fed every 10.8 um carries
+``0.61 uA/um2 x 0.54 um x 10.8 um = 3.6 uA`` between feeds and drops 0.13 mV,
+so the straps stay 10.8 um apart there (76 pairs between the end regions).
+They keep their phase from the core's west edge, so the spine and the
+channels keep the M7 and via-stack columns that the routed top was built
+around.
+
+The rows of the end regions beside the partitions stop at the partitions'
+halo, so each rail there is 11.88 um long and is fed only by the straps over
+its end region. With the spine's pattern an end region held one pair, near
+the die edge, and a rail's far end was 9.2 um from its feed. Two rows of
+hold buffers beside ``u_tributary_n0`` draw about 0.16 mA from the VDD rail
+between them, which drops ``I R L / 2 = 20 mV`` along it, and the analysis
+read 16 mV from the feed to the rail's end (22.9 mV in all at ``hold13270``,
+12.07, 183.87 um). Each end region therefore has a pair flush with both ends
+of its rows (10.25 um apart on the current floorplan), which feeds every
+rail from both ends and brings the same rail to ``I R L / 8 = 6.6 mV``. A
+third pair between them would give about 1.2 mV, but in a trial flow its
+via stacks left 17 router violations in the capture fence.
+
+Measured
+~~~~~~~~
+
+These are sign-off drop analyses of the routed top at the workload's power
+(600 mW in all), with the bumps from the final DEF. The partitions'
+figures are the worst pin of the eight instances.
+
+=====================  ==========  ==========  ==============  ==============
+run                    VDD (%)     VSS (%)     partitions      top cells
+                                               (mV, VDD/VSS)   (mV, VDD/VSS)
+=====================  ==========  ==========  ==============  ==============
+sig-top-ir-1 (before)  3.43        2.72        20.5 / 19.0     24.0 / 15.2
+sig-top-ir-3 (after)   1.63        1.61        11.4 / 11.3     10.5 / 8.9
+=====================  ==========  ==========  ==============  ==============
+
+With the partition's own 0.32% the two levels drop 1.95% (VDD) and 1.93%
+(VSS) against 3%. ``make top-drop-map`` draws the map of a run
+(``runs/top_drop.png``).
 
 Budgets
 -------

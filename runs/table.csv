@@ -46,3 +46,14 @@ flat-after,both,flat,-0.039,,-0.145,,,,88b3062,top-flow-5 over tributary-eco-4; 
 scan-final-1,both,final,,,,,,,88b3062,scan_flush: partition 8 of 8 chains (11 s), top 9 of 9 chains (1327 s) on the final netlists
 targets-3,both,final,,,,,,,88b3062,make targets: 6 of 8; utilization 55.2% and combined drop 3.75% and 3.03% miss; port registers 42.1 ps at most
 ci-3,both,4_1_global_place,,,,,,,88b3062,clean clone: .ci/run 11 passed 0 failed
+sig-ir-place-0,top,4_place,,,,,,,,signoff --only ir -D stage=4_place: error run (extraction found no routed net); the drop needs a routed database
+sig-pdn-drc-1,top,3_pdn,,,,,0,,,grid alone (trial grid of top-flow-6): V6 spacing 57964 -> 0; no marker beyond 18 stock rules; gds/cells failed on 11185 unplaced cells
+top-grid-est-1,top,final,,,,,,,,ir on sig-top-1's routed database with the grid rebuilt: mesh pairs; M7 10.8 um everywhere; VDD 22.9 mV (hold13270) VSS 15.6 mV; partitions 18.8 and 13.0 mV
+top-grid-est-2,top,final,,,,,,,,as top-grid-est-1 with M7 5.4 um over the partitions: VDD 22.9 VSS 14.7 mV; partitions 9.6 and 9.8 mV
+top-grid-est-3,top,final,,,,,,,,as top-grid-est-1 with M7 2.7 um over the partitions: VDD 22.9 VSS 14.3 mV; partitions 9.1 and 8.2 mV
+top-grid-est-4,top,final,,,,,,,,as top-grid-est-2 with three M7 pairs in each end region: VDD 1.72% VSS 1.69%; partitions worst
+top-flow-6,top,final,-0.066,-0.340,-0.017,,19,,,trial grid (three M7 pairs per end region; spine pitch refitted); 4 threads; 17 router violations at the new via stacks in the capture fence; setup at u_tributary_s2 scan inputs
+sig-top-ir-2,top,signoff,,,,,,,,ir on top-flow-6: VDD 1.72% VSS 1.69% against 2.4%
+top-flow-7,top,final,-0.041,-0.091,-0.030,,3,,20748be,committed grid; 4 threads; 3 router violations (2 M3 shorts at west end region via stacks; 1 M6 spacing at the west pins); setup at u_tributary_s2 scan inputs; hold at s0 outputs (FF)
+sig-top-ir-3,top,signoff,,,,,,,20748be,ir on top-flow-7 with bumps from its DEF: VDD 1.63% VSS 1.61% against 2.4%; with the partition 1.95% and 1.93%
+sig-pdn-drc-2,top,3_pdn_grid,,,,,0,,20748be,make top-pdn-drc: gds/wires gds/cells deck pass; 502217 stock markers; fails only the pending row cpr_top:drc

@@ -40,7 +40,7 @@ Liberty views, and `make flat-timing` times both levels together.
 | starting utilization | 53% | 55.2% (miss, listed) | make targets |
 | SLVT share | at most 35% at each level | partition 19.9%, top 6.5% | make targets |
 | channels between partitions | at most 10 um | 9.72 um | make targets |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32% and 0.31%; top 3.43% (VDD) and 2.72% (VSS); together 3.75% and 3.03% (misses) | sig-tributary-2, sig-top-ir-1, make targets |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.32% and 0.31%; top 1.63% (VDD) and 1.61% (VSS), together 1.95% and 1.93% (was 3.43% and 2.72% at the top) | sig-tributary-2, sig-top-ir-3 on top-flow-7 |
 | partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-2 |
 | port register skew | 5% of the period (44.4 ps) at the sign-off corners | partition met; top 74 ps at SS (17 of 1,560 registers over); flat 42.1 ps at most in every instance | sig-tributary-2, sig-top-1, make targets |
 | clock slew | at most 60 ps at TT | partition 88 ps on 2 pins; top 191 ps on 283 pins | sig-tributary-2, sig-top-1 |
@@ -103,6 +103,14 @@ of it.
 - `make top`: the top with the partition as a black box, from its abstract
   and timing views (one corner a session), through the same stages to GDS,
   and the layout pictures.
+- `make top-pdn-drc`: the top's power grid alone, without the cells that
+  placement has yet to place, through the sign-off `drc` check
+  (`build/sig_pdn_drc`).
+- `make bumps`: the top's bump sources, `signoff/cpr_top.bumps.toml`, from
+  the straps of `build/top/final.def` (or of `TOP_BUMPS_DEF`). The top's
+  sign-off writes them again first.
+- `make top-drop-map TOP_DROP_RUN=DIR`: a picture of the drop in a sign-off
+  run's `ir` folder, `runs/top_drop.png`.
 - `make handoff`: every hand-off view of both levels under `build/handoff`:
   GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC.
 - `make signoff`: both levels from a clean checkout to GDS, the sign-off
@@ -132,6 +140,14 @@ Closed:
   `signoff/pending`). Its `structure` check failed only on a pending row
   for the scan-out drivers that the run found fixed; the row is removed. The top's drop was run again with bumps on its
   routed straps (`sig-top-ir-1`), because the first bump plan missed them.
+- The top's power grid was rebuilt (runs/top_power_grid.rst): a cut pitch on
+  every via stack, which clears the 57,964 V6 spacing markers of the grid
+  (`make top-pdn-drc` judges the grid alone, `sig-pdn-drc-2`), M8 and M9
+  pairs fitted to the die with both rails near every edge, M7 straps 5.4 um
+  apart over the partitions and a pair at both ends of the end regions'
+  rows. The bumps are written from the final DEF before every sign-off of
+  the top. On a new routed top (`top-flow-7`) the drop is 1.63% and 1.61%
+  against 2.4% (`sig-top-ir-3`), 1.95% and 1.93% with the partition.
 - Flat timing of all eight contexts, before and after, and the one
   rebudget of the partition's ports (runs/flat_timing.rst,
   constraints/budgets_flat.json). The partition's final stage and sign-off
@@ -155,8 +171,11 @@ Open (each in `signoff/pending`, with figure, cause and run):
   overflowed global routing at the west end.
 - Top: 89 router violations and 6 shorts in the east alignment fence after
   the eight-iteration route limit; setup -20.8 ps on two counter paths;
-  20 pins over the slew limit; drop 3.43% and 2.72% against 2%, so the two
-  levels together exceed 3%.
+  20 pins over the slew limit (all in `sig-top-1`). The top rebuilt on the
+  new grid (`top-flow-7`) ends with 3 router violations, two of them M3
+  shorts at the west end region's via stacks, and its own report reads
+  setup -40.8 ps on the scan inputs of `u_tributary_s2` and hold -30.1 ps
+  at FF; no whole sign-off has judged it yet.
 - The top was placed and routed against the partition's views from before
   its ECO stage, and signed off with the views after it; a clean `make`
   builds the top against the later views. The partition's stages up to
