@@ -438,9 +438,11 @@ rest of the spine             20.3        47,400       0.61
 
 A strap fed at both ends of a span ``L`` and loaded evenly with a current
 ``I`` drops ``I R / 8`` at its middle, where ``R`` is the resistance of the
-span. The sign-off takes 0.4 ohm a square on M7 to M9. The rails are M1 and
-M2 of 18 nm in parallel, about 28 ohm per um, and each serves a band of
-0.54 um.
+span. Below, ``J`` is a current density from the table, ``P8`` and ``P9``
+are the pitches per rail of M8 and M9, ``w`` is a strap's width and
+``rho`` is 0.4 ohm a square, the sign-off's figure for M7 to M9. The rails
+are M1 and M2 of 18 nm in parallel, about 28 ohm per um, and each serves a
+band of 0.54 um.
 
 Mesh
 ~~~~
