@@ -57,3 +57,4 @@ sig-top-ir-2,top,signoff,,,,,,,,ir on top-flow-6: VDD 1.72% VSS 1.69% against 2.
 top-flow-7,top,final,-0.041,-0.091,-0.030,,3,,20748be,committed grid; 4 threads; 3 router violations (2 M3 shorts at west end region via stacks; 1 M6 spacing at the west pins); setup at u_tributary_s2 scan inputs; hold at s0 outputs (FF)
 sig-top-ir-3,top,signoff,,,,,,,20748be,ir on top-flow-7 with bumps from its DEF: VDD 1.63% VSS 1.61% against 2.4%; with the partition 1.95% and 1.93%
 sig-pdn-drc-2,top,3_pdn_grid,,,,,0,,20748be,make top-pdn-drc: gds/wires gds/cells deck pass; 502217 stock markers; fails only the pending row cpr_top:drc
+sig-top-drc-1,top,signoff,,,,,0,,20748be,drc on top-flow-7's GDS: gds/wires gds/cells deck pass on 527 of 2635 windows; 489825 stock markers; pending row cpr_top:drc removed

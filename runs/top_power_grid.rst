@@ -25,12 +25,18 @@ the grid of top-flow-6) found no marker beyond the stock blocks' rules
 ``gds/cells`` item failed on the 11,185 unplaced cells of the database.
 ``make top-pdn-drc`` now judges a copy without them. On the committed grid
 (sig-pdn-drc-2) every item of the check passes, with no marker beyond the
-stock rules and none on V6; the run still fails, because the pending row for
-the routed top's DRC has nothing to fail on in it::
+stock rules and none on V6. The run still failed, because the pending row for
+the routed top's DRC had nothing to fail on in it (the row is now removed)::
 
     FAIL  drc          3 of 4 items passed, 5566 s
             fail pending/*: nothing fails under the pending row cpr_top:drc: remove the row
             note: 502217 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The routed top of top-flow-7 then went through the same check
+(sig-top-drc-1, 3,923 s): its deck found no marker beyond the 18 stock rules
+on the 527 windows drawn of 2,635, so the pending row for the top's DRC is
+removed. The sample need not hold the three router violations of
+top-flow-7, which the routing and LVS checks of a whole run would judge.
 
 Drop
 ----
@@ -122,9 +128,10 @@ sig-top-ir-2     ``--only ir`` on top-flow-6's final database
 top-flow-7       ``make top-final``, 4 threads, the committed grid
 sig-top-ir-3     ``--only ir`` on top-flow-7's final database
 sig-pdn-drc-2    ``make top-pdn-drc`` on the committed grid
+sig-top-drc-1    ``--only drc`` on top-flow-7's final GDS
 ===============  ==========================================================
 
 Not run: the whole sign-off of the top on the new grid, so its routing,
-LVS and DRC of the routed layout are open, and the timing of top-flow-7 is
-only the flow's own report. Every figure rests on the partition's old
+LVS and timing are open, and the timing of top-flow-7 is only the flow's
+own report. Every figure rests on the partition's old
 outline and its sig-tributary-2 power (72.0 mW per instance).

@@ -49,7 +49,7 @@ Liberty views, and `make flat-timing` times both levels together.
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | signoff coverage |
 | mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-2, sig-top-1 |
 | scan | every chain shifts on the final netlists | partition 8 of 8, top 9 of 9 chains | make scan-flush (scan-final-1) |
-| DRC, LVS, routing | clean | partition clean; top 89 router violations and 6 shorts at the east alignment fence | sig-tributary-2, sig-top-1 |
+| DRC, LVS, routing | clean | partition clean; top 89 router violations and 6 shorts at the east alignment fence (sig-top-1); on the new grid the deck finds nothing beyond the stock rules on 527 of 2,635 windows, and the router ends with 3 violations | sig-tributary-2, sig-top-1, sig-top-drc-1 on top-flow-7 |
 
 ## Documents
 
