@@ -70,23 +70,27 @@ TOP_FLOORPLAN := \
   MACRO_HALO=1.08 \
   TAP_DISTANCE=25
 
-# power grid: M7 straps every 10.8 um, M8 and M9 straps every 35 um per rail
+# Power grid: M7 straps every 10.8 um per rail over the spine and at most
+# 5.4 um apart over the partitions, and M8 and M9 straps in VDD and VSS pairs
+# at most 35 um apart per rail. The script fits each set of straps to the die,
+# the rows and the partitions.
 TOP_PDN := \
   M7_WIDTH=0.544 \
   M7_SPACING=0.544 \
   M7_PITCH=10.8 \
   M7_OFFSET=2.7 \
+  M7_PARTITION_PITCH=5.4 \
   MESH_WIDTH=1.6 \
-  MESH_SPACING=15.9 \
-  MESH_PITCH=35 \
-  M8_OFFSET=8.75 \
-  M9_OFFSET=8.75
+  MESH_SPACING=7.15 \
+  MESH_PITCH=35
 
-# bump sources of the drop analysis, committed with their generator
+# Bump sources of the drop analysis, committed with their generator. They are
+# taken from the straps of a top DEF, the final one unless TOP_BUMPS_DEF names
+# another, and are written again before every sign-off of the top.
+TOP_BUMPS_DEF ?= $(TOP_DIR)/final.def
 .PHONY: bumps
-bumps:
-	$(PYTHON) scripts/bumps.py --out signoff/cpr_top.bumps.toml --width 846.504 --height 309.42 \
-	  --mesh-width 1.6 --mesh-spacing 15.9 --mesh-pitch 35 --m8-offset 8.75 --m9-offset 8.75 --def build/top/final.def
+bumps: $(TOP_BUMPS_DEF)
+	$(PYTHON) scripts/bumps.py --def $(TOP_BUMPS_DEF) --out signoff/cpr_top.bumps.toml
 
 # placement
 TOP_PLACE := \
@@ -129,10 +133,15 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_PARTITION_LEF)
 
+# stream a DEF with the cells' and the partition's layouts merged in
+TOP_STREAM = GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_top -rd in_def=$(1) \
+  -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= -rd out_file=$(2).tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
+  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
 TOP_OPENROAD = env $(TOP_COMMON) $(1) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_INPUTS := flow/common/libraries.tcl flow/common/partition_views.tcl
 
-.PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-place top-picture
+.PHONY: top top-spine top-synth top-abstract top-views top-floorplan top-pdn top-pdn-drc top-place top-picture
 .PHONY: top-cts top-grt top-route top-final top-gds
 top: top-gds top-picture runs/top_final.png
 top-spine: $(TOP_DIR)/spine.tcl
@@ -217,6 +226,21 @@ $(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	$(call TOP_OPENROAD,$(TOP_PDN)) flow/top/pdn.tcl 2>&1 | tee $(TOP_LOGS)/3_pdn.log
 
+$(TOP_DIR)/3_pdn.def: $(TOP_DIR)/3_pdn.odb ;
+
+# the grid alone through the deck, before anything is placed or routed over it
+$(TOP_DIR)/3_pdn_grid.odb: $(TOP_DIR)/3_pdn.odb flow/top/grid_only.tcl
+	$(call TOP_OPENROAD,) flow/top/grid_only.tcl 2>&1 | tee $(TOP_LOGS)/3_pdn_grid.log
+
+$(TOP_DIR)/3_pdn_grid.def: $(TOP_DIR)/3_pdn_grid.odb ;
+
+$(TOP_DIR)/3_pdn_grid.gds: $(TOP_DIR)/3_pdn_grid.def $(TOP_DIR)/klayout.lyt build/tributary/final.gds
+	$(call TOP_STREAM,$<,$@) 2>&1 | tee $(TOP_LOGS)/3_pdn_gds.log
+	mv $@.tmp.gds $@
+
+top-pdn-drc: $(TOP_DIR)/3_pdn_grid.gds
+	signoff run signoff/cpr_top.toml -D stage=3_pdn_grid --only drc -j $(TOP_THREADS) --out build/sig_pdn_drc
+
 # placement, repair and placed timing
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_PARTITION_VIEWS) FORCE
 	$(call content_stamp,$< $(TOP_PARTITION_VIEWS) flow/top/place.tcl flow/top/hops.tcl flow/top/fences.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(TOP_PLACE))
@@ -260,10 +284,10 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_DIR))
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt build/tributary/final.gds
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpr_top -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= -rd out_file=$@.tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/gds.log
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt build/tributary/final.gds
+	$(call TOP_STREAM,$<,$@) 2>&1 | tee $(TOP_LOGS)/gds.log
 	mv $@.tmp.gds $@
 
 # layout picture for the README and the run records

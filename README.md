@@ -37,7 +37,7 @@ at SS, TT and FF with 5% OCV.
 | top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | top-synth, 9766449 |
 | SLVT share | at most 35% at each level | partition 19.5% placed; top 6.5% (earlier outline) | ci-4, sig-top-1 |
 | channels between partitions | at most 10 um | 9.72 um (floorplan) | topdev-flow-9 |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26% (sig-tributary-4); top 3.43% and 2.72% against 2.4% (sig-top-ir-1, earlier outline, miss) | |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26% (sig-tributary-4); top 3.43% and 2.72% (sig-top-ir-1, first grid); rebuilt grid 1.63% and 1.61% on a routed top of the earlier outline (sig-top-ir-3 on top-flow-7, 20748be), not yet on the new outline | |
 | partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-4 |
 | port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps at SS (sig-tributary-4); top 74 ps at SS with the stock tree (sig-top-1); the designed trunk's ends spread over about 10 ps in the flow (topdev-flow-9) | |
 | clock slew | at most 60 ps at TT | partition 46.9 ps; top 191 ps on 283 pins (sig-top-1) | sig-tributary-4 |
@@ -112,6 +112,14 @@ of it.
   placement with repeaters on the hops into the partitions, the clock trunk
   and trees (flow/top/clock_trunk.tcl), hold and setup repair, global and
   detailed route to GDS, and the layout pictures.
+- `make top-pdn-drc`: the top's power grid alone, without the cells that
+  placement has yet to place, through the sign-off `drc` check
+  (`build/sig_pdn_drc`).
+- `make bumps`: the top's bump sources, `signoff/cpr_top.bumps.toml`, from
+  the straps of `build/top/final.def` (or of `TOP_BUMPS_DEF`). The top's
+  sign-off writes them again first.
+- `make top-drop-map TOP_DROP_RUN=DIR`: a picture of the drop in a sign-off
+  run's `ir` folder, `runs/top_drop.png`.
 - `make handoff`: every hand-off view of both levels in `build/handoff`
   (GDS with the partition merged into the top, LEF, Liberty at SS, TT and FF,
   netlist, SPEF and SDC), listed and checked by `scripts/check_handoff.py`.
@@ -171,6 +179,15 @@ Closed in this round (runs/closure.rst):
 - CI on a clean clone (ci-4, c16402a): 11 passed; the 12th failed only
   because the starting utilization row was still pending after it was met,
   and the row is removed.
+- The top's power grid was rebuilt (runs/top_power_grid.rst): a cut pitch on
+  every via stack, which clears the 57,964 V6 spacing markers of the grid
+  (`make top-pdn-drc` judges the grid alone, `sig-pdn-drc-2`), M8 and M9
+  pairs fitted to the die with both rails near every edge, M7 straps 5.4 um
+  apart over the partitions and a pair at both ends of the end regions'
+  rows. The bumps are written from the final DEF before every sign-off of
+  the top. On a routed top of the earlier outline (`top-flow-7`) the drop
+  is 1.63% and 1.61% against 2.4% (`sig-top-ir-3`), 1.95% and 1.93% with
+  the partition; not yet measured on the new outline.
 
 Open (each in `signoff/pending`, with figure, cause and attempts):
 
