@@ -219,7 +219,8 @@ $(TRIBUTARY)/8_eco.odb: $(TRIBUTARY)/8_eco.hash
 # threshold-voltage swap of the paths still short, on the routed wires
 TRIBUTARY_VT := \
   VT_MARGIN=5 \
-  VT_ROUNDS=6
+  VT_ROUNDS=12 \
+  VT_HOLD_FLOOR=3
 
 $(TRIBUTARY)/8_1_vt.hash: $(TRIBUTARY)/8_eco.odb FORCE
 	$(call content_stamp,$< flow/tributary/vt_swap.tcl flow/tributary/vt_apply.tcl $(TRIBUTARY_OPENROAD_INPUTS),$(TRIBUTARY_COMMON) $(TRIBUTARY_VT))

@@ -31,6 +31,7 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
     break
   }
   set round_swaps 0
+  set round_undo {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -38,9 +39,13 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       if {$cell eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL"} {
-        continue
+      # The database keeps the brackets of flattened names escaped and the
+      # timer does not: looked up by the timer's name, every flip-flop of the
+      # lanes was skipped (tributary-vt-1 left both flip-flops of its last
+      # path LVT).
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "vt swap: no instance [get_full_name $cell] in the database"
       }
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
@@ -53,10 +58,21 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       if {$twin eq "NULL"} {
         continue
       }
+      lappend round_undo $inst [$inst getMaster]
       $inst swapMaster $twin
       dict set swaps [$inst getName] [$twin getName]
       incr round_swaps
     }
+  }
+  # A faster flip-flop shortens the hold paths that start from it: undo a
+  # round that takes hold below its floor, and stop there.
+  if {[worst_slack -min] < $::env(VT_HOLD_FLOOR)} {
+    puts "vt swap: round $round takes hold to [format %.1f [worst_slack -min]] ps, below $::env(VT_HOLD_FLOOR) ps; undone"
+    foreach {inst master} $round_undo {
+      $inst swapMaster $master
+      dict unset swaps [$inst getName]
+    }
+    break
   }
   incr swapped $round_swaps
   puts "vt swap: round $round, [llength $paths] paths within $::env(VT_MARGIN) ps, $round_swaps cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
