@@ -108,8 +108,11 @@ TOP_CTS := \
   PARTITION_TAP_BUFFER=BUFx24_ASAP7_75t_SL \
   DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   DELAY_STEP=18 \
-  EDGE_EARLY=30 \
-  EARLY_SINKS='config_overflow_clear*' \
+  HUB_FRACTION=0.32 \
+  WEST_EARLY=95 \
+  EDGE_EARLY=80 \
+  HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
+  EARLY_SINKS='' \
   CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
   CTS_CLUSTER_SIZE=24 \
@@ -260,10 +263,10 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 
 # global route and repair with its parasitics
 $(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
-	$(call content_stamp,$< flow/common/global_route.tcl flow/top/repair_fences.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
+	$(call content_stamp,$< flow/top/global_route.tcl flow/top/repair_fences.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
 
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash
-	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/common/global_route.tcl 2>&1 | tee $(TOP_LOGS)/6_grt.log
+	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/6_grt.log
 
 # detailed route
 $(TOP_DIR)/7_route.hash: $(TOP_DIR)/6_grt.odb FORCE
@@ -303,3 +306,11 @@ runs/top_final.png: $(TOP_DIR)/final.odb flow/top/picture.tcl
 
 runs/tributary_final.png: build/tributary/final.odb flow/top/picture.tcl
 	$(call TOP_OPENROAD,PICTURE=$@ PICTURE_DB=$<) flow/top/picture.tcl 2>&1 | tee build/tributary/logs/picture_final.log
+
+# Hold need by class of path on a placed or clock-tree database, before any
+# repair: a diagnostic for the tree's end offsets (flow/top/hold_classes.tcl).
+HOLD_DB ?= $(TOP_DIR)/5_1_tree.odb
+.PHONY: top-hold-classes
+top-hold-classes:
+	env $(TOP_COMMON) PARTITION_LIBS='$(TOP_PARTITION_LIBS)' HOLD_DB=$(HOLD_DB) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit $(or $(HOLD_SCRIPT),flow/top/hold_classes.tcl)

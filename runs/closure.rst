@@ -92,6 +92,24 @@ M2 minimum-area markers), ``drc`` and ``lvs`` on it. The stage now writes
 the swaps to a list and applies them to the routed database in a session of
 its own.
 
+That first version also looked each cell up in the database by the timer's
+name. The database keeps the brackets of the flattened names escaped
+(``g_lane\[1\].u_lane.x0_b\[4\]$_DFF_P_``) and the timer does not, so
+every cell with a bracketed name, among them every flip-flop of the lanes,
+was skipped without a word; the last path of tributary-vt-1 still had LVT
+flip-flops at both ends. The stage now looks cells up by the timer's own
+handle (``sta::sta_to_db_inst``), stops with an error on a cell it cannot
+find, and undoes a round that takes hold below 3 ps (``tributary-vt-2``)::
+
+    vt swap: routed setup -21.5 ps, hold 8.1 ps
+    vt swap: round 1, 18 paths within 5 ps, 78 cells to SLVT, setup -0.7 ps
+    vt swap: round 3, 1 paths within 5 ps, 3 cells to SLVT, setup 6.2 ps
+    vt swap: 84 cells to SLVT, setup 6.2 ps, hold 6.9 ps
+
+The whole run on it (``sig-tributary-5``) met setup at +6.2 ps and hold at
++6.9 ps; it failed only on the pending row for setup, which nothing failed
+under any more, and the row is removed.
+
 Top clock trunk
 ---------------
 

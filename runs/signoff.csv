@@ -22,11 +22,11 @@ cpr_tributary,core_area_um2,25213.6
 cpr_tributary,die_area_um2,25648.3
 cpr_tributary,excepted_endpoints,0
 cpr_tributary,exceptions,4
-cpr_tributary,hold_slack_ns,0.00812
+cpr_tributary,hold_slack_ns,0.006945
 cpr_tributary,lane_occupancy,1
 cpr_tributary,period_ns,0.888
-cpr_tributary,power_mw,72.0393
-cpr_tributary,setup_slack_ns,-0.001068
+cpr_tributary,power_mw,72.0437
+cpr_tributary,setup_slack_ns,0.006169
 cpr_tributary,synth_cells,71655
 cpr_tributary,timed_endpoints,26424
 cpr_tributary,wire_length_um,366980

@@ -68,7 +68,12 @@ topdev-flow-6,top,5_cts,,,,,,,0d25e07,ends 30 ps early at FF: 7103 hold buffers 
 topdev-flow-8,top,6_grt,0.002,,0.008,9089,,,0d25e07,hold repaired in a session of its own: 5295 buffers; global route overflow 9089 at x < 50 um (diagnostic route)
 topdev-flow-9,top,6_grt,-0.031,,0.001,,,,c16402a,west end 28.9 um and west pins within the spine: 9247 hold buffers; global route in overflow iterations; stopped
 tributary-eco-6,tributary,8_eco,-0.0215,,0.0081,,0,,0d25e07,sizing ECO at 15 ps margin: 54 resized and 62 pin swaps to +9.8 ps on the wires before; 125 hold buffers; routed again to 0 violations; the new routes gave back 31 ps
-tributary-vt-1,tributary,8_1_vt,-0.0011,,0.0081,,,,896e77e,73 cells and flip-flops of the paths within 5 ps swapped to SLVT on the routed wires; applied in a session of its own
+tributary-vt-1,tributary,8_1_vt,-0.0011,,0.0081,,,,896e77e,73 cells of the paths within 5 ps swapped to SLVT on the routed wires; applied in a session of its own; the lookup by the timer's name skipped every cell with a bracketed name (all flip-flops of the lanes), found in tributary-vt-2
 sig-tributary-3,tributary,signoff,-0.0011,,0.0081,,,25648,97eccf5,SIGNOFF FAIL: 22 passed; setup -1.1 ps on 1 endpoint; routing drc lvs failed on router patches that the swap stage's extraction dropped; stale pending rows for hold clock slew rtl
 ci-4,both,4_1_global_place,,,,,,,c16402a,clean clone: 11 passed 1 failed (tributary_flow: the met utilization was still a pending row); 31 min beside a partition ECO
 sig-tributary-4,tributary,signoff,-0.0011,,0.0081,,0,25648,896e77e,SIGNOFF OPEN: 27 passed; open slack (setup -1.1 ps on 1 endpoint); drc lvs routing rtl clocks pass; ir 0.25% and 0.26%; clock slew 46.9 ps at TT; port skew 20.8 ps; power 72.0 mW
+tributary-vt-2,tributary,8_1_vt,0.0062,,0.0069,,,,5ef6613,cells looked up by their database names: 84 cells and flip-flops to SLVT in 3 rounds; setup -21.5 -> +6.2 ps; hold 6.9 ps; 19.4% SLVT
+sig-tributary-5,tributary,signoff,0.0062,,0.0069,,0,25648,ebb289b,SIGNOFF FAIL only on the stale pending row for setup (nothing fails under it); every other check passes: setup +6.2 ps hold +6.9 ps; clock slew 46.9 ps TT; port skew 20.8 ps; ir 0.25% and 0.26%; power 72.0 mW; 22 min at -j 6
+top-flow-10,top,4_place,-0.0595,-1.475,,,,,ebb289b,top placed on the new partition outline (die 893.754 x 313.74 um); worst setup on the fab-to-dsp snapshot max-delay paths at placement; 9 min
+top-flow-11,top,6_grt,0.0006,,0.0079,,,,ebb289b,hub at 0.32 of the span and west capture 95 ps ahead of the stations at FF: equalizer hold need 0.4 ns in all (was 67 ns at FF in topdev-flow-9); 2331 HB4 hold buffers (1560 at x < 50 um); capture valid and overflow-clear registers found unfenced; global route in overflow; stopped
+sig-tributary-6,tributary,signoff,0.0062,,0.0069,,0,25648,ca14671,SIGNOFF PASS: 28 passed; setup +6.2 ps hold +6.9 ps; clock slew 46.9 ps at TT; port skew 20.8 ps; ir 0.25% and 0.26%; power 72.0 mW; 21 min at -j 6

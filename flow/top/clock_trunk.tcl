@@ -106,7 +106,7 @@ proc sink_centre {sinks} {
 }
 
 # Build a clock's trunk. A repeater chain runs from the port to a hub on the
-# spine's centre line, midway between the outermost taps, and two chains run
+# spine's centre line, between the outermost taps, and two chains run
 # west and east from the hub. Repeaters stand TRUNK_PITCH apart, which keeps
 # each trunk net's slew within the limit. Every group gets a tap buffer on the
 # centre line, fed by the trunk net that passes it. Returns a dict with the
@@ -131,7 +131,11 @@ proc build_spine_trunk {block clock groups} {
   set xs [dict values $taps]
   set west [tcl::mathfunc::min {*}$xs]
   set east [tcl::mathfunc::max {*}$xs]
-  set hub_x [expr {($west + $east) / 2.0}]
+  # The hub stands HUB_FRACTION of the way from the westmost tap to the
+  # eastmost. The port is at the west end, so every tap's clock runs from the
+  # port to the hub first: a hub west of the middle shortens the west end's
+  # clock (twice the hub's distance) and leaves the east end's as it is.
+  set hub_x [expr {$west + $::env(HUB_FRACTION) * ($east - $west)}]
 
   # feed from the port to the hub, along the port's edge normal first
   set bterm [$block findBTerm $clock]
@@ -321,12 +325,15 @@ proc report_clock_groups {handle title trunk} {
 
 # Pad each tap with delay buffers ahead of its tap buffer: the partition taps
 # to the latest partition pin at SS, and the stations to that pin plus the
-# partition's port-register latency. The west capture and east alignment
-# registers stay EDGE_EARLY ahead of the stations at FF, where hold binds:
-# their port budgets count from a register at the mean arrival, without
-# reconvergence credit, so the derate on the whole insertion falls on the
-# equalizer inputs' hold, and the outputs' clock-to-output covers the same
-# lead. The ends and the stations track differently between corners, since
+# partition's port-register latency. The west capture registers stay
+# WEST_EARLY ahead of the stations at FF, where hold binds, and the east
+# alignment registers EDGE_EARLY: the equalizer inputs' budget counts from a
+# register at the mean arrival, without reconvergence credit, so the derate
+# on the whole insertion falls on their hold. Every spine bit has to carry
+# that hold once, either on the equalizer input or on the hop from the west
+# capture register to its station; the hop's own wire already carries it for
+# the far columns, so the west registers sit as early as the equalizer hold
+# asks and the near columns' hops take the rest. The ends and the stations track differently between corners, since
 # the ends' clock runs through more trunk wire. Registers named in
 # EARLY_SINKS, which sign-off counts among the port registers although they
 # sit mid-spine, get the ends' target too. Returns how many buffers were
@@ -385,7 +392,8 @@ proc balance_spine_taps {trunk port_latency round} {
       set need [expr {$latest - [dict get $means $name]}]
       set count [expr {int(floor($share * $need / $step + 0.3))}]
     } elseif {$name in {west_capture east_align early_registers}} {
-      set need [expr {$station_fast - $::env(EDGE_EARLY) - [dict get $fast_means $name]}]
+      set early [expr {$name eq "west_capture" ? $::env(WEST_EARLY) : $::env(EDGE_EARLY)}]
+      set need [expr {$station_fast - $early - [dict get $fast_means $name]}]
       set count [expr {int(floor($share * $need / $fast_step + 0.3))}]
     } else {
       set need [expr {$latest + $port_latency - [dict get $means $name]}]

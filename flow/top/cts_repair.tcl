@@ -16,14 +16,30 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -min
 
-# repair hold at both corners, then setup
-set hold_before [llength [get_cells -quiet hold*]]
+# Repair hold at both corners, then setup. The kit's hold buffers (HB*xp67),
+# which the platform's *xp* pattern bars, give several times a buffer's delay
+# for their area, so the spine's hold takes fewer cells.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set hold_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set hold_before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
-puts "cts: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold buffers"
-repair_timing -setup -repair_tns 100
+set hold_new {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $hold_before [$inst getName]] && [string match hold* [$inst getName]]} {
+    lappend hold_new [$inst getName]
+  }
+}
+puts "cts: [llength $hold_new] hold buffers"
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture
 fence_port_paths {fec_*} east_align
+move_hold_buffers_to_loads $hold_new
+# Buffer removal took out repeaters of the long spine hops and left their
+# wires bare (top-flow-12), so setup repair only sizes and adds.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+fence_cells_inside {west_capture east_align}
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose

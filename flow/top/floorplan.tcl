@@ -134,8 +134,18 @@ proc unit_cells {patterns} {
   }
   return $found
 }
-set west_flops [lsort -unique [concat [port_flops eq_*] [unit_cells {*.u_west_capture.* capture_valid*}]]]
-set east_flops [lsort -unique [concat [port_flops fec_*] [unit_cells *.u_east_align.*]]]
+# The capture valid registers take their name from the station input that
+# they feed (tributary[t].u_station_in.spine_valid) and sit behind a gate, so
+# that neither the port search nor the unit's name found them: left out,
+# they were clocked with the stations and missed the equalizer hold by 82 ps
+# (top-flow-11). The configuration's overflow-clear registers count among
+# the port registers, so they stand with the capture registers on the west
+# tap; and the low-confidence flags, which the alignment registers feed
+# directly, stand with those on the east tap.
+set west_flops [lsort -unique [concat [port_flops eq_*] \
+  [unit_cells {*.u_west_capture.* capture_valid* *.u_station_in.spine_valid* config_overflow_clear*}]]]
+set east_flops [lsort -unique [concat [port_flops fec_*] \
+  [unit_cells {*.u_east_align.* *.u_lowconf.low_q* *.u_lowconf.low_valid_q*}]]]
 # Count the port buffer of every pin and the hold buffers that the clock-tree
 # stage expects on every input into the ends' area.
 set buffer [$db findMaster $::env(END_BUFFER)]

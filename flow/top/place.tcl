@@ -10,6 +10,25 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # stitch the top's flops into the chains now that they have their places
 source flow/common/scan.tcl
+# The fenced end registers are clocked well ahead of the stations, so a
+# scan hop from one of them into a station register needs the whole lead as
+# hold (up to 156 ps at SS on 19 such hops in top-flow-11). Within each
+# chain's share of the top's flops, stitch the stations first and the
+# fenced registers after them: a hop from a late flop into an early one
+# costs no hold.
+rename scan_order location_order
+proc scan_order {block flops} {
+  set late {}
+  set early {}
+  foreach inst $flops {
+    if {[$inst getGroup] ne "NULL"} {
+      lappend early $inst
+    } else {
+      lappend late $inst
+    }
+  }
+  return [concat [location_order $block $late] [location_order $block $early]]
+}
 stitch_top_chains dsp_clk fab_clk scan_in scan_out cpr_tributary
 estimate_parasitics -placement
 
@@ -33,6 +52,7 @@ buffer_partition_hops $::env(HOP_PITCH) $::env(HOP_BUFFER)
 # Repair slew with margin, since routing adds to it (20 pins over the limit in
 # sig-top-1).
 repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+fence_cells_inside {west_capture east_align}
 
 # Legalize with room to move repeaters that repair_design drops over a
 # partition, half a partition's height away from the nearest row.

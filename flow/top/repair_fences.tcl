@@ -2,3 +2,4 @@
 source flow/top/fences.tcl
 fence_port_paths {eq_*} west_capture
 fence_port_paths {fec_*} east_align
+fence_cells_inside {west_capture east_align}
