@@ -503,23 +503,58 @@ partition's clock pin plus that partition's insertion delay, so every
 instance sees one context. ``fab_clk`` serves only the AHB slave and the
 crossing logic.
 
-The edge registers were planned on early taps, not on the balanced ones.
-The FEC output budget leaves ``888 - 355 - 27 = 506`` ps after the clock
-edge at the ``dsp_clk`` pin, and with a minimum input delay of zero on 1,032
-bits the west capture registers would need their clock within about 30 ps
-of the pin. The sign-off budgets, however, count from the mean arrival of
-the top's own registers and not from the pin, so the tree is balanced and
-the edge registers stay within 30 ps of that mean, as the sign-off
-``clocks`` check requires.
+The trunk is built by ``flow/top/clock_trunk.tcl`` and found by query, not
+by name lists:
 
-In the first routed top the tree builder clocks the top's registers about
-850 ps after the pin, to match each partition's pin and its 290 ps of
-insertion. The 5% derates on that insertion, and the west capture
-registers' place about 50 ps after the mean, leave the equalizer inputs
-short of hold by over 100 ps each, which the capture fence has no room to
-buffer. The flow leaves that hold to sign-off, where it is listed; an early
-tap for the west end, which moves its subtrees up the trunk without loading
-one net with all of them, is the open fix (design review R2-3).
+* a chain of BUFx12f repeaters from the ``dsp_clk`` pin along the spine's
+  centre line to a hub, and chains west and east of the hub, one repeater
+  every 70 um, which keeps every trunk and tap input under 55 ps of slew at
+  SS;
+* a tap for each column pair of partitions (BUFx24 driving the two clock
+  pins), one for each column's station group, and one for each end fence;
+* a tree under each register group's tap only, built by the tree builder
+  with the group's tap net as its root;
+* delay buffers (BUFx4) ahead of the taps, added in rounds against the
+  measured delay of a buffer.
+
+Targets. Every partition pin is padded to the latest one. The stations are
+balanced to that pin plus the partition's port registers' mean latency,
+which the partition's timing view writes at each corner (226.3 ps at SS),
+and not to the view's clock-tree figure, which is its latest register.
+
+The ends. The equalizer inputs' budget counts from the top register nearest
+the mean arrival, without reconvergence credit, so its slack at a corner is
+about ``0.95 R + d - 1.05 W - 8 - t_hold``: the derate of the whole
+insertion (R and W, near 550 ps at SS) falls on it. A spine bit passes two
+hops, from its pin to the west capture register and from there to its
+station; the hold that the derate asks for has to be carried on one of
+them, and the hop to a far column carries it in its own wire. The west
+capture registers are therefore placed as early as the equalizer hold asks,
+and only the near columns' hops take hold buffers. The ports' registers
+(west capture, east alignment and the configuration's overflow clear) must
+stay within 44.4 ps of their mean at every corner, which ties the east end
+to the west. The hub stands at 0.32 of the span from the west end, since
+the west end's clock runs twice the hub's distance and its target is
+earlier than a middle hub allows.
+
+==========================================  ==============  ==============
+figure (top-flow-14, placement parasitics)  SS              FF
+==========================================  ==============  ==============
+partition pins                              455 to 467 ps   --
+stations against their partitions' port     -8.9 to +3.8    --
+registers (ps)
+west capture against the stations' mean     -142.1 ps       -81.6 ps
+east alignment against the stations' mean   -100.5 ps       -47.6 ps
+port registers against their mean           -16.7 to +31.4  --
+trunk and tap inputs, slew                  51.4 ps         --
+hold buffers (HB4xp67) after the tree       1,046
+==========================================  ==============  ==============
+
+The kit's hold buffers (HB1xp67 to HB4xp67), which the platform bars with
+its ``*xp*`` pattern, are freed for the top's hold repair only; each gives
+several times a buffer's delay for its area. Their count fell from 5,295 to
+9,247 buffers in the trials of the earlier outline (runs/closure.rst) to
+1,046, and global routing no longer overflows at the west end.
 
 Inside the partition the SRAMs are taken off the clock before the tree is
 built and hung on the nearest register leaf afterwards, because the tree

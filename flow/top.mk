@@ -109,8 +109,8 @@ TOP_CTS := \
   DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   DELAY_STEP=18 \
   HUB_FRACTION=0.32 \
-  WEST_EARLY=95 \
-  EDGE_EARLY=80 \
+  WEST_EARLY=81 \
+  EDGE_EARLY=47 \
   HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
   EARLY_SINKS='' \
   CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
@@ -275,12 +275,26 @@ $(TOP_DIR)/7_route.hash: $(TOP_DIR)/6_grt.odb FORCE
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.hash
 	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/common/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/7_route.log
 
+# threshold-voltage swap of the paths still short, on the routed wires
+TOP_VT := \
+  PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  VT_MARGIN=5 \
+  VT_ROUNDS=12 \
+  VT_HOLD_FLOOR=3
+
+$(TOP_DIR)/7_1_vt.hash: $(TOP_DIR)/7_route.odb FORCE
+	$(call content_stamp,$< flow/top/vt_swap.tcl flow/top/vt_apply.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_VT))
+
+$(TOP_DIR)/7_1_vt.odb: $(TOP_DIR)/7_1_vt.hash
+	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_swap.tcl 2>&1 | tee $(TOP_LOGS)/7_1_vt.log
+	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_apply.tcl 2>&1 | tee -a $(TOP_LOGS)/7_1_vt.log
+
 # fill, final database, netlist and extracted timing
-$(TOP_DIR)/final.hash: $(TOP_DIR)/7_route.odb FORCE
+$(TOP_DIR)/final.hash: $(TOP_DIR)/7_1_vt.odb FORCE
 	$(call content_stamp,$< flow/common/finish.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TRIBUTARY_FILL_CELLS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
-	$(call TOP_OPENROAD,ROUTED_STAGE=7_route PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
+	$(call TOP_OPENROAD,ROUTED_STAGE=7_1_vt PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # stream out with the partition's layout merged in
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)

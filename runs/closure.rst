@@ -188,6 +188,70 @@ Earlier causes found on the way:
   placed 270 um from its pin (-1,118 ps on fec_valid[5] at placement,
   flow-1); the fences now take every cell of the capture and alignment
   units.
+Top on the new outline
+----------------------
+
+The top was rebuilt on the partition's final views (``top-flow-10`` on).
+Each trial below ran from placement or the tree stage to global route; the
+hold need is that of a fresh session on the tree stage's database, before
+any repair (``make top-hold-classes``, flow/top/hold_classes.tcl, at FF).
+
+The first trial (``top-flow-11``) kept the trunk of the earlier trials but
+put the hub at 0.32 of the span, so that the west end's clock, which runs
+twice the hub's distance from the pin, could reach an earlier target, and
+set that target 95 ps ahead of the stations at FF. The equalizer inputs'
+hold need fell from 67.3 ns in all (1,026 inputs, ``topdev-flow-9``) to
+0.4 ns, and the hops from the west capture registers into the near
+columns' stations took it over (22.4 ns, 334 hops), as derived in the
+plan's Clocking section. With the kit's hold buffers freed, repair took
+2,331 cells instead of 5,295 to 9,247. The trial showed four faults, each
+fixed at its stage:
+
+* The capture valid registers are named after the station input that they
+  feed (``tributary[t].u_station_in.spine_valid``) and sit behind a gate,
+  so neither the port search nor the unit's name put them in the fence:
+  clocked with the stations, they missed the equalizer hold by 82 ps. The
+  configuration's overflow-clear registers, which count among the port
+  registers, stood mid-spine on a tap of their own with 160 ps of clock
+  slew. Both now stand in the west fence, and the low-confidence flags in
+  the east fence beside the alignment registers that feed them.
+* Scan hops from a fenced end register into a station needed the whole
+  lead as hold (up to 156 ps at SS). The fenced registers now come first
+  in each chain's share of the top's flops, right behind the partitions.
+* Hold repair puts its buffers at the driver, and the legalizer lets no
+  cell outside a fence stand in it, so 1,560 of the 2,331 buffers stood at
+  the spine's mouth and global routing overflowed there. Repair cells that
+  stand inside an end's box now join its fence (flow/top/fences.tcl).
+* The same eviction left a 477 um wire into an alignment register bare,
+  and setup repair at global route removed 65 repeaters of the long hops
+  (-148 ps, ``top-flow-12``). Setup repair at the tree stage and at global
+  route now only sizes and adds, and design repair at global route caps
+  wire length as at placement (flow/top/global_route.tcl).
+
+=================================  =========  =========  =========  =========
+figure                             flow-11    flow-13    flow-14    flow-15
+=================================  =========  =========  =========  =========
+west capture ahead at FF / SS      95 / 157   94 / 164   82 / 142   82 / 142
+east alignment ahead at FF / SS    38 / 84    61 / 125   48 / 100   48 / 100
+hold buffers after the tree        2,331      1,515      1,046      1,049
+global route overflow              yes        0          0          0
+setup after global route (ps)      --         -25.4      -23.6      -15.9
+hold after global route (ps)       --         +7.2       +5.3       +3.3
+=================================  =========  =========  =========  =========
+
+The east end sits at its own latency, which the trunk gives it without
+delay buffers: the partition's port registers lie 226 ps after its clock
+pin at SS, and the alignment tree is shorter than that. In flow-13 that
+left the east end 125 ps ahead of the stations at SS and the longest
+station-to-alignment hops (715 um from column 0) 25 ps short. One delay
+buffer on each end (flow-14) took both ends 22 ps later at SS, which the
+port registers' skew limit allows (-16.7 to +31.4 ps around their mean at
+SS), and took the hold buffers from 1,515 to 1,046. The last fault of
+flow-14 was a scan hop of 420 um from the east fence to the flop that ends
+its chain near the scan-out pin, with every repeater stuck in the fence
+(580 ps of slew); with the fenced registers first in each chain, flow-15
+has no slew miss at global route.
+
 Partition sign-off
 ------------------
 

@@ -77,3 +77,6 @@ sig-tributary-5,tributary,signoff,0.0062,,0.0069,,0,25648,ebb289b,SIGNOFF FAIL o
 top-flow-10,top,4_place,-0.0595,-1.475,,,,,ebb289b,top placed on the new partition outline (die 893.754 x 313.74 um); worst setup on the fab-to-dsp snapshot max-delay paths at placement; 9 min
 top-flow-11,top,6_grt,0.0006,,0.0079,,,,ebb289b,hub at 0.32 of the span and west capture 95 ps ahead of the stations at FF: equalizer hold need 0.4 ns in all (was 67 ns at FF in topdev-flow-9); 2331 HB4 hold buffers (1560 at x < 50 um); capture valid and overflow-clear registers found unfenced; global route in overflow; stopped
 sig-tributary-6,tributary,signoff,0.0062,,0.0069,,0,25648,ca14671,SIGNOFF PASS: 28 passed; setup +6.2 ps hold +6.9 ps; clock slew 46.9 ps at TT; port skew 20.8 ps; ir 0.25% and 0.26%; power 72.0 mW; 21 min at -j 6
+top-flow-12,top,6_grt,-0.0679,-0.332,0.0003,0,,,2b91502,capture-valid overflow-clear and low-flag registers fenced; stations first in each scan chain; east end at its natural latency (61 ps ahead at FF): equalizer hold need 0 in a fresh session; 1496 HB4 hold buffers; global route without overflow; setup -67.9 ps on station-to-alignment hops after buffer removal in setup repair and repeaters pushed out of the east fence (up to 286 um)
+top-flow-13,top,6_grt,-0.0254,-0.141,0.0072,0,,,2b91502,repair cells inside an end's box join its fence; setup repair without buffer removal: global route without overflow; 1515 HB4 hold buffers; setup -25.4 ps on station-to-alignment hops (east end 125 ps ahead of the stations at SS); one scan hop at 496 ps slew
+top-flow-14,top,6_grt,-0.0236,-0.105,0.0053,0,,,2b91502,west capture 81 ps and east alignment 47 ps ahead of the stations at FF (142 and 100 ps at SS): 1046 HB4 hold buffers; global route without overflow; setup -4.7 ps on station-to-alignment hops and -23.6 ps on a scan-in hop into u_tributary_s2; one scan hop from the east fence at 580 ps slew

@@ -136,7 +136,7 @@ proc fence_cells_inside {group_names} {
       if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
         continue
       }
-      if {[[$inst getMaster] isBlock] || [[$inst getITerms] eq ""]} {
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
       # clock cells stay out: the trunk's taps and trees are placed by their own stage

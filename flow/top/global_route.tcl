@@ -1,6 +1,7 @@
 # Top global route: the partition's stage (flow/common/global_route.tcl)
 # with setup repair that only sizes and adds, because buffer removal took out
-# repeaters of the long spine hops and left their wires bare (top-flow-12).
+# repeaters of the long spine hops and left their wires bare (top-flow-12),
+# and with the wire length capped in design repair.
 source flow/common/libraries.tcl
 source flow/common/partition_views.tcl
 read_db $::env(STAGE_DIR)/5_cts.odb
@@ -18,7 +19,9 @@ global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 # repair with global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+# Cap wire length as at placement, since a scan hop from a partition's
+# scan output was left at 496 ps of slew (top-flow-13).
+repair_design -max_wire_length 150 -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal

@@ -13,9 +13,12 @@ source flow/common/scan.tcl
 # The fenced end registers are clocked well ahead of the stations, so a
 # scan hop from one of them into a station register needs the whole lead as
 # hold (up to 156 ps at SS on 19 such hops in top-flow-11). Within each
-# chain's share of the top's flops, stitch the stations first and the
-# fenced registers after them: a hop from a late flop into an early one
-# costs no hold.
+# chain's share of the top's flops, stitch the fenced registers first, right
+# behind the partitions, whose registers are late too, and the stations after
+# them: each chain then has one hop from an early flop into a late one. With
+# the fenced registers last, the hop from the east fence to the flop that
+# ends the chain near its scan-out pin ran 420 um with every repeater stuck
+# in the fence (580 ps of slew, top-flow-14).
 rename scan_order location_order
 proc scan_order {block flops} {
   set late {}
@@ -27,7 +30,7 @@ proc scan_order {block flops} {
       lappend late $inst
     }
   }
-  return [concat [location_order $block $late] [location_order $block $early]]
+  return [concat [location_order $block $early] [location_order $block $late]]
 }
 stitch_top_chains dsp_clk fab_clk scan_in scan_out cpr_tributary
 estimate_parasitics -placement
