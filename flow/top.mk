@@ -280,13 +280,16 @@ TOP_VT := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
   VT_MARGIN=5 \
   VT_ROUNDS=12 \
-  VT_HOLD_FLOOR=3
+  VT_HOLD_FLOOR=3 \
+  VT_HOLD_TARGET=3 \
+  VT_SETUP_ROOM=30
 
 $(TOP_DIR)/7_1_vt.hash: $(TOP_DIR)/7_route.odb FORCE
 	$(call content_stamp,$< flow/top/vt_swap.tcl flow/top/vt_apply.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_VT))
 
 $(TOP_DIR)/7_1_vt.odb: $(TOP_DIR)/7_1_vt.hash
-	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_swap.tcl 2>&1 | tee $(TOP_LOGS)/7_1_vt.log
+	$(call TOP_OPENROAD,$(TOP_VT) VT_EXTRACT_ONLY=1) flow/top/vt_swap.tcl 2>&1 | tee $(TOP_LOGS)/7_1_vt.log
+	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_swap.tcl 2>&1 | tee -a $(TOP_LOGS)/7_1_vt.log
 	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_apply.tcl 2>&1 | tee -a $(TOP_LOGS)/7_1_vt.log
 
 # fill, final database, netlist and extracted timing
