@@ -292,12 +292,29 @@ $(TOP_DIR)/7_1_vt.odb: $(TOP_DIR)/7_1_vt.hash
 	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_swap.tcl 2>&1 | tee -a $(TOP_LOGS)/7_1_vt.log
 	$(call TOP_OPENROAD,$(TOP_VT)) flow/top/vt_apply.tcl 2>&1 | tee -a $(TOP_LOGS)/7_1_vt.log
 
+# ECO on the routed wires: slew drivers resized and hold buffers, with only
+# the touched nets routed again
+TOP_ECO := \
+  PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
+  HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
+  ECO_HOLD_MARGIN=3 \
+  ECO_SLEW_LIMIT=320 \
+  SLEW_MARGIN=3 \
+  ROUTE_SEED=42 \
+  ROUTE_END_ITERATION=64
+
+$(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
+	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
+
+$(TOP_DIR)/7_2_eco.odb: $(TOP_DIR)/7_2_eco.hash
+	$(call TOP_OPENROAD,$(TOP_ECO)) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/7_2_eco.log
+
 # fill, final database, netlist and extracted timing
-$(TOP_DIR)/final.hash: $(TOP_DIR)/7_1_vt.odb FORCE
+$(TOP_DIR)/final.hash: $(TOP_DIR)/7_2_eco.odb FORCE
 	$(call content_stamp,$< flow/common/finish.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TRIBUTARY_FILL_CELLS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
-	$(call TOP_OPENROAD,ROUTED_STAGE=7_1_vt PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
+	$(call TOP_OPENROAD,ROUTED_STAGE=7_2_eco PARTITION_LIBS='$(TOP_PARTITION_LIBS)' FILL_CELLS='$(TRIBUTARY_FILL_CELLS)') flow/common/finish.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # stream out with the partition's layout merged in
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PARTITION_LEF)

@@ -80,3 +80,8 @@ sig-tributary-6,tributary,signoff,0.0062,,0.0069,,0,25648,ca14671,SIGNOFF PASS: 
 top-flow-12,top,6_grt,-0.0679,-0.332,0.0003,0,,,2b91502,capture-valid overflow-clear and low-flag registers fenced; stations first in each scan chain; east end at its natural latency (61 ps ahead at FF): equalizer hold need 0 in a fresh session; 1496 HB4 hold buffers; global route without overflow; setup -67.9 ps on station-to-alignment hops after buffer removal in setup repair and repeaters pushed out of the east fence (up to 286 um)
 top-flow-13,top,6_grt,-0.0254,-0.141,0.0072,0,,,2b91502,repair cells inside an end's box join its fence; setup repair without buffer removal: global route without overflow; 1515 HB4 hold buffers; setup -25.4 ps on station-to-alignment hops (east end 125 ps ahead of the stations at SS); one scan hop at 496 ps slew
 top-flow-14,top,6_grt,-0.0236,-0.105,0.0053,0,,,2b91502,west capture 81 ps and east alignment 47 ps ahead of the stations at FF (142 and 100 ps at SS): 1046 HB4 hold buffers; global route without overflow; setup -4.7 ps on station-to-alignment hops and -23.6 ps on a scan-in hop into u_tributary_s2; one scan hop from the east fence at 580 ps slew
+ci-5,both,4_1_global_place,,,,,,,9bbd7da,clean clone: .ci/run 12 passed 0 failed in 31 min beside a top route
+top-flow-15,top,7_route,-0.0436,-0.216,-0.0104,0,0,,9bbd7da,fenced registers first in each scan chain: global route without overflow (setup -15.9 ps hold +3.3 ps) and no slew miss; routed to 0 violations in 64 iterations at most (53 min in all from placement); extracted setup -43.6 ps on column-0 station-to-alignment hops and hold -10.4 ps on scan hops inside station groups
+top-vt-1,top,7_1_vt,0.0062,,-0.0006,,,,08e78f5,138 cells of the setup paths to SLVT (-43.6 -> +6.2 ps) and 18 of the hold paths to RVT where setup leaves 30 ps (-10.4 -> -0.6 ps); two crashes of the timer on path expansion after an in-session extraction before the extraction got a session of its own
+sig-top-2,top,signoff,0.0062,,-0.0006,,0,,08e78f5,whole run on top-vt-1 stopped during drc to free the cores for the ECO's run: setup met; hold -0.6 ps on 5 scan hops at FF; 2 pins 15 ps over the slew limit at SS; ir routing lvs pass (their pending rows stale); port skew 84 ps at SS (the end registers 55 to 74 ps below the mean of all registers and the chain tails 60 to 84 ps above); clock slew 63.9 ps on 7 station pins at TT
+top-eco-1,top,7_2_eco,0.0056,,0.0028,,0,,08e78f5,one slew driver to x2 and one HB4 hold buffer on the extracted wires; 7 nets routed again to 0 violations (about 35 min beside a sign-off run); final setup +5.6 ps hold +2.8 ps
