@@ -252,6 +252,55 @@ its chain near the scan-out pin, with every repeater stuck in the fence
 (580 ps of slew); with the fenced registers first in each chain, flow-15
 has no slew miss at global route.
 
+Routed top, swap stage and ECO
+------------------------------
+
+``top-flow-15`` routed to 0 violations (53 minutes from placement on 8
+threads). On its extracted wires setup was -43.6 ps on the station-to-
+alignment hops of column 0 and hold -10.4 ps at FF on scan hops inside the
+station groups, whose trees spread the registers by up to 54 ps. Two
+stages on the routed wires took them in:
+
+* ``7_1_vt`` (flow/top/vt_swap.tcl, ``top-vt-1``): 138 cells of the setup
+  paths to SLVT (-43.6 to +6.2 ps) and 18 cells of the hold paths to RVT
+  where their own setup paths keep 30 ps (-10.4 to -0.6 ps). The timer
+  crashed (signal 6) expanding a path after an extraction in the same
+  session, twice; the extraction now has a session of its own.
+* ``7_2_eco`` (flow/top/eco.tcl, ``top-eco-1``): on the swap stage's
+  extracted wires, the driver of the two pins that sign-off found 15 ps over
+  the slew limit went to the next drive strength, and hold repair with 3 ps
+  of margin added one hold buffer; only the 7 touched nets were routed
+  again, to 0 violations. Final: setup +5.6 ps, hold +2.8 ps.
+
+Sign-off of the top on the new outline (``sig-top-2`` on the swap stage,
+stopped during ``drc``; ``sig-top-3`` on the ECO) met setup, slew, ``ir``,
+``routing`` and ``lvs``. Two equalizer inputs miss hold at FF by 0.4 ps,
+since sign-off's extraction reads them a few picoseconds faster than the
+flow's. The open class is the port registers' skew, which sign-off measures
+against the mean of all registers::
+
+    fail port_skew/func/SS/dsp_clk: 0.083564 ns (at most 0.0444),
+         u_config_cdc.request_sync$_DFF_P_/CLK at 0.6061, mean 0.5225
+
+==================================  ==============  ==============  ==============
+against the mean of all registers   SS              TT              FF
+==================================  ==============  ==============  ==============
+west capture registers (ps)         -74 to -56      -59 to -41      -51 to -32
+east alignment registers (ps)       -74 to +46      -55 to +39      -44 to +35
+chain tails at the scan-out pins    +60 to +84      +46 to +62      +36 to +50
+station registers                   +36 to +89      +28 to +68      +19 to +57
+==================================  ==============  ==============  ==============
+
+(sig-top-2; one alignment register, fec_data[233], sits on a leaf of its
+own 110 ps after the rest.) The ends were put ahead of the stations for the
+equalizer hold, whose budget counts from the register nearest the mean
+without reconvergence credit; the limit allows them 44.4 ps. The eight
+registers that end the scan chains beside the scan-out pins are counted as
+port registers too, and stand on the station trees. The fix to try next
+puts both ends within 40 ps of the mean, carries the equalizer hold (about
+70 ps an input at SS) on the kit's hold buffers inside the west fence, and
+ends each chain on a register near the mean.
+
 Partition sign-off
 ------------------
 
