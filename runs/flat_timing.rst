@@ -114,3 +114,57 @@ equalizer inputs are unchanged, since the top is the same.
 The flat slack of a layout does not depend on the budgets; what the
 rebudget changed is the split given above, and the partition's own
 sign-off, which now counts its ports from the new budgets.
+
+Final pair: flat-final-2
+------------------------
+
+``make flat-timing`` on the final pair of this round: the partition of
+``sig-tributary-6`` (SIGNOFF PASS) and the top of ``sig-top-3`` (the
+routed top on the new outline after its swap stage and ECO), each with its
+own sign-off netlist and extraction. Both sessions read every loaded net's
+parasitics (6.8 minutes at SS on three threads). This is the "after" of the
+record; the one rebudget stands as made (flat-before). Worst slack in ps
+(build/flat/flat_timing.txt)::
+
+    corner  check  instance        inside  inputs  outputs
+    SS      setup  u_tributary_n0     6.2   241.3     25.0
+    SS      setup  u_tributary_n1     6.2   309.9     78.8
+    SS      setup  u_tributary_n2     6.2   166.9    303.5
+    SS      setup  u_tributary_n3    -2.2    -2.2    217.2
+    SS      setup  u_tributary_s0     6.2   276.7     94.5
+    SS      setup  u_tributary_s1     6.2   250.9     72.6
+    SS      setup  u_tributary_s2     6.2    11.1    258.7
+    SS      setup  u_tributary_s3     1.7     1.7    207.7
+    SS      setup  top                5.6       -        -
+    SS      hold   u_tributary_n0    21.9    47.4     65.6
+    SS      hold   u_tributary_n1    21.9    37.8     47.0
+    SS      hold   u_tributary_n2    21.9    67.2     47.7
+    SS      hold   u_tributary_n3    21.9   124.2     39.1
+    SS      hold   u_tributary_s0    21.9    49.1     65.6
+    SS      hold   u_tributary_s1    21.9    41.7     44.1
+    SS      hold   u_tributary_s2    21.9    69.9     36.0
+    SS      hold   u_tributary_s3    21.9    85.5     49.9
+    SS      hold   top               11.1       -        -
+    FF      hold   u_tributary_n0    -1.4    -1.4     26.2
+    FF      hold   u_tributary_n1    -5.2    -5.2     23.2
+    FF      hold   u_tributary_n2     6.9    12.9     20.5
+    FF      hold   u_tributary_n3     6.9    26.3     16.9
+    FF      hold   u_tributary_s0    -4.6    -4.6     25.7
+    FF      hold   u_tributary_s1    -5.8    -5.8     19.8
+    FF      hold   u_tributary_s2     6.9    12.4     16.8
+    FF      hold   u_tributary_s3     6.9    21.0     25.1
+    FF      hold   top               -0.4       -        -
+    
+
+The run fails with six misses. Setup at SS is met inside every instance
+(+6.2 ps, as alone) except on input paths of ``u_tributary_n3`` (-2.2 ps)
+and ``u_tributary_s3`` (+1.7 ps), the east column, whose clock pins the
+routed trunk reaches 47 ps before those of column 1 (355.7 against
+402.3 ps at SS): the tree stage balanced the partition pins within 12 ps
+on placement parasitics, and the routed clock wires spread them. The same
+spread takes hold at FF on the input paths of columns 0 and 1 (n0, n1, s0,
+s1: -1.4 to -5.8 ps), where the stations launch early against their
+partitions' late pins; inside the partition alone hold is +6.9 ps. The
+top's own -0.4 ps is the two equalizer inputs of sig-top-3. Balancing the
+partition taps on extracted clock wires, or a hold margin of 6 ps on the
+stations' hops into the partitions, are the fixes to try.

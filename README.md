@@ -11,13 +11,16 @@ symbol in input order. The top adds the spine registers, per-tributary
 low-confidence counters and an AHB-Lite register slave on a 500 MHz fabric
 clock.
 
-![Routed top level, before the partition's new outline](runs/top_final.png)
+![Routed top level on the partition's new outline](runs/top_final.png)
 
-The picture is the top of sig-top-1, on the partition's earlier outline. The
-partition has since been rebuilt on its new outline and signed off on its
-own except for one setup path; the top has not been rebuilt on it, so
-neither level is signed off. Every miss is listed in `signoff/pending` with
-its figure, cause and attempts, and summarized under Status below.
+The picture is the routed top of `sig-top-3` (commit d1726ad), with the
+eight partitions as blocks along the spine. The partition is signed off on
+its own: `sig-tributary-6` ends SIGNOFF PASS (28 checks). The top, rebuilt
+on it, passes setup, slew, drop, routing and LVS but fails its sign-off on
+the port registers' skew (84 ps against 44.4 ps), clock slew at TT on 7
+pins (63.9 ps against 60 ps) and hold by 0.4 ps on 2 equalizer inputs.
+Every miss is in `signoff/pending` with its figure, cause and attempts, and
+is summarized under Status below.
 
 ## Targets and results
 
@@ -28,23 +31,23 @@ at SS, TT and FF with 5% OCV.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition -1.1 ps on 1 of 13,138 endpoints; top -20.8 ps on 2 endpoints (earlier outline) | sig-tributary-4 (896e77e), sig-top-1 (88b3062) |
-| hold, both modes | no negative slack at any corner | partition met (+8.1 ps); top -146 ps on 1,040 equalizer inputs | sig-tributary-4, sig-top-1 |
-| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | sig-tributary-4, ci-4 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +5.6 ps (flow) and met in sign-off; flat -2.2 ps on input paths of u_tributary_n3 | sig-tributary-6 (ca14671), sig-top-3 (d1726ad), flat-final-2 |
+| hold, both modes | no negative slack at any corner | partition +6.9 ps; top -0.4 ps at FF on 2 of 8,701 endpoints (eq_data[963]); flat -5.8 ps at FF on input paths of columns 0 and 1 | sig-tributary-6, sig-top-3, flat-final-2 |
+| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | sig-tributary-6 |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst |
-| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | sig-tributary-4 |
-| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | sig-tributary-4 |
-| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | top-synth, 9766449 |
-| SLVT share | at most 35% at each level | partition 19.5% placed; top 6.5% (earlier outline) | ci-4, sig-top-1 |
-| channels between partitions | at most 10 um | 9.72 um (floorplan) | topdev-flow-9 |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26% (sig-tributary-4); top 3.43% and 2.72% (sig-top-ir-1, first grid); rebuilt grid 1.63% and 1.61% on a routed top of the earlier outline (sig-top-ir-3 on top-flow-7, 20748be), not yet on the new outline | |
-| partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-4 |
-| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps at SS (sig-tributary-4); top 74 ps at SS with the stock tree (sig-top-1); the designed trunk's ends spread over about 10 ps in the flow (topdev-flow-9) | |
-| clock slew | at most 60 ps at TT | partition 46.9 ps; top 191 ps on 283 pins (sig-top-1) | sig-tributary-4 |
+| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | sig-tributary-6 |
+| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | sig-tributary-6 |
+| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | sig-top-3 |
+| SLVT share | at most 35% at each level | partition 19.4% | tributary-vt-2 |
+| channels between partitions | at most 10 um | 9.99 um | top-flow-15 (floorplan) |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png) | sig-tributary-6, sig-top-3 |
+| partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-6 |
+| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 84 ps at SS, 62 at TT, 51 at FF (miss) | sig-tributary-6, sig-top-3 |
+| clock slew | at most 60 ps at TT | partition 46.9 ps; top 63.9 ps on 7 of 3,784 pins (miss) | sig-tributary-6, sig-top-3 |
 | half latency | constant, equal in all instances | 265 edges in the partition, 269 at the top in all eight | benches, make targets |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | ci-4 |
-| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | ci-4, sig-tributary-4 |
-| DRC, LVS, routing | clean | partition clean (sig-tributary-4); top 89 router violations and 6 shorts (earlier outline) | sig-tributary-4, sig-top-1 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | ci-5 |
+| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-6, sig-top-3 |
+| DRC, LVS, routing | clean | partition clean; top routing and LVS clean, drc see Status | sig-tributary-6, sig-top-3 |
 
 The partition's cells go mostly to its six lanes (55,469 of 74,898 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
@@ -151,55 +154,49 @@ such changes followed:
 
 ## Status
 
-Closed in this round (runs/closure.rst):
+Closed in this round (runs/closure.rst, runs/flat_timing.rst):
 
-- The partition was rebuilt from synthesis on an outline derived at 53%
-  from the frozen netlist (201.258 x 127.44 um, 25,648 um2), with a
-  register of its own for each bank's address (the `rtl` check passes), the
-  SRAM clock buffers built in the clock-tree stage (hold passes at every
-  corner), registers on branching clock nets moved to a leaf (clock slew
-  passes), a sizing ECO and a threshold-voltage swap on the routed wires.
-  Its whole run sig-tributary-4 passed 22 checks; `slack` missed setup by
-  1.1 ps on one lane path, and `routing`, `drc` and `lvs` failed on router
-  patches that the swap stage dropped, which is fixed (see the record).
-- The top's clock is a designed trunk along the spine with taps per column
-  pair, per station group and per spine end, balanced to the partition's
-  port registers with delay buffers (flow/top/clock_trunk.tcl). In trials on
-  the placed top the stations sit within 17 ps of their partitions' port
-  registers and the ends spread over about 10 ps.
-- Top fixes made but not yet signed off: the low-confidence flags are
-  registered beside the alignment registers, long hops into the partitions
-  get repeaters, repair keeps a slew margin, the whole capture and alignment
-  units are fenced, and the detailed route runs to convergence.
-- The top's build reads the partition's final database and views as real
-  prerequisites.
-- Tests: reset runs at both levels, the counter at all ones, and tests for
-  the surviving mutants that change an output (tests/README.rst); hand-off
-  views, pin order table, integration notes and the size breakdown.
-- CI on a clean clone (ci-4, c16402a): 11 passed; the 12th failed only
-  because the starting utilization row was still pending after it was met,
-  and the row is removed.
-- The top's power grid was rebuilt (runs/top_power_grid.rst): a cut pitch on
-  every via stack, which clears the 57,964 V6 spacing markers of the grid
-  (`make top-pdn-drc` judges the grid alone, `sig-pdn-drc-2`), M8 and M9
-  pairs fitted to the die with both rails near every edge, M7 straps 5.4 um
-  apart over the partitions and a pair at both ends of the end regions'
-  rows. The bumps are written from the final DEF before every sign-off of
-  the top. On a routed top of the earlier outline (`top-flow-7`) the drop
-  is 1.63% and 1.61% against 2.4% (`sig-top-ir-3`), 1.95% and 1.93% with
-  the partition; not yet measured on the new outline.
+- The partition is signed off: `sig-tributary-6` (commit ca14671) ends
+  SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.9 ps. The last
+  setup path closed once the threshold-voltage swap stage looked cells up by
+  their database names: the first version had skipped every cell with a
+  bracketed name, the lanes' flip-flops among them (tributary-vt-2).
+- The top was rebuilt on the partition's new outline and routed to 0
+  violations (`top-flow-15`). Its clock trunk puts the hub at 0.32 of the
+  span, the west capture registers as early as the equalizer hold asks and
+  the east alignment registers at their own latency; hold repair uses the
+  kit's hold buffers, and repair cells that stand in an end's box join its
+  fence. Hold buffers fell from 5,295 to 9,247 in the trials of the earlier
+  outline to 1,049, and global routing no longer overflows at the west end.
+- On the routed top, a threshold-voltage swap (`top-vt-1`) and an ECO that
+  routes only the touched nets (`top-eco-1`) closed setup and slew.
+  `sig-top-3` passes setup, slew, `ir` (2.10% and 2.09% against 2.4%; 2.35%
+  with the partition), `routing`, `lvs`, `power`, `equiv`, `gatesim`,
+  `crossings`, coverage and mutants.
+- The top's power grid (runs/top_power_grid.rst) is merged: a cut pitch on
+  every via stack, M8 and M9 pairs fitted to the die, M7 at 5.4 um over the
+  partitions, and bumps written from the final DEF before every sign-off.
+- `make handoff` builds the 19 views of both levels from the final
+  databases (check_handoff PASS, 4 views marked as estimates).
+- CI on a clean clone (`ci-5`, 9bbd7da): 12 passed, 0 failed.
 
 Open (each in `signoff/pending`, with figure, cause and attempts):
 
-- Partition: setup -1.1 ps on one lane-loop path after three attempts.
-- Top: not rebuilt on the partition's new outline. Its last sign-off
-  (sig-top-1) fails hold on the equalizer inputs, port skew, clock slew,
-  slew, setup on two counter paths, routing, drc, lvs and ir. The
-  equalizer hold is the blocking item: its budget counts from a register
-  at the mean arrival without reconvergence credit, so 5% of the whole
-  insertion falls on every input, and repairing it took 5,000 to 10,000
-  buffers in every attempt, which overflowed global routing at the west
-  end.
-- Not run in this round: `make flat-timing`, `make targets` and
-  `make scan-flush` on a final pair, and a `make signoff` from a clean
-  checkout (the top has no final database on the new outline).
+- Top port register skew: 84 ps at SS against 44.4 ps. Sign-off measures
+  the port registers against the mean of all registers; the ends stand 55
+  to 74 ps below it, because the equalizer hold put them ahead of the
+  stations, and the eight scan-chain tails beside the scan-out pins 60 to
+  84 ps above. The fix to try puts both ends within 40 ps of the mean with
+  hold buffers on the equalizer inputs, and ends each chain on a register
+  near the mean.
+- Top clock slew at TT: 63.9 ps on 7 station pins against 60 ps.
+- Top hold: -0.4 ps at FF on 2 equalizer inputs, which the flow's
+  extraction reads a few picoseconds slower than sign-off's.
+- Top `drc`: see the pending row and sig-top-3.
+- `make flat-timing` on the final pair (`flat-final-2`) fails with six
+  misses of up to 5.8 ps: the routed trunk spreads the partitions' clock
+  pins by 47 ps at SS, which costs hold at FF on the input paths of
+  columns 0 and 1 and setup on those of column 3.
+- Not run in this round: a `make signoff` from a clean checkout (the flow
+  from synthesis to both sign-offs takes longer than the time left), and
+  the release 1.0 run, note and tag, which wait for a top that passes.
