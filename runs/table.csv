@@ -86,3 +86,5 @@ top-vt-1,top,7_1_vt,0.0062,,-0.0006,,,,08e78f5,138 cells of the setup paths to S
 sig-top-2,top,signoff,0.0062,,-0.0006,,0,,08e78f5,whole run on top-vt-1 stopped during drc to free the cores for the ECO's run: setup met; hold -0.6 ps on 5 scan hops at FF; 2 pins 15 ps over the slew limit at SS; ir routing lvs pass (their pending rows stale); port skew 84 ps at SS (the end registers 55 to 74 ps below the mean of all registers and the chain tails 60 to 84 ps above); clock slew 63.9 ps on 7 station pins at TT
 top-eco-1,top,7_2_eco,0.0056,,0.0028,,0,,08e78f5,one slew driver to x2 and one HB4 hold buffer on the extracted wires; 7 nets routed again to 0 violations (about 35 min beside a sign-off run); final setup +5.6 ps hold +2.8 ps
 flat-final-2,both,flat,-0.0022,,-0.0058,,,,255ca10,make flat-timing on sig-tributary-6 and sig-top-3: FAIL 6 misses; SS setup n3 inputs -2.2 ps; FF hold on the input paths of n0 n1 s0 s1 (-1.4 to -5.8 ps) and the top's two equalizer inputs (-0.4 ps); partition clock pins spread 47 ps at SS on the routed trunk
+scan-final-2,both,final,,,,,,,d1726ad,make scan-flush on the final netlists of sig-tributary-6 and top-eco-1: partition 8 of 8 chains (15 s), top 9 of 9 chains (1772 s) PASS
+handoff-2,both,handoff,,,,,,,d1726ad,make handoff on the final databases of sig-tributary-6 and top-eco-1: 19 views in 2 min; check_handoff PASS with 4 Liberty views marked as estimates

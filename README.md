@@ -38,7 +38,7 @@ at SS, TT and FF with 5% OCV.
 | tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | sig-tributary-6 |
 | partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | sig-tributary-6 |
 | top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | sig-top-3 |
-| SLVT share | at most 35% at each level | partition 19.4% | tributary-vt-2 |
+| SLVT share | at most 35% at each level | partition 21.2%, top 8.4% of cells in the final databases | make targets (targets-4) |
 | channels between partitions | at most 10 um | 9.99 um | top-flow-15 (floorplan) |
 | static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png) | sig-tributary-6, sig-top-3 |
 | partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-6 |
@@ -114,7 +114,13 @@ of it.
   session, and its port registers' mean latency), through floorplan, grid,
   placement with repeaters on the hops into the partitions, the clock trunk
   and trees (flow/top/clock_trunk.tcl), hold and setup repair, global and
-  detailed route to GDS, and the layout pictures.
+  detailed route, a threshold-voltage swap of the paths still short on the
+  routed wires (flow/top/vt_swap.tcl), an ECO that resizes slew drivers and
+  adds hold buffers and routes only the touched nets again
+  (flow/top/eco.tcl), fill and GDS, and the layout pictures.
+- `make top-hold-classes HOLD_DB=...`: the top's hold need by class of path
+  on a tree-stage database, before any repair (flow/top/hold_classes.tcl).
+
 - `make top-pdn-drc`: the top's power grid alone, without the cells that
   placement has yet to place, through the sign-off `drc` check
   (`build/sig_pdn_drc`).
