@@ -274,7 +274,9 @@ stages on the routed wires took them in:
 
 Sign-off of the top on the new outline (``sig-top-2`` on the swap stage,
 stopped during ``drc``; ``sig-top-3`` on the ECO) met setup, slew, ``ir``,
-``routing`` and ``lvs``. Two equalizer inputs miss hold at FF by 0.4 ps,
+``routing``, ``lvs``, ``drc`` (576 of the die's 2,880 windows) and
+``levels``; ``make targets`` met all eight targets on the final pair
+(``targets-5``, both levels' drop 2.35% per rail). Two equalizer inputs miss hold at FF by 0.4 ps,
 since sign-off's extraction reads them a few picoseconds faster than the
 flow's. The open class is the port registers' skew, which sign-off measures
 against the mean of all registers::
