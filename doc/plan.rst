@@ -556,6 +556,16 @@ several times a buffer's delay for its area. Their count fell from 5,295 to
 9,247 buffers in the trials of the earlier outline (runs/closure.rst) to
 1,046, and global routing no longer overflows at the west end.
 
+Open: sign-off measures the port registers against the mean arrival of all
+registers, not against the stations, and allows 44.4 ps. On the routed top
+(sig-top-3) the ends sit 55 to 74 ps below that mean at SS and the eight
+scan-chain tails beside the scan-out pins 60 to 84 ps above it, so the
+skew is 84 ps. The equalizer hold asks for the west end about a tenth of the
+insertion ahead of the mean, which the limit does not leave; the next
+design keeps both ends within 40 ps of the mean, carries the equalizer
+hold (about 70 ps an input at SS) on hold buffers inside the west fence,
+and ends each chain on a register near the mean.
+
 Inside the partition the SRAMs are taken off the clock before the tree is
 built and hung on the nearest register leaf afterwards, because the tree
 builder would otherwise give them a macro tree of their own that clocks them
