@@ -90,3 +90,4 @@ scan-final-2,both,final,,,,,,,d1726ad,make scan-flush on the final netlists of s
 handoff-2,both,handoff,,,,,,,d1726ad,make handoff on the final databases of sig-tributary-6 and top-eco-1: 19 views in 2 min; check_handoff PASS with 4 Liberty views marked as estimates
 sig-top-3,top,signoff,0.0056,,-0.0004,,0,280410,d1726ad,SIGNOFF FAIL: 21 passed; open clocks (port skew 84 ps at SS 62 TT 51 FF; clock slew 63.9 ps on 7 pins at TT); slack hold -0.4 ps at FF on 2 equalizer inputs; ir 2.10% and 2.09%; routing lvs drc (576 of 2880 windows) levels electrical pass but failed on stale pending rows, removed since; power 600.8 mW; 47 min at -j 14
 targets-5,both,final,,,,,,,d1726ad,make targets on the final pair: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 8.4%; channels 9.99 um; port registers skew 21.0 ps per instance
+ci-6,both,4_1_global_place,,,,,,,9cf55eb,clean clone: .ci/run 12 passed 0 failed in 27m11.428s

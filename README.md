@@ -189,7 +189,8 @@ Closed in this round (runs/closure.rst, runs/flat_timing.rst):
   top chains shift (`scan-final-2`).
 - `make handoff` builds the 19 views of both levels from the final
   databases (check_handoff PASS, 4 views marked as estimates).
-- CI on a clean clone (`ci-5`, 9bbd7da): 12 passed, 0 failed.
+- CI on a clean clone: `ci-5` (9bbd7da) and `ci-6` (9cf55eb), 12 passed, 0
+  failed each.
 
 Open (each in `signoff/pending`, with figure, cause and attempts):
 
