@@ -99,7 +99,10 @@ TOP_PLACE := \
   HOP_BUFFER=BUFx8_ASAP7_75t_SL \
   PLACE_DENSITY=0.6
 
-# clock tree
+# clock tree. The port registers lead the stations by WEST_EARLY,
+# EDGE_EARLY and PORT_EARLY ps at FF on the calibrated clock wires
+# (flow/top/clock_rc.tcl), which puts each group within about 36 ps of the
+# mean arrival of all registers at SS, as the plan's Clocking section derives.
 TOP_CTS := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
   PARTITION_LATENCY=$(TOP_VIEWS)/cpr_tributary_slow.latency \
@@ -109,14 +112,16 @@ TOP_CTS := \
   DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   DELAY_STEP=18 \
   HUB_FRACTION=0.32 \
-  WEST_EARLY=81 \
-  EDGE_EARLY=47 \
+  WEST_EARLY=26 \
+  EDGE_EARLY=22 \
+  PORT_EARLY=20 \
+  PORT_GROUP_CLOCKS=dsp_clk \
   HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
   EARLY_SINKS='' \
   CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
-  CTS_CLUSTER_SIZE=24 \
-  CTS_CLUSTER_DIAMETER=30 \
+  CTS_CLUSTER_SIZE=16 \
+  CTS_CLUSTER_DIAMETER=25 \
   HOLD_MARGIN=10
 
 # routing
@@ -255,7 +260,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 TOP_TIMED_INPUTS := $(TOP_PARTITION_VIEWS) flow/common/constraints.tcl $(TOP_SDC) constraints/cpr_top_func.sdc $(TOP_OPENROAD_INPUTS)
 
 $(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb $(TOP_VIEWS)/cpr_tributary_slow.latency FORCE
-	$(call content_stamp,$< flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/clock_trunk.tcl flow/top/fences.tcl $(TOP_VIEWS)/cpr_tributary_slow.latency $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
+	$(call content_stamp,$< flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/clock_trunk.tcl flow/top/clock_rc.tcl flow/top/fences.tcl $(TOP_VIEWS)/cpr_tributary_slow.latency $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_CTS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	$(call TOP_OPENROAD,$(TOP_CTS)) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
@@ -297,7 +302,7 @@ $(TOP_DIR)/7_1_vt.odb: $(TOP_DIR)/7_1_vt.hash
 TOP_ECO := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
   HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
-  ECO_HOLD_MARGIN=3 \
+  ECO_HOLD_MARGIN=5 \
   ECO_SLEW_LIMIT=320 \
   SLEW_MARGIN=3 \
   ROUTE_SEED=42 \

@@ -19,6 +19,86 @@ proc read_port_latency {path} {
   return $mean
 }
 
+# Whether a register drives an output port, or is fed by an input port,
+# directly or through a chain of single-input cells (port buffers,
+# inverters, scan hop repeaters), at most four cells deep. Sign-off holds
+# such a register to the mean clock arrival like the fenced end registers:
+# the scan chains' tail registers near the scan-out pins, clocked with the
+# stations, sat 60 to 84 ps after the mean at SS (sig-top-3).
+proc at_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set output [$iterm isOutputSignal]
+    if {!$output && [[$iterm getMTerm] getName] ni {D SI}} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 5 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {[llength [$net getBTerms]] > 0} {
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq ($output ? "OUTPUT" : "INPUT")} {
+              return 1
+            }
+          }
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          set inputs {}
+          set outputs {}
+          foreach pin [$cell getITerms] {
+            if {[$pin getNet] eq "NULL"} {
+              continue
+            }
+            if {[$pin isInputSignal]} {
+              lappend inputs $pin
+            } elseif {[$pin isOutputSignal]} {
+              lappend outputs $pin
+            }
+          }
+          if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+            continue
+          }
+          if {$output && [$other isInputSignal]} {
+            lappend next [[lindex $outputs 0] getNet]
+          } elseif {!$output && [$other isOutputSignal]} {
+            lappend next [[lindex $inputs 0] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return 0
+}
+
+# Whether a clock sink is a port register, or a clock gate with one among
+# the registers that it clocks: four of the eight chain tails sit behind the
+# configuration's clock gates.
+proc gates_port_register {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [at_port $inst]
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated getITerms] {
+    set register [$iterm getInst]
+    if {$register ne $inst && [$iterm isInputSignal] && [[$register getMaster] isSequential]
+        && ![string match ICG* [[$register getMaster] getName]] && [at_port $register]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the sinks of a clock port's net into groups: the partitions and the
 # top's registers of each column, and the registers fenced at the spine's
 # west and east ends.
@@ -50,8 +130,8 @@ proc clock_sink_groups {block clock} {
         set early 1
       }
     }
-    if {$early} {
-      dict lappend groups early_registers $iterm
+    if {$early || ($clock in $::env(PORT_GROUP_CLOCKS) && [gates_port_register $inst])} {
+      dict lappend groups port_registers $iterm
       continue
     }
     if {[dict size $columns] == 0} {
@@ -308,7 +388,7 @@ proc report_clock_groups {handle title trunk} {
   }
   set station_mean [expr {[tcl::mathop::+ {*}$stations] / [llength $stations]}]
   set station_fast [expr {[tcl::mathop::+ {*}$fast_stations] / [llength $fast_stations]}]
-  foreach name {west_capture east_align early_registers} {
+  foreach name {west_capture east_align port_registers} {
     if {[dict exists $means $name]} {
       puts $handle [format "  %s against the stations' mean: %+.1f at SS, %+.1f at FF (early)" $name \
         [expr {[dict get $means $name] - $station_mean}] [expr {[dict get $fast_means $name] - $station_fast}]]
@@ -323,20 +403,60 @@ proc report_clock_groups {handle title trunk} {
   flush $handle
 }
 
+# Write each dsp_clk tap group's least, mean and most arrival against the
+# mean over all the top's registers, at SS (late) and FF (early), as
+# sign-off compares the port registers with that mean. Finds the groups by
+# their tap nets, so that any stage can call it.
+proc report_port_groups {handle title} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach net [$block getNets] {
+    if {[regexp {^dsp_clk_tap_(.+)_net$} [$net getName] -> name] && ![string match partition_* $name]
+        && ![regexp {_delay_\d+$} $name]} {
+      set registers [group_registers $net]
+      if {[llength $registers] > 0} {
+        dict set groups $name $registers
+      }
+    }
+  }
+  puts $handle "$title (ps, against the mean over all registers)"
+  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+    set all {}
+    set values {}
+    dict for {name registers} $groups {
+      set list {}
+      foreach iterm $registers {
+        lappend list [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
+      }
+      dict set values $name $list
+      set all [concat $all $list]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts $handle [format "  %s: mean %.1f over %d registers" $corner $mean [llength $all]]
+    foreach name [lsort [dict keys $values]] {
+      set list [lsort -real [dict get $values $name]]
+      puts $handle [format "    %-16s %5d  least %+6.1f  mean %+6.1f  most %+6.1f" $name [llength $list] \
+        [expr {[lindex $list 0] - $mean}] [expr {[tcl::mathop::+ {*}$list] / [llength $list] - $mean}] \
+        [expr {[lindex $list end] - $mean}]]
+    }
+  }
+  flush $handle
+}
+
 # Pad each tap with delay buffers ahead of its tap buffer: the partition taps
 # to the latest partition pin at SS, and the stations to that pin plus the
-# partition's port-register latency. The west capture registers stay
-# WEST_EARLY ahead of the stations at FF, where hold binds, and the east
-# alignment registers EDGE_EARLY: the equalizer inputs' budget counts from a
-# register at the mean arrival, without reconvergence credit, so the derate
-# on the whole insertion falls on their hold. Every spine bit has to carry
-# that hold once, either on the equalizer input or on the hop from the west
-# capture register to its station; the hop's own wire already carries it for
-# the far columns, so the west registers sit as early as the equalizer hold
-# asks and the near columns' hops take the rest. The ends and the stations track differently between corners, since
-# the ends' clock runs through more trunk wire. Registers named in
-# EARLY_SINKS, which sign-off counts among the port registers although they
-# sit mid-spine, get the ends' target too. Returns how many buffers were
+# partition's port-register latency. The port registers (the west capture
+# and east alignment registers, and the registers at other ports, which get
+# a tap of their own) stand WEST_EARLY, EDGE_EARLY and PORT_EARLY ahead of the
+# stations at FF. Sign-off holds every port register within 5% of the period
+# (44.4 ps) of the mean arrival over all registers, and the stations, which
+# follow the partitions' port registers, are about half of those: the ends
+# can lead the stations by no more than about 65 ps at SS on routed wires.
+# The equalizer inputs' budget counts from the mean, without reconvergence
+# credit, so the derate on the whole insertion falls on their hold, which
+# the hold buffers of the west fence carry. The derivation of the three
+# leads, and the drift between these placement estimates and the routed
+# tree, are in the plan's Clocking section. Returns how many buffers were
 # added.
 proc balance_spine_taps {trunk port_latency round} {
   set block [ord::get_db_block]
@@ -391,8 +511,9 @@ proc balance_spine_taps {trunk port_latency round} {
     if {[string match partition_* $name]} {
       set need [expr {$latest - [dict get $means $name]}]
       set count [expr {int(floor($share * $need / $step + 0.3))}]
-    } elseif {$name in {west_capture east_align early_registers}} {
-      set early [expr {$name eq "west_capture" ? $::env(WEST_EARLY) : $::env(EDGE_EARLY)}]
+    } elseif {$name in {west_capture east_align port_registers}} {
+      set early [dict get [dict create west_capture $::env(WEST_EARLY) east_align $::env(EDGE_EARLY) \
+        port_registers $::env(PORT_EARLY)] $name]
       set need [expr {$station_fast - $early - [dict get $fast_means $name]}]
       set count [expr {int(floor($share * $need / $fast_step + 0.3))}]
     } else {

@@ -3,6 +3,7 @@ source flow/common/libraries.tcl
 source flow/common/partition_views.tcl
 read_db $::env(STAGE_DIR)/4_place.odb
 source flow/common/constraints.tcl
+source flow/top/clock_rc.tcl
 source flow/top/clock_trunk.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
@@ -49,6 +50,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source flow/common/constraints.tcl
+source flow/top/clock_rc.tcl
 file mkdir $reports
 set record [open $reports/5_cts_balance.txt w]
 report_clock_groups $record "before balancing" $dsp_taps
@@ -62,6 +64,7 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 estimate_parasitics -placement
 report_clock_groups $record "after balancing" $dsp_taps
+report_port_groups $record "after balancing, port groups"
 close $record
 
 # legalize the new clock cells; hold and setup are repaired in cts_repair.tcl

@@ -11,6 +11,7 @@ set reports $::env(REPORT_DIR)
 # (7,103 hold buffers in topdev-flow-6).
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
+source flow/top/clock_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

@@ -16,6 +16,12 @@ read_spef -corner slow $stage/7_1_vt_routed.spef
 read_spef -corner fast $stage/7_1_vt_routed.spef
 puts "eco: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
+# the port groups against the mean of all registers, on the routed wires
+source flow/top/clock_trunk.tcl
+set record [open $reports/7_2_eco_clock_groups.txt w]
+report_port_groups $record "routed, extracted"
+close $record
+
 # note each cell's master and place, to find what the ECO touches
 set before {}
 foreach inst [$block getInsts] {

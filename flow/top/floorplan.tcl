@@ -74,35 +74,61 @@ if {$spine % (2 * $row_height) != 0} {
 source flow/common/scan.tcl
 swap_scan_flops scan_en
 
-# Find the flip-flops at a set of ports, through the inverter that follows a
-# flip-flop with only a QN output.
+# Find the flip-flops at a set of ports, and the cells between them: the
+# flip-flops on a port's net, and for an output the flip-flop behind a chain
+# of single-input cells that drives it (one inverter after a flip-flop with
+# only a QN output, or more where synthesis shared the inverted output with
+# the alignment logic). fec_data[233] sat behind two inverters, escaped a
+# search that followed one, and was clocked with the stations 115 ps after
+# the other alignment registers (sig-top-3).
+proc single_input {inst} {
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend inputs $input
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
 proc port_flops {pattern} {
   set block [ord::get_db_block]
   set found {}
   foreach port [get_ports $pattern] {
-    foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
+    set net [$block findNet [get_full_name $port]]
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isSequential]} {
         dict set found [$inst getName] $inst
-        continue
       }
-      set inputs {}
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend inputs $input
+    }
+    # back from the port through its driver, at most three cells deep
+    set path {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
-      if {[llength $inputs] != 1} {
-        continue
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        break
       }
-      foreach input $inputs {
-        foreach driver [[$input getNet] getITerms] {
-          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
-            dict set found [$inst getName] $inst
-            dict set found [[$driver getInst] getName] [$driver getInst]
+      if {[[$driver getMaster] isSequential]} {
+        if {$depth > 0} {
+          dict set found [$driver getName] $driver
+          foreach cell $path {
+            dict set found [$cell getName] $cell
           }
         }
+        break
       }
+      set input [single_input $driver]
+      if {$input eq ""} {
+        break
+      }
+      lappend path $driver
+      set net [$input getNet]
     }
   }
   return [dict values $found]

@@ -45,3 +45,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_grt_endpoints.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/6_grt_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/6_grt_hold.txt
+
+# the port groups against the mean of all registers, on global-route wires
+source flow/top/clock_trunk.tcl
+set record [open $reports/6_grt_clock_groups.txt w]
+report_port_groups $record "global route"
+close $record
