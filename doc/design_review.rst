@@ -258,14 +258,18 @@ corrected.
        268.0 ps flat), because the split left out the reconvergence credit
        and the uncertainty that sign-off uses.
      - medium
-     - Open. Per path the two sides add up by construction (the boundary
-       time less the instance's mean register arrival), but the record
-       takes the least inside and the least outside over all ports of an
-       instance separately, and the inside part is not the partition's own
-       slack, because the reconvergence credit of the flat path is not
-       split. The record is to give the split of each instance's worst
-       flat path, with the credit and uncertainty that sign-off uses.
-     - Open (scripts/budget.py, runs/closure.rst).
+     - Each instance's record is now the split of its worst flat path
+       (port and corner named), whose outside side is the budget's distance
+       from the time at the pin and whose inside side keeps the path's
+       reconvergence credit and uncertainty; the record took the least
+       inside and the least outside over an instance's ports apart, which
+       came from different paths. scripts/budget.py fails when a recorded
+       split does not add up to its flat slack. u_tributary_n1's data-input
+       setup now splits into -3.9 and 271.9 ps of 268.0 ps flat
+       (scan_in[7]). The group budgets are unchanged.
+     - constraints/budgets_flat.json written again from flat-before
+       (``make flat-budgets FLAT_DIR=build/flat_before``) and the budget
+       table of doc/integration.rst from it.
    * - R3-5
      - The M8 and M9 straps and bumps were counted from the core's corner with
        VSS first, so VDD had no strap or bump in the first 26 um of the core

@@ -18,7 +18,12 @@ flat-timing:
 	  --slow $(FLAT_SLOW) --fast $(FLAT_FAST) --platform $(PLATFORM_DIR) \
 	  --threads $(FLAT_THREADS) --out $(FLAT_DIR)
 
-# Rebudget the partition's ports once from the flat figures. The budget file
-# that the SDCs source is left as it is: apply the result with --tcl.
+# Rebudget the partition's ports once from the flat figures, counted from the
+# starting budgets as the one rebudget on record was (flat-before:
+# make flat-budgets FLAT_DIR=build/flat_before). The budget file that the
+# SDCs source is left as it is: apply the result with --tcl.
 flat-budgets:
-	$(PYTHON) scripts/budget.py --flat $(FLAT_DIR)/flat_timing.json --record constraints/budgets_flat.json
+	@mkdir -p build/budgets
+	$(PYTHON) scripts/budget.py --tcl build/budgets/start.tcl --record build/budgets/start.json
+	$(PYTHON) scripts/budget.py --flat $(FLAT_DIR)/flat_timing.json --current build/budgets/start.tcl \
+	  --record constraints/budgets_flat.json

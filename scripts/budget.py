@@ -227,16 +227,30 @@ def flat_budgets(flat, current):
                 shift = round(target) - current[f"{name}_min_ps"]
                 sign = 1
 
+            # Each instance's record is the split of its worst flat path, so
+            # that its two sides add up to that path's flat slack: the flat
+            # slack carries the reconvergence credit and the uncertainty that
+            # sign-off uses, and the outside side is the budget's distance
+            # from the boundary time, so the inside side keeps the credit.
+            # (The least inside and least outside over all of an instance's
+            # ports, taken apart, came from different paths and did not add
+            # up: 2.5 and 223.3 ps against 268.0 ps flat on u_tributary_n1.)
             instances = {}
             for corner_name, instance, port, slack, inside, outside in entries:
-                entry = instances.setdefault(instance, {"flat": slack, "inside": inside, "outside": outside})
-                entry["flat"] = min(entry["flat"], slack)
-                entry["inside"] = min(entry["inside"], inside)
-                entry["outside"] = min(entry["outside"], outside)
+                entry = instances.get(instance)
+                if entry is None or slack < entry["flat"]:
+                    instances[instance] = {"flat": slack, "inside": inside, "outside": outside,
+                                           "port": port, "corner": corner_name}
+            for instance, entry in instances.items():
+                if abs(entry["inside"] + entry["outside"] - entry["flat"]) > 0.05:
+                    sys.exit(f"budget.py: FAIL the split of {instance} {entry['port']} does not add up "
+                             f"to its flat slack: {entry}")
             group[check] = {
                 "corners": corners,
                 "instances": {
                     instance: {
+                        "worst_port": entry["port"],
+                        "corner": entry["corner"],
                         "flat_slack_ps": round(entry["flat"], 1),
                         "inside_before_ps": round(entry["inside"], 1),
                         "outside_before_ps": round(entry["outside"], 1),
