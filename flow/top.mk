@@ -268,7 +268,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 
 # global route and repair with its parasitics
 $(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
-	$(call content_stamp,$< flow/top/global_route.tcl flow/top/repair_fences.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
+	$(call content_stamp,$< flow/top/global_route.tcl flow/top/repair_fences.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ROUTE))
 
 $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash
 	$(call TOP_OPENROAD,$(TOP_ROUTE)) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/6_grt.log
@@ -303,13 +303,18 @@ TOP_ECO := \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)' \
   HOLD_CELLS='HB*xp67_ASAP7_75t_*' \
   ECO_HOLD_MARGIN=5 \
+  ECO_HOLD_BUFFERS=3 \
+  ECO_SETUP_MARGIN=3 \
+  ECO_PORT_WINDOW=41 \
+  ECO_TRIM_ROUNDS=4 \
+  DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   ECO_SLEW_LIMIT=320 \
   SLEW_MARGIN=3 \
   ROUTE_SEED=42 \
   ROUTE_END_ITERATION=64
 
 $(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
-	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
+	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
 
 $(TOP_DIR)/7_2_eco.odb: $(TOP_DIR)/7_2_eco.hash
 	$(call TOP_OPENROAD,$(TOP_ECO)) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/7_2_eco.log

@@ -403,41 +403,57 @@ proc report_clock_groups {handle title trunk} {
   flush $handle
 }
 
-# Write each dsp_clk tap group's least, mean and most arrival against the
-# mean over all the top's registers, at SS (late) and FF (early), as
-# sign-off compares the port registers with that mean. Finds the groups by
-# their tap nets, so that any stage can call it.
-proc report_port_groups {handle title} {
-  set block [ord::get_db_block]
+# The registers under each dsp_clk tap but the partitions', by group name,
+# found by their tap nets, so that any stage can call it.
+proc tap_groups {} {
   set groups {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^dsp_clk_tap_(.+)_net$} [$net getName] -> name] && ![string match partition_* $name]
-        && ![regexp {_delay_\d+$} $name]} {
+        && ![regexp {_delay_(trim_)?\d+$} $name]} {
       set registers [group_registers $net]
       if {[llength $registers] > 0} {
         dict set groups $name $registers
       }
     }
   }
+  return $groups
+}
+
+# Each group's least, mean and most arrival against the mean over all the
+# top's registers, for an arrival property (arrival_max_rise at SS,
+# arrival_min_rise at FF). Returns {mean count {name {least mean most size}}}.
+proc group_offsets {groups property} {
+  set all {}
+  set values {}
+  dict for {name registers} $groups {
+    set list {}
+    foreach iterm $registers {
+      lappend list [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
+    }
+    dict set values $name [lsort -real $list]
+    set all [concat $all $list]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set offsets {}
+  dict for {name list} $values {
+    dict set offsets $name [list [expr {[lindex $list 0] - $mean}] \
+      [expr {[tcl::mathop::+ {*}$list] / [llength $list] - $mean}] [expr {[lindex $list end] - $mean}] [llength $list]]
+  }
+  return [list $mean [llength $all] $offsets]
+}
+
+# Write each dsp_clk tap group's least, mean and most arrival against the
+# mean over all the top's registers, at SS (late) and FF (early), as
+# sign-off compares the port registers with that mean.
+proc report_port_groups {handle title} {
+  set groups [tap_groups]
   puts $handle "$title (ps, against the mean over all registers)"
   foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
-    set all {}
-    set values {}
-    dict for {name registers} $groups {
-      set list {}
-      foreach iterm $registers {
-        lappend list [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
-      }
-      dict set values $name $list
-      set all [concat $all $list]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    puts $handle [format "  %s: mean %.1f over %d registers" $corner $mean [llength $all]]
-    foreach name [lsort [dict keys $values]] {
-      set list [lsort -real [dict get $values $name]]
-      puts $handle [format "    %-16s %5d  least %+6.1f  mean %+6.1f  most %+6.1f" $name [llength $list] \
-        [expr {[lindex $list 0] - $mean}] [expr {[tcl::mathop::+ {*}$list] / [llength $list] - $mean}] \
-        [expr {[lindex $list end] - $mean}]]
+    lassign [group_offsets $groups $property] mean count offsets
+    puts $handle [format "  %s: mean %.1f over %d registers" $corner $mean $count]
+    foreach name [lsort [dict keys $offsets]] {
+      lassign [dict get $offsets $name] least average most size
+      puts $handle [format "    %-16s %5d  least %+6.1f  mean %+6.1f  most %+6.1f" $name $size $least $average $most]
     }
   }
   flush $handle

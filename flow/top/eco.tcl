@@ -20,7 +20,6 @@ puts "eco: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [
 source flow/top/clock_trunk.tcl
 set record [open $reports/7_2_eco_clock_groups.txt w]
 report_port_groups $record "routed, extracted"
-close $record
 
 # note each cell's master and place, to find what the ECO touches
 set before {}
@@ -28,6 +27,57 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# Trim the port groups' clock. Sign-off holds every port register within
+# 44.4 ps of the mean arrival of all registers; on the routed wires of
+# top-flow-17 the east alignment registers came out 7 ps earlier against
+# that mean than the tree stage's estimate (least -46.7 ps at SS here, where
+# the flow's derated figures run about 5% above sign-off's). A group whose
+# earliest register lies more than ECO_PORT_WINDOW ahead of the mean at SS
+# gets one more delay buffer ahead of its tap, as long as its latest
+# register stays within the window; one buffer at a time, the worst group
+# first, since each one moves the mean too. The new cells are legalized and
+# their nets routed with the ECO's other cells.
+set window $::env(ECO_PORT_WINDOW)
+set step_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^dsp_clk_tap_.+_delay_\d+$} [$inst getName]] && [llength $step_names] < 50} {
+    lappend step_names [$inst getName]
+  }
+}
+set steps {}
+foreach name $step_names {
+  lappend steps [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+puts [format "eco: a delay buffer takes %.1f ps at SS" $step]
+set trims 0
+for {set round 1} {$round <= $::env(ECO_TRIM_ROUNDS)} {incr round} {
+  lassign [group_offsets [tap_groups] arrival_max_rise] mean count offsets
+  set worst ""
+  foreach name {west_capture east_align port_registers} {
+    lassign [dict get $offsets $name] least average most
+    if {$least < -$window && $most + $step < $window && ($worst eq "" || $least < $worst_least)} {
+      set worst $name
+      set worst_least $least
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set tap [$block findInst dsp_clk_tap_$worst]
+  set input [$tap findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$tap getLocation] x y
+  set name dsp_clk_tap_${worst}_delay_trim_$round
+  set net [clock_buffer $block $::env(DELAY_BUFFER) $name $net [expr {[um $x] - 1.0}] [um $y]]
+  $input connect $net
+  incr trims
+  puts [format "eco: %s earliest %.1f ps against the mean at SS, one delay buffer more (%s)" $worst $worst_least $name]
+}
+report_port_groups $record "after $trims trim buffers, new nets unextracted"
+close $record
 
 # Slew: the driver of every pin over the limit less the margin at SS takes
 # the next drive strength of its own function and threshold voltage.
@@ -67,9 +117,15 @@ dict for {name cell} $drivers {
 }
 puts "eco: $resized drivers resized for slew"
 
+# Setup on the extracted wires by sizing only: the scan-in hop from its pin
+# to u_tributary_s2 was 2.3 ps short after the swap stage (top-flow-17).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -repair_tns 100
+
 # Hold at both corners on the extracted wires, with the kit's hold buffers.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(ECO_HOLD_BUFFERS)
+puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
 source flow/top/fences.tcl
 fence_cells_inside {west_capture east_align}
 detailed_placement
