@@ -314,7 +314,7 @@ TOP_ECO := \
   ROUTE_END_ITERATION=64
 
 $(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
-	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
+	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl flow/top/reference.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
 
 $(TOP_DIR)/7_2_eco.odb: $(TOP_DIR)/7_2_eco.hash
 	$(call TOP_OPENROAD,$(TOP_ECO)) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/7_2_eco.log
@@ -344,6 +344,19 @@ runs/top_place.png: $(TOP_DIR)/4_place.odb flow/top/picture.tcl
 # routed pictures of both levels
 .PHONY: pictures
 pictures: runs/top_final.png runs/tributary_final.png
+
+# the routed top's clock tree, each connection as a line from driver to load
+.PHONY: top-clock-picture
+top-clock-picture: runs/top_clock.png
+pictures: runs/top_clock.png
+runs/top_clock.png: $(TOP_DIR)/final.odb flow/top/clock_picture.tcl scripts/clock_picture.py
+	env PICTURE_DB=$< CLOCK_DUMP=$(TOP_DIR)/clock_tree.tsv $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/top/clock_picture.tcl
+	$(PYTHON) scripts/clock_picture.py --dump $(TOP_DIR)/clock_tree.tsv --out $@
+
+# the routed top with the partitions' own layout merged in, from the GDS
+pictures: runs/top_merged.png
+runs/top_merged.png: $(TOP_DIR)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
 
 runs/top_final.png: $(TOP_DIR)/final.odb flow/top/picture.tcl
 	$(call TOP_OPENROAD,PICTURE=$@ PICTURE_DB=$<) flow/top/picture.tcl 2>&1 | tee $(TOP_LOGS)/picture_final.log

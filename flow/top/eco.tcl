@@ -79,6 +79,13 @@ for {set round 1} {$round <= $::env(ECO_TRIM_ROUNDS)} {incr round} {
 report_port_groups $record "after $trims trim buffers, new nets unextracted"
 close $record
 
+# input hold against the register that sign-off takes as the reference, once
+# the trims have moved the clock
+source flow/top/reference.tcl
+match_signoff_input_hold dsp_clk fast [get_ports {eq_valid[*] eq_data[*] scan_in[0] scan_in[1] scan_in[2]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+puts "eco: hold [format %.1f [worst_slack -min]] ps against sign-off's reference register"
+
 # Slew: the driver of every pin over the limit less the margin at SS takes
 # the next drive strength of its own function and threshold voltage.
 set limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
@@ -128,7 +135,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_bu
 puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
 source flow/top/fences.tcl
 fence_cells_inside {west_capture east_align}
-detailed_placement
+detailed_placement -max_displacement {200 100}
 check_placement -verbose
 
 # route again the nets of every new, resized or moved cell
