@@ -125,17 +125,27 @@ dict for {name cell} $drivers {
 puts "eco: $resized drivers resized for slew"
 
 # Setup on the extracted wires by sizing only: the scan-in hop from its pin
-# to u_tributary_s2 was 2.3 ps short after the swap stage (top-flow-17).
+# to u_tributary_s2 was 2.3 ps short after the swap stage (top-flow-17), and
+# flat timing, which times the partition's own path behind its pin, found it
+# 8 ps shorter than the flow does through the partition's view and 18 ps
+# shorter than sign-off does (flat-sig4): the margin covers both, and the
+# routing of the new nets.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
-# Hold at both corners on the extracted wires, with the kit's hold buffers.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(ECO_HOLD_BUFFERS)
+# Hold at both corners on the extracted wires, with the kit's two smaller
+# hold buffers and a setup margin: the new nets have no parasitics until they
+# are routed, and an HB4xp67 (150 ps at SS) put in front of an equalizer
+# input that already had one took its setup to -37.6 ps once routed
+# (top-eco-3).
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFERS)
 puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
 source flow/top/fences.tcl
 fence_cells_inside {west_capture east_align}
-detailed_placement -max_displacement {200 100}
+detailed_placement -max_displacement $::env(ECO_DISPLACEMENT)
 check_placement -verbose
 
 # route again the nets of every new, resized or moved cell

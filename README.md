@@ -115,9 +115,15 @@ of it.
   placement with repeaters on the hops into the partitions, the clock trunk
   and trees (flow/top/clock_trunk.tcl), hold and setup repair, global and
   detailed route, a threshold-voltage swap of the paths still short on the
-  routed wires (flow/top/vt_swap.tcl), an ECO that resizes slew drivers and
-  adds hold buffers and routes only the touched nets again
-  (flow/top/eco.tcl), fill and GDS, and the layout pictures.
+  routed wires (flow/top/vt_swap.tcl), an ECO on the extracted wires that
+  trims the port groups' clock against the mean arrival, resizes slew
+  drivers and setup paths, adds hold buffers against sign-off's reference
+  register, and routes only the touched nets again (flow/top/eco.tcl), fill
+  and GDS, and the layout pictures.
+- `make pictures`: the routed pictures of both levels, the top with its
+  partitions merged from the GDS (`runs/top_merged.png`,
+  scripts/gds_picture.py) and the top's clock tree (`runs/top_clock.png`,
+  flow/top/clock_picture.tcl and scripts/clock_picture.py).
 - `make top-hold-classes HOLD_DB=...`: the top's hold need by class of path
   on a tree-stage database, before any repair (flow/top/hold_classes.tcl).
 
