@@ -511,9 +511,12 @@ by name lists:
   every 70 um, which keeps every trunk and tap input under 55 ps of slew at
   SS;
 * a tap for each column pair of partitions (BUFx24 driving the two clock
-  pins), one for each column's station group, and one for each end fence;
+  pins), one for each column's station group, one for each end fence and
+  one for the other port registers;
 * a tree under each register group's tap only, built by the tree builder
-  with the group's tap net as its root;
+  with the group's tap net as its root, with leaf clusters of at most 16
+  registers within 25 um (24 within 30 um left 7 station pins at 63.9 ps of
+  slew at TT against 60 ps, sig-top-3);
 * delay buffers (BUFx4) ahead of the taps, added in rounds against the
   measured delay of a buffer.
 
@@ -522,49 +525,79 @@ balanced to that pin plus the partition's port registers' mean latency,
 which the partition's timing view writes at each corner (226.3 ps at SS),
 and not to the view's clock-tree figure, which is its latest register.
 
-The ends. The equalizer inputs' budget counts from the top register nearest
-the mean arrival, without reconvergence credit, so its slack at a corner is
-about ``0.95 R + d - 1.05 W - 8 - t_hold``: the derate of the whole
-insertion (R and W, near 550 ps at SS) falls on it. A spine bit passes two
-hops, from its pin to the west capture register and from there to its
-station; the hold that the derate asks for has to be carried on one of
-them, and the hop to a far column carries it in its own wire. The west
-capture registers are therefore placed as early as the equalizer hold asks,
-and only the near columns' hops take hold buffers. The ports' registers
-(west capture, east alignment and the configuration's overflow clear) must
-stay within 44.4 ps of their mean at every corner, which ties the east end
-to the west. The hub stands at 0.32 of the span from the west end, since
-the west end's clock runs twice the hub's distance and its target is
-earlier than a middle hub allows.
+The port registers. Sign-off holds every register on a port path within
+5% of the period (44.4 ps) of the mean clock arrival over all the top's
+registers, at SS, TT and FF. Of the 3,674 ``dsp_clk`` registers, 1,704 sit
+at ports: the west capture registers (1,040, with the capture valid and
+overflow-clear registers), the east alignment registers (664, with the
+low-confidence flags), and the registers that end the scan chains beside
+the scan-out pins. The rest are station registers, which follow their
+partitions' port registers. With a share f = 0.46 of the registers at the
+ends and the ends a lead D ahead of the stations, the ends sit
+(1 - f) D = 0.54 D before the mean and the stations 0.46 D after it. With
+about 10 ps of spread inside an end group, D may be at most
+(44.4 - 10) / 0.54 = 64 ps at SS, where the spread of the insertion is
+largest, or about 36 ps at FF.
+
+The equalizer hold. The equalizer inputs' budget counts from the top
+register nearest the mean arrival, without reconvergence credit, so the
+hold slack of an input at a corner is about
+``0.95 R + d - 1.05 W - 8 - t_hold``: the derate of the whole insertion (R
+for the reference register, W for the capture register) falls on it. At
+W = R = M this asks for about 50 ps at FF (36 ps of derate, 8 ps of
+uncertainty, 9 ps of hold time) less the port buffer's 11 ps. A west lead
+of 18 ps before the mean at FF leaves about 20 to 30 ps an input, which the
+kit's hold buffers carry inside the west fence (two HB1xp67 or one HB4xp67
+an input; the fence is sized for five buffers an input).
+
+Targets, on the calibrated wires below. The west capture registers lead
+the stations by 26 ps at FF (``WEST_EARLY``), the east alignment registers
+by 22 ps (``EDGE_EARLY``) and the other port registers, which get a tap of
+their own (the chain tails, found by tracing each register's output to a
+port through single-input cells and through the configuration's clock
+gate), by 20 ps (``PORT_EARLY``). The margin is kept on the late side,
+since the earlier estimate put the taps far from the hub late and the
+routed wires early. The hub stands at 0.32 of the span from the west end.
+
+Wire estimate. The platform's layer figures give a wire 0.17 to 0.19 fF/um;
+the extraction of the routed trunk (70 um stretches on M4) gives 0.070 to
+0.077 fF/um and 20 ohm/um. On the platform's figures each trunk stretch was
+about 8 ps slow at SS, and the taps balanced on that estimate came out on
+the routed wires up to 88 ps early the farther they stood from the hub: the
+partitions' clock pins spread over 47 ps at SS and the east alignment
+registers led the stations by 69 ps at FF where 48 were set (sig-top-3).
+The tree stage and its repair now estimate clock wires at 20.1 ohm/um and
+0.075 fF/um (flow/top/clock_rc.tcl); signal wires keep the platform's
+figures.
 
 ==========================================  ==============  ==============
-figure (top-flow-14, placement parasitics)  SS              FF
+figure (top-flow-17, tree stage, ps)        SS              FF
 ==========================================  ==============  ==============
-partition pins                              455 to 467 ps   --
-stations against their partitions' port     -8.9 to +3.8    --
-registers (ps)
-west capture against the stations' mean     -142.1 ps       -81.6 ps
-east alignment against the stations' mean   -100.5 ps       -47.6 ps
-port registers against their mean           -16.7 to +31.4  --
-trunk and tap inputs, slew                  51.4 ps         --
-hold buffers (HB4xp67) after the tree       1,046
+mean over all registers                     575.8           347.0
+west capture against the mean               -28.8 to -22.9  -19.4 to -15.8
+east alignment against the mean             -38.9 to -31.5  -17.3 to -11.5
+chain tails and configuration registers     -20.6 to +33.4  --
+stations against the mean                   -15.1 to +42.4  -13.6 to +31.1
+partition pins                              368.8 to 382.3  --
+stations against their partitions' port     -7.4 to +14.8   --
+registers
+clock slew at the registers, largest        46.4            --
+hold buffers after the tree                 1,526
 ==========================================  ==============  ==============
+
+On the routed wires the east alignment registers came out 7 ps earlier
+against the mean than this estimate, and the ECO stage gave the east and
+the other port registers' taps one delay buffer each (``top-eco-2``).
+Sign-off then measured the port registers within 38.8 ps of the mean at
+SS, 33.1 ps at TT and 30.3 ps at FF, and 37.9 ps of clock slew at TT
+(``sig-top-4``).
 
 The kit's hold buffers (HB1xp67 to HB4xp67), which the platform bars with
 its ``*xp*`` pattern, are freed for the top's hold repair only; each gives
 several times a buffer's delay for its area. Their count fell from 5,295 to
 9,247 buffers in the trials of the earlier outline (runs/closure.rst) to
-1,046, and global routing no longer overflows at the west end.
-
-Open: sign-off measures the port registers against the mean arrival of all
-registers, not against the stations, and allows 44.4 ps. On the routed top
-(sig-top-3) the ends sit 55 to 74 ps below that mean at SS and the eight
-scan-chain tails beside the scan-out pins 60 to 84 ps above it, so the
-skew is 84 ps. The equalizer hold asks for the west end about a tenth of the
-insertion ahead of the mean, which the limit does not leave; the next
-design keeps both ends within 40 ps of the mean, carries the equalizer
-hold (about 70 ps an input at SS) on hold buffers inside the west fence,
-and ends each chain on a register near the mean.
+1,046 with the ends 81 ps ahead at FF, and is 1,526 with the ends within
+the port limit; global routing does not overflow at the west end.
 
 Inside the partition the SRAMs are taken off the clock before the tree is
 built and hung on the nearest register leaf afterwards, because the tree

@@ -303,6 +303,128 @@ puts both ends within 40 ps of the mean, carries the equalizer hold (about
 70 ps an input at SS) on the kit's hold buffers inside the west fence, and
 ends each chain on a register near the mean.
 
+Port registers against the mean of all registers
+------------------------------------------------
+
+The design of the plan's Clocking section, built in ``top-flow-16`` and
+``top-flow-17`` (a5882b8 and the ECO stage after it): every port group
+within about 36 ps of the mean arrival of all registers, the equalizer hold
+on the west fence's hold buffers. Four faults were found on the way, each at
+its stage:
+
+* The clock wires' estimate. The platform's layer figures give a wire 0.17
+  to 0.19 fF/um, the extraction of the routed trunk 0.070 to 0.077 fF/um.
+  On the tree stage's estimate each 70 um trunk stretch was about 8 ps slow
+  at SS, so the taps far from the hub came out early on the routed wires:
+  the partitions' clock pins spread over 47 ps at SS where the tree stage
+  saw 12, and the east alignment registers led the stations by 69 ps at FF
+  where 48 were set (sig-top-3 against top-flow-15's tree report). The tree
+  stage now estimates clock wires from the extraction
+  (flow/top/clock_rc.tcl).
+* One alignment register, fec_data[233], drives its pin through two
+  inverters, escaped the floorplan's port search (which followed one) and
+  was clocked with the stations, 115 ps after the other alignment
+  registers. The search now follows a chain of single-input cells.
+* The eight chain tails beside the scan-out pins, which sign-off counts as
+  port registers, stood on the station trees 60 to 84 ps after the mean.
+  Registers that reach a port through single-input cells now get a tap of
+  their own. Four of the tails sit behind the configuration's clock gate,
+  which the first search missed (``top-flow-16``: 4 of 8); the gate now
+  joins the group when a register under it is at a port. The gated
+  registers run 54 ps after the gate's ungated neighbours, so the group is
+  set 20 ps ahead of the stations at FF, which centres it on the mean.
+* On the routed wires the east alignment registers still came out 7 ps
+  earlier against the mean than the tree stage's estimate (earliest -46.7 ps
+  at SS on the flow's derated figures, which run about 5% above
+  sign-off's). The ECO stage now trims the port groups' clock on the
+  extracted wires: a group whose earliest register lies more than 41 ps
+  ahead of the mean at SS gets one more delay buffer ahead of its tap
+  (flow/top/eco.tcl). It added one to the east alignment tap and one to
+  the other port registers' tap.
+
+=====================================  ==============  ==============  ==============
+against the mean of all registers,     sig-top-3       top-flow-17,    top-flow-17,
+SS, flow's derated figures (ps)        (routed)        tree stage      routed, after
+                                                                       the ECO's trim
+=====================================  ==============  ==============  ==============
+west capture registers                 -78.9 to -58.2  -28.8 to -22.9  -41.0 to -18.8
+east alignment registers               -77.3 to -62.2  -38.9 to -31.5  -29.8 to -18.8
+chain tails and configuration          +49.5 to +88.7  -41.6 to +12.0  -29.2 to +25.8
+registers
+station registers                      +29.3 to +93.1  -15.1 to +42.4  -21.5 to +42.8
+hold buffers after the tree            1,049           1,526           --
+=====================================  ==============  ==============  ==============
+
+The routed top of ``top-flow-17`` came out of detailed routing with 0
+violations (35 minutes on 8 threads). On its extracted wires setup was
+-22.9 ps and hold -6.9 ps; the swap stage took them to -2.3 ps (the scan-in
+hop from its pin to u_tributary_s2, whose launch now counts from a later
+mean) and +3.8 ps. The ECO stage (``top-eco-2``) sized three cells of that
+hop, added six hold buffers and the two trim buffers, and routed the 33
+touched nets again: +0.4 ps and +4.5 ps on the final extraction.
+
+Its sign-off, ``sig-top-4`` (62d9558, 51 minutes at -j 13, ``drc`` 51 of
+them), passes every check but one: the port registers lie within 38.8 ps of
+the mean at SS, 33.1 ps at TT and 30.3 ps at FF (limit 44.4 ps), clock slew
+is 37.9 ps at TT, setup +10.3 ps, ``ir`` 2.10% and 2.09%, and ``drc``,
+``lvs``, ``routing`` and ``levels`` pass. Hold misses by 6.7 ps at FF on six
+equalizer-valid inputs (``eq_valid[0]`` into
+``tributary[0].u_station_in.spine_valid``), which the flow saw at +15 ps::
+
+    fail hold/func/FF: -0.006663 ns (at least 0), eq_valid[0] to
+         tributary[0].u_station_in.spine_valid$_DFF_P_/D; 6 of 8701 endpoints miss
+
+The input budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). Sign-off reads the SDC in one session per corner, so
+at FF it takes the register nearest the FF mean (``station_data[259]``); a
+flow session holds both corners and, reading the SDC before the routed
+parasitics, took ``count[0]``, whose early arrival at FF is 21.7 ps later.
+Every input's hold was therefore 21.7 ps better in the flow than in
+sign-off. The ECO stage now finds sign-off's register at FF on the
+extracted wires and moves the inputs' minimum delay by the gap before it
+repairs hold (flow/top/reference.tcl); on the same database this gives
+-6.663 ps on ``eq_valid[0]``, sign-off's figure to the picosecond. The SDC
+is not changed. ``top-eco-3`` reran the ECO stage with it: the gap was
+25.6 ps after the trims, and 42 hold buffers took hold to +5.1 ps against
+sign-off's reference. The legalizer, allowed to move cells up to 200 um to
+fit them into the west fence, moved 1,255 cells, so 2,122 nets were routed
+again. The new nets had no parasitics while hold was repaired, and one
+HB4xp67 (150 ps at SS) put ahead of an equalizer input that already had one
+took its setup to -37.6 ps once routed. That run was not signed off.
+
+``top-eco-4`` (09b5369) repairs hold with the kit's two smaller hold
+buffers and 30 ps of setup margin, legalizes within 40 um, and sizes setup
+paths with 20 ps of margin, which the scan-in hop into u_tributary_s2 needs
+for flat timing (runs/flat_timing.rst, flat-sig4). The same 42 hold
+buffers took hold to +5.1 ps against sign-off's reference; 624 cells moved
+and 1,247 nets were routed again, to 0 violations in 20 minutes. Final
+extraction: setup +17.5 ps.
+
+``sig-top-5`` (8df11a9, the database of top-eco-4, 46 minutes at -j 12)
+ends SIGNOFF PASS with 29 checks, ``signoff/pending`` empty
+(runs/signoff_top.txt)::
+
+    SIGNOFF PASS cpr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ==============  ==============  ==============
+figure                              sig-top-3       sig-top-4       sig-top-5
+==================================  ==============  ==============  ==============
+port register skew, SS / TT / FF    84 / 62 / 51    38.8 / 33.1 /   38.8 / 33.1 /
+(ps, limit 44.4)                                    30.3            30.3
+clock slew at TT (ps, limit 60)     63.9            37.9            37.9
+setup, SS (ps)                      +5.6            +10.3           +17.5
+hold, FF (ps)                       -0.4            -6.7            +3.7
+drop VDD / VSS (%, limit 2.4)       2.10 / 2.09     2.10 / 2.09     2.10 / 2.09
+power (mW)                          600.8           601.5           601.5
+verdict                             FAIL            FAIL            PASS
+==================================  ==============  ==============  ==============
+
+On the same pair ``make flat-timing`` passes in all eight contexts
+(``flat-final-3``, runs/flat_timing.rst), ``make targets`` meets 8 of 8
+(``targets-6``), ``make scan-flush`` shifts 8 of 8 partition chains and 9
+of 9 top chains (``scan-final-4``), and ``make handoff`` builds and checks
+the 19 views (``handoff-3``).
+
 Partition sign-off
 ------------------
 

@@ -168,3 +168,58 @@ partitions' late pins; inside the partition alone hold is +6.9 ps. The
 top's own -0.4 ps is the two equalizer inputs of sig-top-3. Balancing the
 partition taps on extracted clock wires, or a hold margin of 6 ps on the
 stations' hops into the partitions, are the fixes to try.
+
+Final pair: flat-final-3
+------------------------
+
+``make flat-timing`` on the partition of ``sig-tributary-6`` (SIGNOFF PASS)
+and the top of ``sig-top-5`` (top-flow-17 with the ECO stage of
+``top-eco-4``), each with its own sign-off netlist and extraction; every
+loaded net has parasitics. This is now the "after" of the record; the one
+rebudget stands as made (flat-before). The run passes: all eight contexts
+meet setup at SS and hold at SS and FF. Worst slack in ps
+(build/flat/flat_timing.txt)::
+
+    corner  check  instance        inside  inputs  outputs
+    SS      setup  u_tributary_n0     6.2   286.5     90.7
+    SS      setup  u_tributary_n1     6.2   229.9    181.1
+    SS      setup  u_tributary_n2     6.2   185.6    229.9
+    SS      setup  u_tributary_n3     6.2    29.6    203.1
+    SS      setup  u_tributary_s0     6.2   297.8     26.7
+    SS      setup  u_tributary_s1     6.2   246.3    188.4
+    SS      setup  u_tributary_s2     6.2    27.7    267.3
+    SS      setup  u_tributary_s3     6.2    33.5    152.0
+    SS      setup  top               17.5       -        -
+    SS      hold   u_tributary_n0    21.9    72.3     35.7
+    SS      hold   u_tributary_n1    21.9    72.7     44.8
+    SS      hold   u_tributary_n2    21.9    76.6     42.6
+    SS      hold   u_tributary_n3    21.9   127.1     39.5
+    SS      hold   u_tributary_s0    21.9    71.1     39.5
+    SS      hold   u_tributary_s1    21.9    71.3     33.1
+    SS      hold   u_tributary_s2    21.9    81.4     32.8
+    SS      hold   u_tributary_s3    21.9   112.5     30.8
+    SS      hold   top               21.9       -        -
+    FF      hold   u_tributary_n0     6.9    15.1     14.7
+    FF      hold   u_tributary_n1     6.9    21.0     17.7
+    FF      hold   u_tributary_n2     6.9    15.2     19.3
+    FF      hold   u_tributary_n3     6.9    31.1     15.5
+    FF      hold   u_tributary_s0     6.9    13.8     13.6
+    FF      hold   u_tributary_s1     6.9    16.5     13.9
+    FF      hold   u_tributary_s2     6.9    16.1     12.0
+    FF      hold   u_tributary_s3     6.9    36.9      9.8
+    FF      hold   top                3.7       -        -
+
+The tree stage now estimates clock wires from the routed trunk's
+extraction (runs/closure.rst, section Port registers against the mean of
+all registers), and the partitions' clock pins lie within 14.4 ps of each
+other at SS (364.3 to 378.7 ps) where they spread over 47 ps in
+flat-final-2; hold at FF on the partitions' inputs is +13.8 ps at least.
+An intermediate run on the top of ``sig-top-4`` (``flat-sig4``) failed on
+two paths: the scan-in hop into ``u_tributary_s2`` at SS (-7.7 ps), which
+flat timing, reaching the partition's first scan register behind its pin,
+found 8 ps shorter than the flow and 18 ps shorter than the top's sign-off
+through the partition's view, and the top's equalizer-valid hold (-6.7 ps).
+The ECO stage of ``top-eco-4`` sized that hop with 20 ps of margin
+(+27.7 ps here) and repaired the input hold against sign-off's reference
+register (+3.7 ps).
+

@@ -1,20 +1,20 @@
 name,figure,value
 cpr_top,bench_lanes,6
 cpr_top,bench_symbols_per_cycle,6
-cpr_top,cell_area_um2,3979.63
+cpr_top,cell_area_um2,4049.08
 cpr_top,core_area_um2,279171
 cpr_top,die_area_um2,280406
 cpr_top,excepted_endpoints,1420
 cpr_top,exceptions,16
-cpr_top,hold_slack_ns,-0.00037
+cpr_top,hold_slack_ns,0.003748
 cpr_top,lane_occupancy,1
 cpr_top,max_delays_ns,10.888
 cpr_top,period_ns,0.888
-cpr_top,power_mw,600.789
-cpr_top,setup_slack_ns,0.005601
+cpr_top,power_mw,601.513
+cpr_top,setup_slack_ns,0.017453
 cpr_top,synth_cells,11186
 cpr_top,timed_endpoints,18624
-cpr_top,wire_length_um,771481
+cpr_top,wire_length_um,776094
 cpr_tributary,bench_lanes,6
 cpr_tributary,bench_symbols_per_cycle,6
 cpr_tributary,cell_area_um2,9489.22

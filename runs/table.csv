@@ -91,3 +91,16 @@ handoff-2,both,handoff,,,,,,,d1726ad,make handoff on the final databases of sig-
 sig-top-3,top,signoff,0.0056,,-0.0004,,0,280410,d1726ad,SIGNOFF FAIL: 21 passed; open clocks (port skew 84 ps at SS 62 TT 51 FF; clock slew 63.9 ps on 7 pins at TT); slack hold -0.4 ps at FF on 2 equalizer inputs; ir 2.10% and 2.09%; routing lvs drc (576 of 2880 windows) levels electrical pass but failed on stale pending rows, removed since; power 600.8 mW; 47 min at -j 14
 targets-5,both,final,,,,,,,d1726ad,make targets on the final pair: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 8.4%; channels 9.99 um; port registers skew 21.0 ps per instance
 ci-6,both,4_1_global_place,,,,,,,9cf55eb,clean clone: .ci/run 12 passed 0 failed in 27m11.428s
+top-flow-16,top,6_grt,,,,0,,,a5882b8,floorplan port search through chains of single-input cells (fec_data[233] fenced); tree against the mean of all registers with clock wires at the routed trunk's extracted capacitance; port-register tap found 4 of the 8 chain tails (the others sit behind the configuration's clock gate); 1514 hold buffers; stopped after global route
+top-flow-17,top,7_1_vt,-0.0023,,0.0038,0,0,,a5882b8,clock gate joins the port-register tap (15 registers) at 20 ps ahead of the stations at FF; tree stage: every port group within 39 ps of the mean at SS; 1526 hold buffers; global route without overflow (setup -17.4 ps hold -3.7 ps on global-route parasitics); routed to 0 violations in 35 min; extracted setup -22.9 ps hold -6.9 ps; swap stage -2.3 ps and +3.8 ps
+top-eco-2,top,7_2_eco,0.0004,,0.0045,,0,,62d9558,ECO trims: one delay buffer ahead of the east alignment tap and one ahead of the port-register tap (earliest -46.7 and -45.9 ps against the mean at SS); 3 cells sized on the scan-in hop; 6 hold buffers; 33 nets routed again; final setup +0.4 ps hold +4.5 ps
+sig-top-4,top,signoff,0.0103,,-0.0067,,0,280410,62d9558,SIGNOFF FAIL: 28 passed; port register skew 38.8 ps SS 33.1 TT 30.3 FF and clock slew 37.9 ps TT pass (their pending rows stale); hold -6.7 ps at FF on 6 equalizer-valid inputs: sign-off's reference register at FF arrives 21.7 ps before the flow's; ir 2.10% and 2.09%; drc on 576 windows; power 601.5 mW; 51 min at -j 13
+flat-sig4,both,flat,-0.0077,,-0.0067,,,,62d9558,make flat-timing on sig-tributary-6 and sig-top-4: FAIL 2 misses; SS setup u_tributary_s2 scan_in[3] -7.7 ps (the partition's own path behind its pin); top FF hold -6.7 ps; partition clock pins within 14.4 ps at SS; 8 min
+scan-final-3,both,final,,,,,,,62d9558,make scan-flush on sig-tributary-6 and top-eco-2: partition 8 of 8 chains, top 9 of 9 chains PASS (1804 s)
+top-eco-3,top,7_2_eco,-0.0376,,0.0045,,0,,f577f42,ECO with the input hold against sign-off's reference register (gap 25.6 ps after the trims): 42 hold buffers incl. HB4xp67 ahead of inputs that had one; legalizer within 200 um moved 1255 cells; 2122 nets routed again; final setup -37.6 ps on eq_data[472]; not signed off
+top-eco-4,top,7_2_eco,0.0175,,0.0038,,0,,09b5369,ECO hold repair with HB1xp67 and HB2xp67 only and 30 ps setup margin; legalization within 40 um; setup sizing with 20 ps margin (scan-in hop +12.9 ps estimated); 42 hold buffers; 624 cells moved; 1247 nets routed again to 0 violations in 20 min; final setup +17.5 ps hold +3.8 ps (flow's reference)
+flat-final-3,both,flat,0.0062,,0.0037,,,,8df11a9,make flat-timing on sig-tributary-6 and sig-top-5: PASS; all eight contexts meet SS setup and SS and FF hold; worst interface SS setup +26.7 ps (s0 out_valid) and FF hold +9.8 ps (s3 outputs); top SS setup +17.5 ps FF hold +3.7 ps; partition clock pins within 14.4 ps at SS
+scan-final-4,both,final,,,,,,,8df11a9,make scan-flush on sig-tributary-6 and top-eco-4: partition 8 of 8 chains (12 s) and top 9 of 9 chains (1388 s) PASS
+handoff-3,both,handoff,,,,,,,8df11a9,make handoff on the final databases of sig-tributary-6 and top-eco-4: 19 views in 1.2 min; check_handoff PASS with 4 views marked as estimates
+sig-top-5,top,signoff,0.0175,,0.0037,,0,280410,8df11a9,SIGNOFF PASS: 29 passed; port register skew 38.8 ps SS 33.1 TT 30.3 FF; clock slew 37.9 ps TT; setup +17.5 ps hold +3.7 ps; ir 2.10% and 2.09%; drc on 576 of 2880 windows; lvs routing levels pass; power 601.5 mW; 46 min at -j 12 --record
+targets-6,both,final,,,,,,,8df11a9,make targets on sig-tributary-6 and sig-top-5: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 7.5%; channels 9.99 um; port registers skew 21.0 ps per instance

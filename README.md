@@ -11,16 +11,14 @@ symbol in input order. The top adds the spine registers, per-tributary
 low-confidence counters and an AHB-Lite register slave on a 500 MHz fabric
 clock.
 
-![Routed top level on the partition's new outline](runs/top_final.png)
+![Routed top level with its eight partitions merged](runs/top_merged.png)
 
-The picture is the routed top of `sig-top-3` (commit d1726ad), with the
-eight partitions as blocks along the spine. The partition is signed off on
-its own: `sig-tributary-6` ends SIGNOFF PASS (28 checks). The top, rebuilt
-on it, passes setup, slew, drop, routing, LVS and DRC but fails its sign-off on
-the port registers' skew (84 ps against 44.4 ps), clock slew at TT on 7
-pins (63.9 ps against 60 ps) and hold by 0.4 ps on 2 equalizer inputs.
-Every miss is in `signoff/pending` with its figure, cause and attempts, and
-is summarized under Status below.
+The picture is the routed top of `sig-top-5` (commit 8df11a9) drawn from
+its GDS with the eight partitions' own layout merged in (M2 to M7). Both
+levels are signed off: the partition's `sig-tributary-6` and the top's
+`sig-top-5` each end SIGNOFF PASS, and `make flat-timing` on that pair
+passes in all eight contexts (`flat-final-3`). The top's clock tree is in
+`runs/top_clock.png`. What was not run is under Status below.
 
 ## Targets and results
 
@@ -31,23 +29,24 @@ at SS, TT and FF with 5% OCV.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +5.6 ps (flow) and met in sign-off; flat -2.2 ps on input paths of u_tributary_n3 | sig-tributary-6 (ca14671), sig-top-3 (d1726ad), flat-final-2 |
-| hold, both modes | no negative slack at any corner | partition +6.9 ps; top -0.4 ps at FF on 2 of 8,701 endpoints (eq_data[963]); flat -5.8 ps at FF on input paths of columns 0 and 1 | sig-tributary-6, sig-top-3, flat-final-2 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +17.5 ps; flat: every instance met, +26.7 ps at least on the interface | sig-tributary-6 (ca14671), sig-top-5 (8df11a9), flat-final-3 |
+| hold, both modes | no negative slack at any corner | partition +6.9 ps; top +3.7 ps; flat: every instance met, +9.8 ps at least on the interface at FF | sig-tributary-6, sig-top-5, flat-final-3 |
 | partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | sig-tributary-6 |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst |
 | tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | sig-tributary-6 |
 | partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | sig-tributary-6 |
-| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | sig-top-3 |
-| SLVT share | at most 35% at each level | partition 21.2%, top 8.4% of cells in the final databases | make targets (targets-4) |
-| channels between partitions | at most 10 um | 9.99 um | top-flow-15 (floorplan) |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | sig-tributary-6, sig-top-3, make targets (targets-5) |
+| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | sig-top-5 |
+| SLVT share | at most 35% at each level | partition 21.2%, top 7.5% of cells in the final databases | make targets (targets-6) |
+| channels between partitions | at most 10 um | 9.99 um | make targets (targets-6) |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | sig-tributary-6, sig-top-5, make targets (targets-6) |
 | partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-6 |
-| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 84 ps at SS, 62 at TT, 51 at FF (miss) | sig-tributary-6, sig-top-3 |
-| clock slew | at most 60 ps at TT | partition 46.9 ps; top 63.9 ps on 7 of 3,784 pins (miss) | sig-tributary-6, sig-top-3 |
+| top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | sig-top-5 |
+| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.8 ps at SS, 33.1 at TT, 30.3 at FF | sig-tributary-6, sig-top-5 |
+| clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.9 ps | sig-tributary-6, sig-top-5 |
 | half latency | constant, equal in all instances | 265 edges in the partition, 269 at the top in all eight | benches, make targets |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | ci-5 |
-| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-6, sig-top-3 |
-| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | sig-tributary-6, sig-top-3 |
+| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-6, sig-top-5 |
+| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | sig-tributary-6, sig-top-5 |
 
 The partition's cells go mostly to its six lanes (55,469 of 74,898 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
@@ -168,52 +167,46 @@ such changes followed:
 
 Closed in this round (runs/closure.rst, runs/flat_timing.rst):
 
-- The partition is signed off: `sig-tributary-6` (commit ca14671) ends
-  SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.9 ps. The last
-  setup path closed once the threshold-voltage swap stage looked cells up by
-  their database names: the first version had skipped every cell with a
-  bracketed name, the lanes' flip-flops among them (tributary-vt-2).
-- The top was rebuilt on the partition's new outline and routed to 0
-  violations (`top-flow-15`). Its clock trunk puts the hub at 0.32 of the
-  span, the west capture registers as early as the equalizer hold asks and
-  the east alignment registers at their own latency; hold repair uses the
-  kit's hold buffers, and repair cells that stand in an end's box join its
-  fence. Hold buffers fell from 5,295 to 9,247 in the trials of the earlier
-  outline to 1,049, and global routing no longer overflows at the west end.
-- On the routed top, a threshold-voltage swap (`top-vt-1`) and an ECO that
-  routes only the touched nets (`top-eco-1`) closed setup and slew.
-  `sig-top-3` passes setup, slew, `ir` (2.10% and 2.09% against 2.4%; 2.35%
-  with the partition), `routing`, `lvs`, `drc` (on 576 of 2,880 windows),
-  `levels`, `power`, `equiv`, `gatesim`, `crossings`, coverage and mutants.
-  Five of those checks still failed in that run on pending rows that nothing
-  failed under any more; the rows are removed.
-- `make targets` on the final pair: 8 of 8 met (`targets-5`).
-- The top's power grid (runs/top_power_grid.rst) is merged: a cut pitch on
-  every via stack, M8 and M9 pairs fitted to the die, M7 at 5.4 um over the
-  partitions, and bumps written from the final DEF before every sign-off.
+- Both levels are signed off. The partition: `sig-tributary-6` (commit
+  ca14671), SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.9 ps.
+  The top: `sig-top-5` (commit 8df11a9), SIGNOFF PASS with 29 checks,
+  setup +17.5 ps, hold +3.7 ps, port register skew 38.8 ps at SS (33.1 TT,
+  30.3 FF) against 44.4 ps, clock slew 37.9 ps at TT, `ir` 2.10% and 2.09%
+  against 2.4%, `drc` on 576 of 2,880 windows, `lvs`, `routing` and
+  `levels`. `signoff/pending` is empty.
+- The top's clock tree now holds every port register near the mean arrival
+  of all registers, as sign-off measures it: the ends lead the stations by
+  26 and 22 ps at FF (they led by 81 and 47), the chain tails and the
+  configuration registers behind their clock gate have a tap of their own,
+  clock wires are estimated from the routed trunk's extraction (the
+  platform's wire figures had put the far taps up to 88 ps early once
+  routed), and the ECO stage trims a port group's tap on the extracted
+  wires. The equalizer hold is carried by hold buffers in the west fence
+  (1,526 after the tree), and the ECO stage repairs input hold against the
+  register that sign-off takes as the budgets' reference at FF, which
+  arrives 22 to 26 ps before the flow's (flow/top/reference.tcl).
+- `make flat-timing` on the final pair passes in all eight contexts
+  (`flat-final-3`): the partitions' clock pins lie within 14.4 ps at SS
+  (47 ps in flat-final-2).
+- `make targets` on the final pair: 8 of 8 met (`targets-6`).
 - `make scan-flush` on the final pair: 8 of 8 partition chains and 9 of 9
-  top chains shift (`scan-final-2`).
+  top chains shift (`scan-final-4`).
 - `make handoff` builds the 19 views of both levels from the final
-  databases (check_handoff PASS, 4 views marked as estimates).
-- CI on a clean clone: `ci-5` (9bbd7da) and `ci-6` (9cf55eb), 12 passed, 0
-  failed each.
+  databases (`handoff-3`, check_handoff PASS, 4 views marked as estimates).
+- The rebudget record gives each instance the split of its worst flat
+  path, whose two sides add up to its flat slack (review R3-4).
+- Pictures: the routed top with its partitions merged
+  (`runs/top_merged.png`), its clock tree (`runs/top_clock.png`) and the
+  drop map of sig-top-5 (`runs/top_drop.png`).
 
-Open (each in `signoff/pending`, with figure, cause and attempts):
+Open:
 
-- Top port register skew: 84 ps at SS against 44.4 ps. Sign-off measures
-  the port registers against the mean of all registers; the ends stand 55
-  to 74 ps below it, because the equalizer hold put them ahead of the
-  stations, and the eight scan-chain tails beside the scan-out pins 60 to
-  84 ps above. The fix to try puts both ends within 40 ps of the mean with
-  hold buffers on the equalizer inputs, and ends each chain on a register
-  near the mean.
-- Top clock slew at TT: 63.9 ps on 7 station pins against 60 ps.
-- Top hold: -0.4 ps at FF on 2 equalizer inputs, which the flow's
-  extraction reads a few picoseconds slower than sign-off's.
-- `make flat-timing` on the final pair (`flat-final-2`) fails with six
-  misses of up to 5.8 ps: the routed trunk spreads the partitions' clock
-  pins by 47 ps at SS, which costs hold at FF on the input paths of
-  columns 0 and 1 and setup on those of column 3.
-- Not run in this round: a `make signoff` from a clean checkout (the flow
-  from synthesis to both sign-offs takes longer than the time left), and
-  the release 1.0 run, note and tag, which wait for a top that passes.
+- Not run: a `make signoff` from a clean checkout. The flow from synthesis
+  to both sign-offs takes about four hours, longer than this round had
+  left after the top closed; the figures above come from stage-by-stage
+  builds, each stage redone when its inputs' content changed. So the
+  release 1.0 run, note and tag, which ask for that run at the release
+  commit, are not made either.
+- CI on a clean clone was last run before this round (`ci-6`, 9cf55eb);
+  the round changed only the top's flow scripts, records and documents,
+  none of which CI runs except the top's synthesis and `--early` check.
