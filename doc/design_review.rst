@@ -181,17 +181,18 @@ Second review
      - The west capture and east alignment registers are clocked from
        early taps of the trunk, and the planned skew to the stations is
        part of the spine's setup and hold budgets (plan, Clocking).
-     - Open. The sign-off budgets count from the mean arrival of the top's
-       registers, so the tree is balanced (plan, Clocking). The top's tree
-       spreads the west capture registers over about 100 ps around that
-       mean (776 to 879 ps at SS against 790 ps, top-flow-3), and the
-       equalizer inputs miss hold by up to 145 ps at SS in flat timing
-       (flat-before). A trial that moved the capture subtrees up the trunk
-       made it worse (-188 ps). Repairing the hold in the flow took about
-       4,800 buffers in the west fence, and global routing then overflowed
-       there (top-flow-4), so the flow leaves that hold to sign-off, where
-       it is listed. A capture subtree balanced on its own is the next
-       step.
+     - Closed. The sign-off budgets count from the mean arrival of all the
+       top's registers, and the port registers must stay within 44.4 ps of
+       it, so the ends lead the stations by only 26 and 22 ps at FF, and the
+       equalizer hold is carried by hold buffers in the west fence (1,526
+       after the tree, no global-route overflow, top-flow-17), repaired on
+       the routed wires against sign-off's reference register (top-eco-4).
+       ``sig-top-5`` (8df11a9) passes hold (+3.7 ps at FF) and port skew
+       (38.8 ps at SS), and flat timing passes in all eight contexts
+       (flat-final-3). The earlier figures stand in the record: about 100 ps
+       of spread and -145 ps of equalizer hold on the stock tree
+       (top-flow-3, flat-before), and 4,800 buffers that overflowed the
+       west end (top-flow-4).
    * - R2-4
      - With seven lanes a 225th beat in 256 cycles is dropped and sets a
        sticky status that no port carries, so the loss is never reported.

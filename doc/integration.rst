@@ -169,9 +169,11 @@ These figures come from sig-tributary-6 (SIGNOFF PASS).
 The top's tree is balanced to each partition's clock pin plus that
 insertion, so the top's stations see the same edge as the port registers
 inside every instance. Measured at the top over all eight instances
-(flat-final-2, the final pair of this round), the port registers' mean
-arrival lies 214.1 to 214.3 ps after the instance's clock pin at SS and
-148.2 ps at FF, and their skew within an instance is at most 21.0 ps. If you rebuild the top's tree, balance
+(flat-final-3, the final pair of this round), the port registers' mean
+arrival lies 214.1 to 214.2 ps after the instance's clock pin at SS and
+148.2 ps at FF, and their skew within an instance is at most 21.0 ps. The
+eight clock pins lie within 14.4 ps of each other at SS (364.3 to
+378.7 ps). If you rebuild the top's tree, balance
 it to these figures. ``fab_clk`` does not enter the partitions.
 
 Port budgets
@@ -692,23 +694,24 @@ These figures come from sig-tributary-6 (SIGNOFF PASS).
 What was run
 ------------
 
-* ``make handoff`` on the final databases of sig-tributary-2 and sig-top-1
-  wrote all 19 views in about 75 s, and ``scripts/check_handoff.py`` passed
-  them, four Liberty views marked as estimates. The check failed on the same
-  folder with ``cpr_top.spef`` removed, with a view emptied and another
-  removed, and with a top GDS whose partition cell is empty (the run record
-  of the hand-off views).
-* The partition's typical view, written again with the changed timing view
-  script, is identical to the one that sign-off used.
+* ``make handoff`` on the final databases of sig-tributary-6 and sig-top-5
+  (``handoff-3``) wrote all 19 views in about 73 s, and
+  ``scripts/check_handoff.py`` passed them, four Liberty views marked as
+  estimates. Earlier the check failed on a folder with ``cpr_top.spef``
+  removed, with a view emptied and another removed, and with a top GDS
+  whose partition cell is empty (the run record of the hand-off views).
+* Both levels' sign-off on those databases: sig-tributary-6 and sig-top-5,
+  each SIGNOFF PASS. ``make flat-timing`` on the pair passes in all eight
+  contexts (flat-final-3), ``make targets`` meets 8 of 8 (targets-6) and
+  ``make scan-flush`` shifts every chain of both levels (scan-final-4).
 * The tables of this document and the pin table of the interface description
-  were written by their generators from the same runs. The pin table's
-  generator failed on a pin file with one pin moved.
+  were written by their generators from the partition of sig-tributary-6
+  and the budget record of flat-before. The pin table's generator failed on
+  a pin file with one pin moved.
 
 Not run:
 
-* No view of the new outline exists yet. Every view, the pin table, the
-  placement figures and the clock and power tables must be written again
-  from the rebuilt partition and top.
+* A ``make signoff`` from a clean checkout, and so no release run.
 * The top's Liberty and LEF views have not been read by any tool after they
   were written, and no timing of a chip around the top has used them.
 * The SS and FF views rest on the SRAM's typical view. No SRAM layout was
