@@ -104,3 +104,4 @@ scan-final-4,both,final,,,,,,,8df11a9,make scan-flush on sig-tributary-6 and top
 handoff-3,both,handoff,,,,,,,8df11a9,make handoff on the final databases of sig-tributary-6 and top-eco-4: 19 views in 1.2 min; check_handoff PASS with 4 views marked as estimates
 sig-top-5,top,signoff,0.0175,,0.0037,,0,280410,8df11a9,SIGNOFF PASS: 29 passed; port register skew 38.8 ps SS 33.1 TT 30.3 FF; clock slew 37.9 ps TT; setup +17.5 ps hold +3.7 ps; ir 2.10% and 2.09%; drc on 576 of 2880 windows; lvs routing levels pass; power 601.5 mW; 46 min at -j 12 --record
 targets-6,both,final,,,,,,,8df11a9,make targets on sig-tributary-6 and sig-top-5: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 7.5%; channels 9.99 um; port registers skew 21.0 ps per instance
+ci-7,both,4_1_global_place,,,,,,,753832f,clean clone: .ci/run 12 passed 0 failed in 22m55.862s

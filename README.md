@@ -195,6 +195,7 @@ Closed in this round (runs/closure.rst, runs/flat_timing.rst):
   databases (`handoff-3`, check_handoff PASS, 4 views marked as estimates).
 - The rebudget record gives each instance the split of its worst flat
   path, whose two sides add up to its flat slack (review R3-4).
+- CI on a clean clone of 753832f (`ci-7`): 12 passed, 0 failed in 22m55.862s.
 - Pictures: the routed top with its partitions merged
   (`runs/top_merged.png`), its clock tree (`runs/top_clock.png`) and the
   drop map of sig-top-5 (`runs/top_drop.png`).
@@ -207,6 +208,12 @@ Open:
   builds, each stage redone when its inputs' content changed. So the
   release 1.0 run, note and tag, which ask for that run at the release
   commit, are not made either.
-- CI on a clean clone was last run before this round (`ci-6`, 9cf55eb);
-  the round changed only the top's flow scripts, records and documents,
-  none of which CI runs except the top's synthesis and `--early` check.
+- Thin margins and known weaknesses of the top's flow: the port register
+  skew is 5.6 ps under its limit at SS and hold 3.7 ps over at FF. Only the
+  ECO stage judges input hold against sign-off's reference register; the
+  tree stage and global route still use the register that a session with
+  both corners picks, 22 to 26 ps later at FF. The ECO's port-group trim
+  and its 41 ps window rest on the flow's derated figures, which run about
+  5% above sign-off's. The flow's own final report differs from sign-off on
+  the same database for the same reason (setup +17.5 ps in both; hold
+  +3.8 ps in the flow's report against +3.7 ps in sign-off).
