@@ -214,6 +214,6 @@ Open:
   tree stage and global route still use the register that a session with
   both corners picks, 22 to 26 ps later at FF. The ECO's port-group trim
   and its 41 ps window rest on the flow's derated figures, which run about
-  5% above sign-off's. The flow's own final report differs from sign-off on
-  the same database for the same reason (setup +17.5 ps in both; hold
-  +3.8 ps in the flow's report against +3.7 ps in sign-off).
+  5% above sign-off's. On the final database the flow's own report and
+  sign-off agree (setup +17.5 ps, hold +3.7 ps), but on sig-top-4's they
+  did not (hold +15 ps in the flow, -6.7 ps in sign-off).
