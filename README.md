@@ -216,4 +216,4 @@ Open:
   and its 41 ps window rest on the flow's derated figures, which run about
   5% above sign-off's. On the final database the flow's own report and
   sign-off agree (setup +17.5 ps, hold +3.7 ps), but on sig-top-4's they
-  did not (hold +15 ps in the flow, -6.7 ps in sign-off).
+  did not (eq_valid[0] held by +15 ps in the flow, -6.7 ps in sign-off).
