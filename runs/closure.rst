@@ -147,7 +147,7 @@ stations at SS (ps)
 west / east ends at FF (ps)         --         --          -31 / -32   -31 / -32   -37 / -26
 partition pins, least to most (ps)  486-504    437-452     437-452     437-452     431-447
 trunk and tap input slew (ps)       63         55          55          55          55
-hold repair                         tree       tree        tree        own session own session
+hold repair                         tree       tree        tree        separate    separate
 hold buffers                        621 [1]_   7,076       7,103       5,295       9,247
 global route                        --         overflow    --          overflow    overflow
 ==================================  =========  ==========  ==========  ==========  ==========
@@ -188,6 +188,7 @@ Earlier causes found on the way:
   placed 270 um from its pin (-1,118 ps on fec_valid[5] at placement,
   flow-1); the fences now take every cell of the capture and alignment
   units.
+
 Top on the new outline
 ----------------------
 

@@ -16,16 +16,16 @@ This is nearly three times the estimate of 30,000 cells. To find the cause,
 each unit was synthesized alone with generic gates (Yosys ``synth -noabc``
 and ``abc -g``):
 
-=================  ============  =================================
+=================  =============  =========================================
 unit               generic cells  main content
-=================  ============  =================================
-cpr_lane           6,975         eight 6-to-8 by 9 partial products,
-                                 two 5 by 13 and two 10 by 10 products
-cpr_output_turn    6,473         hold words and their 32-way bank select
-cpr_input_turn     2,699         pair rotator and lane rotator
-cpr_gain_table     736           2,048-entry constant table
+=================  =============  =========================================
+cpr_lane           6,975          eight 6-to-8 by 9 partial products,
+                                  two 5 by 13 and two 10 by 10 products
+cpr_output_turn    6,473          hold words and their 32-way bank select
+cpr_input_turn     2,699          pair rotator and lane rotator
+cpr_gain_table     736            2,048-entry constant table
 cpr_sequencer      306
-=================  ============  =================================
+=================  =============  =========================================
 
 Mapping one lane to the RVT library for area gave 6,015 cells (645 um2),
 and with the kit's full-adder map 7,481, so neither mapping brings eight
