@@ -310,11 +310,12 @@ proc gated_clock_nets {block net_names} {
       }
     }
   }
+  # sorted by name, not by handle: a handle's name holds its address
   set names {}
-  foreach net [lsort -unique $gated] {
+  foreach net $gated {
     lappend names [$net getName]
   }
-  return $names
+  return [lsort -unique $names]
 }
 
 # latest SS arrival at a list of sink pins, and its least, mean and most, ps

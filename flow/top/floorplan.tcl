@@ -168,9 +168,25 @@ proc unit_cells {patterns} {
 # the port registers, so they stand with the capture registers on the west
 # tap; and the low-confidence flags, which the alignment registers feed
 # directly, stand with those on the east tap.
-set west_flops [lsort -unique [concat [port_flops eq_*] \
+# Distinct cells in the order of their names. A database handle's name holds
+# the object's address, so a list sorted by handles changes from one session
+# to the next, and with it the order of the fences' members and the placement
+# (the top's floorplan differed between two builds from the same inputs in
+# release-1).
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+set west_flops [by_name [concat [port_flops eq_*] \
   [unit_cells {*.u_west_capture.* capture_valid* *.u_station_in.spine_valid* config_overflow_clear*}]]]
-set east_flops [lsort -unique [concat [port_flops fec_*] \
+set east_flops [by_name [concat [port_flops fec_*] \
   [unit_cells {*.u_east_align.* *.u_lowconf.low_q* *.u_lowconf.low_valid_q*}]]]
 # Count the port buffer of every pin and the hold buffers that the clock-tree
 # stage expects on every input into the ends' area.

@@ -132,8 +132,14 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       }
     }
   }
+  # distinct cells in the order of their names, not of their handles, whose
+  # names hold their addresses and change from one session to the next
+  set named {}
+  foreach cell $found {
+    dict set named [get_full_name $cell] $cell
+  }
   set cells {}
-  foreach cell [lsort -unique $found] {
+  foreach cell [lmap name [lsort [dict keys $named]] {dict get $named $name}] {
     if {[setup_room $cell] >= $::env(VT_SETUP_ROOM)} {
       lappend cells $cell
     }
