@@ -711,7 +711,13 @@ What was run
 
 Not run:
 
-* A ``make signoff`` from a clean checkout, and so no release run.
+* A passing ``make signoff`` from a clean checkout, and so no release. The
+  first one (release-1, the run record of the release run) rebuilt the
+  partition that sig-tributary-6 signed off, byte for byte in its netlist
+  and DEF, but stopped in the top's ECO route (router error DRT-1231), so
+  no view of this document comes from it. The top that the flow makes
+  since its floorplan sorts by name differs from the one of sig-top-5 and
+  has not been signed off.
 * The top's Liberty and LEF views have not been read by any tool after they
   were written, and no timing of a chip around the top has used them.
 * The SS and FF views rest on the SRAM's typical view. No SRAM layout was

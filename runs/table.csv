@@ -105,3 +105,6 @@ handoff-3,both,handoff,,,,,,,8df11a9,make handoff on the final databases of sig-
 sig-top-5,top,signoff,0.0175,,0.0037,,0,280410,8df11a9,SIGNOFF PASS: 29 passed; port register skew 38.8 ps SS 33.1 TT 30.3 FF; clock slew 37.9 ps TT; setup +17.5 ps hold +3.7 ps; ir 2.10% and 2.09%; drc on 576 of 2880 windows; lvs routing levels pass; power 601.5 mW; 46 min at -j 12 --record
 targets-6,both,final,,,,,,,8df11a9,make targets on sig-tributary-6 and sig-top-5: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 7.5%; channels 9.99 um; port registers skew 21.0 ps per instance
 ci-7,both,4_1_global_place,,,,,,,753832f,clean clone: .ci/run 12 passed 0 failed in 22m55.862s
+release-1,both,signoff,,,,,,,794fe21,make signoff from a clean clone: FAIL after 3 h 48 min in the top's ECO route (DRT-1231 no access point for in_data[110] D); partition identical to sig-tributary-6 (every stage report; final.v and final.def byte for byte); top floorplan fence member order differed from the stage-by-stage build (handles sorted by address); no sign-off step ran
+sig-tributary-rel-1,tributary,signoff,0.0062,,0.0069,,0,25648,794fe21,signoff run --release on the partition of release-1: SIGNOFF PASS 28 passed; lock not applicable in that clone and signoff lock LOCK PASS there afterwards; 72.0 mW; 1317 s at -j 6
+det-1,top,5_cts,,,,,,,d809d06,floorplan clock-gate search and swap stage sort by name: two sessions in two clones over release-1's partition write identical 2_floorplan 3_pdn 4_place 5_1_tree and 5_cts databases and reports

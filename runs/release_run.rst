@@ -1,0 +1,87 @@
+Release run from a clean checkout
+=================================
+
+Release 1.0 asks for one ``make signoff`` from a clean checkout at the
+release commit, whose figures the README and the release note then give.
+This record holds each attempt. No attempt has passed yet, so there is no
+release note, no ``v1.0`` tag, and the README's figures still come from the
+stage-by-stage builds (sig-tributary-6, sig-top-5).
+
+release-1: 794fe21, stopped at the top's ECO route
+--------------------------------------------------
+
+A fresh clone of 794fe21 with an empty build folder ran ``make signoff`` on
+eight threads (the flow's fixed count). It started at 08:58:52 UTC and
+stopped after 3 h 48 min, at 12:46:47, with make's error in the top's ECO
+stage::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin in_data\[110\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 176 DRT-1231
+    make: *** [flow/top.mk:323: build/top/7_2_eco.odb] Error 1
+
+``make signoff`` makes the hand-off views before its sign-off steps, so
+neither level's sign-off, ``make targets``, ``make scan-flush`` nor
+``make flat-timing`` ran in it. Verdict of the run: FAIL.
+
+What the run showed:
+
+* The partition reproduces exactly. Every stage report (placement, tree,
+  global route, ECO, threshold-voltage swap, final) is identical to the
+  stage-by-stage build's, and ``final.v`` and ``final.def`` are identical
+  byte for byte to the database that ``sig-tributary-6`` signed off; the
+  SPEF differs only in its date line. Its stages took 2 h 20 min, 1 h 40
+  min of it in the two detailed routes.
+* The top does not reproduce. Its floorplan from the same inputs (the same
+  content stamp) differs from the stage-by-stage build's in the order of the
+  two end fences' members, and placement, the tree and every later stage
+  differ slightly from there on (the tree stage's group report by 0.1 ps,
+  one placement endpoint by 0.5 ps). The floorplan collected the fences'
+  cells with ``lsort -unique`` over database handles, whose names hold the
+  objects' addresses, so their order changes from one session to the next.
+  The clock-gate search of the tree stage and the swap stage's cell list
+  were sorted the same way.
+* The top reached the ECO stage in good shape: routed to 0 violations,
+  setup +8.1 ps and hold +3.0 ps after the swap stage (87 cells), and the
+  ECO's own estimate before its route was setup +21.1 ps and hold +5.0 ps,
+  with the two port-group trims that top-eco-4 made as well (617 cells
+  touched on 1,232 nets; top-eco-4: 624 on 1,247).
+* The ECO route failed in its second optimization iteration (106
+  violations after the first, 907 after the initial pass). The register
+  ``in_data[110]`` sits at (16.794, 127.71) um in the west end, MX, and no
+  cell within 2 um of it was added, moved or resized by the ECO (its
+  surroundings are the same in the swap stage's database and in the ECO's
+  database before routing, written by a copy of the stage that stops
+  there). The cause inside the router is not known.
+
+Partition sign-off with the release bars
+----------------------------------------
+
+While the top was being built, the command's whole run with the release
+bars was made on the partition of release-1 (``sig-tributary-rel-1``)::
+
+    signoff run signoff/cpr_tributary.toml --release -j 6 --out <own folder>
+    ...
+    SIGNOFF PASS cpr_tributary: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 1,317 s, with setup +6.2 ps, hold +6.9 ps and 72.0 mW, the same
+figures as sig-tributary-6. ``lock`` was not applicable in it, because that
+clone did not stand beside the specification's lock; ``signoff lock`` in the
+same clone once it did gave ``LOCK PASS`` (0 of 2 locked files missing or
+changed).
+
+Fixes and what they were judged on
+----------------------------------
+
+* The three handle sorts now sort by name (flow/top/floorplan.tcl
+  ``by_name``, flow/top/clock_trunk.tcl ``gated_clock_nets``,
+  flow/top/vt_swap.tcl; d809d06). Two sessions of the changed flow in two
+  clones over release-1's partition wrote identical floorplan, grid,
+  placement and tree-stage databases, and identical reports (``det-1``).
+  That top differs from both earlier ones from placement on, so it is a
+  new top, and none of its stages after the tree has been judged by
+  sign-off.
+* The ECO route's failure is not fixed. With the flow now repeatable, the
+  stage-by-stage build and a clean build make the same top, so the ECO
+  route can be judged in the stage-by-stage build before the next release
+  run is started.

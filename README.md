@@ -18,7 +18,11 @@ its GDS with the eight partitions' own layout merged in (M2 to M7). Both
 levels are signed off: the partition's `sig-tributary-6` and the top's
 `sig-top-5` each end SIGNOFF PASS, and `make flat-timing` on that pair
 passes in all eight contexts (`flat-final-3`). The top's clock tree is in
-`runs/top_clock.png`. What was not run is under Status below.
+`runs/top_clock.png`. These are stage-by-stage builds: the first `make
+signoff` from a clean checkout (`release-1`) rebuilt the same partition but
+stopped in the top's ECO route, and the top that the committed flow makes
+now differs from the one signed off (Status below). So there is no release
+1.0 yet.
 
 ## Targets and results
 
@@ -202,12 +206,27 @@ Closed in this round (runs/closure.rst, runs/flat_timing.rst):
 
 Open:
 
-- Not run: a `make signoff` from a clean checkout. The flow from synthesis
-  to both sign-offs takes about four hours, longer than this round had
-  left after the top closed; the figures above come from stage-by-stage
-  builds, each stage redone when its inputs' content changed. So the
-  release 1.0 run, note and tag, which ask for that run at the release
-  commit, are not made either.
+- The release run failed (runs/release_run.rst). A `make signoff` from a
+  clean clone of 794fe21 (`release-1`) stopped after 3 h 48 min in the
+  top's ECO route, with the router's error DRT-1231 (no access point for
+  the D pin of `in_data[110]`, a register that the ECO did not touch), so
+  neither level's sign-off nor `make targets`, `scan-flush` or
+  `flat-timing` ran in it. The release 1.0 note and tag wait for a run that
+  passes. The cause inside the router is not known, and the ECO stage is
+  unchanged.
+- The partition reproduces exactly from a clean checkout: every stage
+  report of `release-1` is identical to the stage-by-stage build's, and its
+  netlist and DEF are those that `sig-tributary-6` signed off. The command's
+  whole run with the release bars on that partition passed
+  (`sig-tributary-rel-1`, 28 checks).
+- The top did not reproduce: the floorplan sorted the end fences' cells by
+  database handle, whose name holds an address, so the order changed
+  between sessions and placement followed. The floorplan, the tree stage's
+  clock-gate search and the swap stage now sort by name, and two sessions
+  then write identical floorplan, grid, placement and tree-stage databases
+  (`det-1`, d809d06).
+  So the database that `sig-top-5` signed off is one that the committed
+  flow no longer makes; the top that it makes now has not been signed off.
 - Thin margins and known weaknesses of the top's flow: the port register
   skew is 5.6 ps under its limit at SS and hold 3.7 ps over at FF. Only the
   ECO stage judges input hold against sign-off's reference register; the
