@@ -81,6 +81,21 @@ Fixes and what they were judged on
   That top differs from both earlier ones from placement on, so it is a
   new top, and none of its stages after the tree has been judged by
   sign-off.
+* The ECO route's failure was probed on the ECO's database after its
+  global route, written by a copy of the stage that stops there
+  (``eco-probe-1``):
+
+  - The same detailed route in a session of its own, on seven threads
+    instead of eight, failed the same way: 907 violations after the initial
+    pass, 106 after the first iteration, DRT-1231 on ``in_data[110]/D`` at
+    the start of the second.
+  - The router's pin access, run alone on that database, finds a preferred
+    access point for every signal pin of the design, and for ``D`` the same
+    one (on M2) as on the swap stage's database before the ECO.
+  - The pin's net (``net12471``, from the hold buffer ``hold12480``) is not
+    one that the ECO touched: its wire from the main route stands, and the
+    second iteration fails when it rips that wire up near a violation.
+
 * The ECO route's failure is not fixed. With the flow now repeatable, the
   stage-by-stage build and a clean build make the same top, so the ECO
   route can be judged in the stage-by-stage build before the next release

@@ -108,3 +108,4 @@ ci-7,both,4_1_global_place,,,,,,,753832f,clean clone: .ci/run 12 passed 0 failed
 release-1,both,signoff,,,,,,,794fe21,make signoff from a clean clone: FAIL after 3 h 48 min in the top's ECO route (DRT-1231 no access point for in_data[110] D); partition identical to sig-tributary-6 (every stage report; final.v and final.def byte for byte); top floorplan fence member order differed from the stage-by-stage build (handles sorted by address); no sign-off step ran
 sig-tributary-rel-1,tributary,signoff,0.0062,,0.0069,,0,25648,794fe21,signoff run --release on the partition of release-1: SIGNOFF PASS 28 passed; lock not applicable in that clone and signoff lock LOCK PASS there afterwards; 72.0 mW; 1317 s at -j 6
 det-1,top,5_cts,,,,,,,d809d06,floorplan clock-gate search and swap stage sort by name: two sessions in two clones over release-1's partition write identical 2_floorplan 3_pdn 4_place 5_1_tree and 5_cts databases and reports
+eco-probe-1,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route: the detailed route in a session of its own (7 threads) fails the same way (907 then 106 violations; DRT-1231 on in_data[110]/D at the second iteration); pin access alone gives every signal pin a preferred access point and D the same one as before the ECO; the pin's net net12471 was not touched by the ECO
