@@ -317,10 +317,32 @@ TOP_ECO := \
   ROUTE_END_ITERATION=64
 
 $(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
-	$(call content_stamp,$< flow/top/eco.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl flow/top/reference.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO))
+	$(call content_stamp,$< flow/top/eco.tcl flow/top/eco_route.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl flow/top/reference.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO) $(ECO_ROUTE_ATTEMPTS))
+
+# The ECO's detailed route runs in a session of its own. When the router
+# stops with DRT-1231 on a pin of a net that the ECO left as routed, the
+# session starts again with that pin's net routed afresh, at most
+# ECO_ROUTE_ATTEMPTS times in all (flow/top/eco_route.tcl says why). Any
+# other failure, or one more DRT-1231 after the last attempt, fails the stage.
+ECO_ROUTE_ATTEMPTS := 4
+ECO_FRESH_PINS := $(TOP_DIR)/7_2_eco_fresh_pins.txt
 
 $(TOP_DIR)/7_2_eco.odb: $(TOP_DIR)/7_2_eco.hash
+	rm -f $(TOP_DIR)/7_2_eco.odb $(TOP_DIR)/7_2_eco_grt.odb $(ECO_FRESH_PINS)
 	$(call TOP_OPENROAD,$(TOP_ECO)) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/7_2_eco.log
+	touch $(ECO_FRESH_PINS)
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(TOP_LOGS)/7_2_eco_route_$$attempt.log; \
+	  if $(call TOP_OPENROAD,$(TOP_ECO) ECO_FRESH_PINS=$(ECO_FRESH_PINS)) flow/top/eco_route.tcl > $$log 2>&1; then \
+	    echo "eco route: attempt $$attempt routed, $$(grep -c . $(ECO_FRESH_PINS)) nets afresh"; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ]; then tail -n 20 $$log; echo "eco route: attempt $$attempt failed"; exit 1; fi; \
+	  if grep -qxF "$$pin" $(ECO_FRESH_PINS); then echo "eco route: DRT-1231 again on $$pin"; exit 1; fi; \
+	  echo "eco route: attempt $$attempt stopped with DRT-1231 on $$pin; its net is routed afresh next"; \
+	  echo "$$pin" >> $(ECO_FRESH_PINS); \
+	done; \
+	echo "eco route: no route after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # fill, final database, netlist and extracted timing
 $(TOP_DIR)/final.hash: $(TOP_DIR)/7_2_eco.odb FORCE

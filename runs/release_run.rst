@@ -95,8 +95,25 @@ Fixes and what they were judged on
   - The pin's net (``net12471``, from the hold buffer ``hold12480``) is not
     one that the ECO touched: its wire from the main route stands, and the
     second iteration fails when it rips that wire up near a violation.
+  - The same route with only that net's wire removed beforehand, so that
+    the router routed it from its guide with the ECO's own nets, ended with
+    0 violations and every net routed (95 after the second iteration, 11
+    after the third and fourth, 0 after the fifth).
+  - The changed flow of d809d06, on the top of det-1, stopped the same way
+    in its ECO route, on another untouched net's pin
+    (``capture_data[234]/SE``, second iteration, 123 violations after the
+    first). So the stop is a class of the ECO route, not one placement's
+    accident; the stage-by-stage build's top-eco-4 simply did not meet it.
 
-* The ECO route's failure is not fixed. With the flow now repeatable, the
-  stage-by-stage build and a clean build make the same top, so the ECO
-  route can be judged in the stage-by-stage build before the next release
-  run is started.
+* The ECO's detailed route now runs in a session of its own
+  (flow/top/eco_route.tcl) on the database that flow/top/eco.tcl writes
+  after its incremental global route. When the router stops with DRT-1231,
+  the makefile starts the session again with that pin's net routed afresh
+  from its guide, at most four attempts; another error, the same pin twice
+  or a fifth stop fails the stage. The loop was run with a stand-in for
+  OpenROAD in each of its four outcomes (tests/README.rst, Top ECO route
+  restarts). This works round the router's stop; it does not explain it,
+  and the cause inside the router stays open. With the flow now
+  repeatable, a stage-by-stage build and a clean build make the same top,
+  so the ECO route can be judged on det-1's top before the next release run
+  is started.

@@ -109,3 +109,5 @@ release-1,both,signoff,,,,,,,794fe21,make signoff from a clean clone: FAIL after
 sig-tributary-rel-1,tributary,signoff,0.0062,,0.0069,,0,25648,794fe21,signoff run --release on the partition of release-1: SIGNOFF PASS 28 passed; lock not applicable in that clone and signoff lock LOCK PASS there afterwards; 72.0 mW; 1317 s at -j 6
 det-1,top,5_cts,,,,,,,d809d06,floorplan clock-gate search and swap stage sort by name: two sessions in two clones over release-1's partition write identical 2_floorplan 3_pdn 4_place 5_1_tree and 5_cts databases and reports
 eco-probe-1,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route: the detailed route in a session of its own (7 threads) fails the same way (907 then 106 violations; DRT-1231 on in_data[110]/D at the second iteration); pin access alone gives every signal pin a preferred access point and D the same one as before the ECO; the pin's net net12471 was not touched by the ECO
+eco-probe-2,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route with only net12471's wire removed beforehand: detailed route (7 threads) 907 106 95 11 11 then 0 violations after the fifth iteration; every net routed
+det-top-1,top,7_2_eco,,,,0,,,d809d06,det-1's top through the flow: routed to 0 violations; the ECO (741 cells on 1479 nets; setup +20.8 ps hold +5.0 ps before routing) stopped in its route at the second iteration with DRT-1231 on capture_data[234]/SE (916 then 123 violations); not signed off

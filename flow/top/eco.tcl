@@ -171,11 +171,6 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
 global_connect
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/7_2_eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-write_db $stage/7_2_eco.odb
-if {![design_is_routed -verbose]} {
-  file rename -force $stage/7_2_eco.odb $stage/7_2_eco_open.odb
-  error "the ECO route left nets unrouted"
-}
+# The detailed route runs in a session of its own (flow/top/eco_route.tcl),
+# which the makefile can start again: see there.
+write_db $stage/7_2_eco_grt.odb

@@ -121,7 +121,9 @@ of it.
   routed wires (flow/top/vt_swap.tcl), an ECO on the extracted wires that
   trims the port groups' clock against the mean arrival, resizes slew
   drivers and setup paths, adds hold buffers against sign-off's reference
-  register, and routes only the touched nets again (flow/top/eco.tcl), fill
+  register, and routes only the touched nets again, in a session that
+  starts again when the router stops on an untouched pin
+  (flow/top/eco.tcl, flow/top/eco_route.tcl), fill
   and GDS, and the layout pictures.
 - `make pictures`: the routed pictures of both levels, the top with its
   partitions merged from the GDS (`runs/top_merged.png`,
@@ -212,8 +214,14 @@ Open:
   the D pin of `in_data[110]`, a register that the ECO did not touch), so
   neither level's sign-off nor `make targets`, `scan-flush` or
   `flat-timing` ran in it. The release 1.0 note and tag wait for a run that
-  passes. The cause inside the router is not known, and the ECO stage is
-  unchanged.
+  passes. The stop is a class of the ECO route: the flow of d809d06 met it
+  too, on another untouched net (`det-top-1`), and the same route with the
+  failing pin's net routed afresh from its guide ended with 0 violations
+  (`eco-probe-2`). The ECO's route now runs in a session of its own that
+  the makefile starts again, with each such pin's net routed afresh, at
+  most four times (flow/top/eco_route.tcl). The loop was run only with a
+  stand-in for OpenROAD, not yet on a top; the cause inside the router is
+  not known.
 - The partition reproduces exactly from a clean checkout: every stage
   report of `release-1` is identical to the stage-by-stage build's, and its
   netlist and DEF are those that `sig-tributary-6` signed off. The command's
