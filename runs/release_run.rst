@@ -112,7 +112,12 @@ Fixes and what they were judged on
   from its guide, at most four attempts; another error, the same pin twice
   or a fifth stop fails the stage. The loop was run with a stand-in for
   OpenROAD in each of its four outcomes (tests/README.rst, Top ECO route
-  restarts). This works round the router's stop; it does not explain it,
+  restarts), and the whole stage on det-1's top (``det-eco-1``, 750a078):
+  the first route session stopped with DRT-1231 on
+  ``capture_data[234]/SE`` as det-top-1 had, and the second, with that
+  pin's net (``net12214``, 136 guides) routed afresh, ended with 0
+  violations after its sixth iteration in 21 minutes. That top has not
+  been finished, timed after its ECO or signed off. This works round the router's stop; it does not explain it,
   and the cause inside the router stays open. With the flow now
   repeatable, a stage-by-stage build and a clean build make the same top,
   so the ECO route can be judged on det-1's top before the next release run

@@ -111,3 +111,4 @@ det-1,top,5_cts,,,,,,,d809d06,floorplan clock-gate search and swap stage sort by
 eco-probe-1,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route: the detailed route in a session of its own (7 threads) fails the same way (907 then 106 violations; DRT-1231 on in_data[110]/D at the second iteration); pin access alone gives every signal pin a preferred access point and D the same one as before the ECO; the pin's net net12471 was not touched by the ECO
 eco-probe-2,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route with only net12471's wire removed beforehand: detailed route (7 threads) 907 106 95 11 11 then 0 violations after the fifth iteration; every net routed
 det-top-1,top,7_2_eco,,,,0,,,d809d06,det-1's top through the flow: routed to 0 violations; the ECO (741 cells on 1479 nets; setup +20.8 ps hold +5.0 ps before routing) stopped in its route at the second iteration with DRT-1231 on capture_data[234]/SE (916 then 123 violations); not signed off
+det-eco-1,top,7_2_eco,,,,,0,,750a078,the ECO stage with its route in sessions of its own on det-1's top: attempt 1 stopped with DRT-1231 on capture_data[234]/SE; attempt 2 with net12214 (136 guides) routed afresh: 927 124 105 7 2 2 then 0 violations in 21 min; stage passed; not finished or signed off

@@ -219,9 +219,9 @@ Open:
   failing pin's net routed afresh from its guide ended with 0 violations
   (`eco-probe-2`). The ECO's route now runs in a session of its own that
   the makefile starts again, with each such pin's net routed afresh, at
-  most four times (flow/top/eco_route.tcl). The loop was run only with a
-  stand-in for OpenROAD, not yet on a top; the cause inside the router is
-  not known.
+  most four times (flow/top/eco_route.tcl). On det-1's top the second
+  session routed to 0 violations (`det-eco-1`); that top is not yet
+  finished or signed off, and the cause inside the router is not known.
 - The partition reproduces exactly from a clean checkout: every stage
   report of `release-1` is identical to the stage-by-stage build's, and its
   netlist and DEF are those that `sig-tributary-6` signed off. The command's
