@@ -122,3 +122,41 @@ Fixes and what they were judged on
   repeatable, a stage-by-stage build and a clean build make the same top,
   so the ECO route can be judged on det-1's top before the next release run
   is started.
+
+det-1's top finished and judged (sig-top-det-1)
+-----------------------------------------------
+
+The clone of det-1 was moved to 8787f9a, whose flow files are those of
+750a078, and ``make build/top/final.gds bumps`` made only the final stage
+(its content stamps held every earlier stage, the ECO's among them). The
+sign-off command's whole run on that top, ``signoff run
+signoff/cpr_top.toml -j 6`` with its own output folder, took 77 min
+(the deck's 576 windows 63 min of it) and ended SIGNOFF FAIL with 28
+checks passed and two failed:
+
+* ``levels``: "no run of its own has judged this GDS". The clone had no
+  partition sign-off of its own; the run that stood in its place
+  (sig-tributary-6) judged the stage-by-stage build's partition, whose
+  netlist and DEF are the same byte for byte but whose GDS is another file.
+* ``record``: power 25.1 mW against 601.5 mW on record. With no partition
+  run on the same GDS, the eight partitions' power is not counted; the drop
+  (1.34% and 1.54%) leaves out their current for the same reason.
+
+Both follow from how the run was set up, not from the top; a ``make
+signoff`` signs off the partition first in the same build folder. Every
+check of the top's own layout and timing passed, with figures close to
+sig-top-5's:
+
+======================  =====================  =====================
+figure                  sig-top-5              sig-top-det-1
+======================  =====================  =====================
+setup, SS               +17.5 ps               +20.7 ps
+hold, FF                +3.7 ps                +4.5 ps
+port skew SS / TT / FF  38.8 / 33.1 / 30.3 ps  38.4 / 32.7 / 30.2 ps
+clock slew, TT          37.9 ps                37.5 ps
+drc, lvs, routing       pass                   pass
+======================  =====================  =====================
+
+So the top that the committed flow makes passes every check that does not
+rest on the partition's own run, and the next release run was started at
+8787f9a (release-2) before this one ended.

@@ -112,3 +112,4 @@ eco-probe-1,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global 
 eco-probe-2,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global route with only net12471's wire removed beforehand: detailed route (7 threads) 907 106 95 11 11 then 0 violations after the fifth iteration; every net routed
 det-top-1,top,7_2_eco,,,,0,,,d809d06,det-1's top through the flow: routed to 0 violations; the ECO (741 cells on 1479 nets; setup +20.8 ps hold +5.0 ps before routing) stopped in its route at the second iteration with DRT-1231 on capture_data[234]/SE (916 then 123 violations); not signed off
 det-eco-1,top,7_2_eco,,,,,0,,750a078,the ECO stage with its route in sessions of its own on det-1's top: attempt 1 stopped with DRT-1231 on capture_data[234]/SE; attempt 2 with net12214 (136 guides) routed afresh: 927 124 105 7 2 2 then 0 violations in 21 min; stage passed; not finished or signed off
+sig-top-det-1,top,signoff,0.0207,,0.0045,,0,280406,8787f9a,signoff run -j 6 on det-1's top finished at 8787f9a (final stage only) with sig-tributary-6 as the partition run: SIGNOFF FAIL 28 passed; levels (no partition run on this GDS) and record (power 25.1 mW without the partitions) failed; port skew 38.4/32.7/30.2 ps; slew 37.5 ps; drc lvs routing pass; 77 min
