@@ -81,7 +81,10 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF)/%: constraints/%
 
 # Both levels from the sources to GDS, the sign-off command on each, and the
 # project's own checks. The partition is signed off first, because the top's
-# levels check reads its run. Every step runs, and the target fails if any did.
+# levels check reads its run, and flat timing runs before make targets,
+# because the port_registers target reads the flat timing record (release-2
+# ran targets first and found no record). Every step runs, and the target
+# fails if any did.
 signoff-tributary: build/tributary/final.gds
 	signoff run signoff/cpr_tributary.toml
 
@@ -101,7 +104,7 @@ top-drop-map:
 
 signoff: handoff
 	@failed=""; \
-	for step in signoff-tributary signoff-top targets scan-flush flat-timing; do \
+	for step in signoff-tributary signoff-top scan-flush flat-timing targets; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

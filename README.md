@@ -146,10 +146,10 @@ of it.
 - `make doc-tables`: the generated tables of the documents (pin order, cells
   by unit, budgets, clock insertion and SRAM power) written again from the
   build.
-- `make signoff`: both levels from a clean checkout to GDS, the sign-off
-  command on each, `make targets` (the targets that the command does not
-  measure), `make scan-flush` and `make flat-timing`. It fails if any step
-  failed.
+- `make signoff`: both levels from a clean checkout to GDS, the hand-off
+  views, the sign-off command on each, `make scan-flush`, `make flat-timing`
+  and `make targets` (the targets that the command does not measure, one of
+  which reads the flat timing record). It fails if any step failed.
 
 Every stage writes a checkpoint under `build/` and is redone only when the
 content of its inputs changes. The flow's settings are in `flow/*.mk`, one
