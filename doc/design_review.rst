@@ -189,7 +189,9 @@ Second review
        the routed wires against sign-off's reference register (top-eco-4).
        ``sig-top-5`` (8df11a9) passes hold (+3.7 ps at FF) and port skew
        (38.8 ps at SS), and flat timing passes in all eight contexts
-       (flat-final-3). The earlier figures stand in the record: about 100 ps
+       (flat-final-3). The released top of release-2 (8787f9a) passes
+       with hold +4.5 ps at FF and port skew 38.4 ps at SS, and flat timing
+       in all eight contexts (flat-rel-2). The earlier figures stand in the record: about 100 ps
        of spread and -145 ps of equalizer hold on the stock tree
        (top-flow-3, flat-before), and 4,800 buffers that overflowed the
        west end (top-flow-4).
@@ -251,7 +253,10 @@ corrected.
      - The partition's final database, abstract and timing views are real
        prerequisites of the top's stages, and the hand-off builds its views
        in a second make.
-     - A clean-checkout ``make signoff`` (open, see Status in the README).
+     - release-2 (8787f9a): a clean-checkout ``make signoff`` built the
+       partition first and the top on its final database and views, and
+       both levels' sign-off passed in it. Its ``make targets`` step failed
+       on the step order, not on this finding (the release run record).
    * - R3-4
      - The rebudget's record split each instance's flat slack into an inside
        and an outside part that did not add up to the flat slack

@@ -590,7 +590,9 @@ against the mean than this estimate, and the ECO stage gave the east and
 the other port registers' taps one delay buffer each (``top-eco-2``).
 Sign-off then measured the port registers within 38.8 ps of the mean at
 SS, 33.1 ps at TT and 30.3 ps at FF, and 37.9 ps of clock slew at TT
-(``sig-top-4``).
+(``sig-top-4``). The released top, which the flow makes since it sorts its
+fences and clock gates by name, measured 38.4, 32.7 and 30.2 ps and 37.5
+ps (release-2).
 
 The kit's hold buffers (HB1xp67 to HB4xp67), which the platform bars with
 its ``*xp*`` pattern, are freed for the top's hold repair only; each gives

@@ -223,3 +223,51 @@ The ECO stage of ``top-eco-4`` sized that hop with 20 ps of margin
 (+27.7 ps here) and repaired the input hold against sign-off's reference
 register (+3.7 ps).
 
+
+Released pair: flat-rel-2
+-------------------------
+
+``make flat-timing`` in the release run (release-2, 8787f9a) on that run's
+two sign-off databases, every loaded net with parasitics. It passes: all
+eight contexts meet setup at SS and hold at SS and FF. This pair is the
+release's. Worst slack in ps (build/flat/flat_timing.txt of release-2)::
+
+    corner  check  instance        inside  inputs  outputs
+    SS      setup  u_tributary_n0     6.2   273.8     86.6
+    SS      setup  u_tributary_n1     6.2   249.4    193.5
+    SS      setup  u_tributary_n2     6.2   172.5    249.4
+    SS      setup  u_tributary_n3     0.9     0.9    186.4
+    SS      setup  u_tributary_s0     6.2   306.9    163.7
+    SS      setup  u_tributary_s1     6.2   242.4    189.0
+    SS      setup  u_tributary_s2     6.2    41.0    289.3
+    SS      setup  u_tributary_s3     5.0     5.0    191.4
+    SS      setup  top               20.7       -        -
+    SS      hold   u_tributary_n0    21.9    72.6     35.6
+    SS      hold   u_tributary_n1    21.9    71.7     46.1
+    SS      hold   u_tributary_n2    21.9    73.4     44.1
+    SS      hold   u_tributary_n3    21.9   124.4     36.3
+    SS      hold   u_tributary_s0    21.9    71.2     40.2
+    SS      hold   u_tributary_s1    21.9    69.6     35.5
+    SS      hold   u_tributary_s2    21.9    79.6     33.1
+    SS      hold   u_tributary_s3    21.9   111.5     33.7
+    SS      hold   top               22.7       -        -
+    FF      hold   u_tributary_n0     6.9    15.3     14.1
+    FF      hold   u_tributary_n1     6.9    20.2     19.1
+    FF      hold   u_tributary_n2     6.9    13.0     20.6
+    FF      hold   u_tributary_n3     6.9    30.1     12.8
+    FF      hold   u_tributary_s0     6.9    13.9     13.9
+    FF      hold   u_tributary_s1     6.9    16.2     16.2
+    FF      hold   u_tributary_s2     6.9    13.8     11.6
+    FF      hold   u_tributary_s3     6.9    36.5     12.6
+    FF      hold   top                4.5       -        -
+
+Against flat-final-3 one margin is thin: SS setup on ``u_tributary_n3``'s
+inputs is +0.9 ps (29.6 ps there), and ``u_tributary_s3``'s +5.0 ps. The
+path of n3 starts at the station's ``tributary[0].u_station_in.tributary_rst_n``
+register, crosses the spine through eight repeaters (``wire1948`` to
+``wire1954``, ``load_slew1955``) and ends at the partition's
+``pin_reset_n`` register behind three hold buffers and its input buffer;
+it is a path of one cycle that the top times against the partition's
+input budget, which its sign-off met. The released top's placement is
+not the one of sig-top-5 (the flow sorts by name since d809d06), so its
+repeater chain differs. The margin is listed in the README as a weakness.

@@ -3,9 +3,11 @@ Release run from a clean checkout
 
 Release 1.0 asks for one ``make signoff`` from a clean checkout at the
 release commit, whose figures the README and the release note then give.
-This record holds each attempt. No attempt has passed yet, so there is no
-release note, no ``v1.0`` tag, and the README's figures still come from the
-stage-by-stage builds (sig-tributary-6, sig-top-5).
+This record holds each attempt. The second, release-2 at 8787f9a, signed
+off both levels from a clean checkout; its ``make signoff`` still ended
+with an error, because it ran ``make targets`` before the flat timing that
+one target reads. That commit is release 1.0 (the release note,
+runs/release_1_0.rst), and the README's figures come from release-2.
 
 release-1: 794fe21, stopped at the top's ECO route
 --------------------------------------------------
@@ -160,3 +162,77 @@ drc, lvs, routing       pass                   pass
 So the top that the committed flow makes passes every check that does not
 rest on the partition's own run, and the next release run was started at
 8787f9a (release-2) before this one ended.
+
+release-2: 8787f9a, both levels signed off, make targets out of order
+---------------------------------------------------------------------
+
+A fresh clone of 8787f9a beside the specification's lock, with an empty
+build folder, ran ``make signoff`` on the flow's eight threads, the sign-off
+command on its default of all 15 cores. It started at 15:29:59 UTC and ended
+at 19:59:22, after 4 h 29 min, with make's exit status 2::
+
+    make signoff: failed: targets
+
+=========================  ==============  ========  ============================================
+step                       ended (UTC)     verdict   figures
+=========================  ==============  ========  ============================================
+partition, sources to GDS  17:29:18        done      2 h 0 min; final.v and final.def identical
+                                                     to release-1's and sig-tributary-6's
+top, floorplan to GDS      18:50:53        done      1 h 21 min; the ECO route's first session
+                                                     stopped with DRT-1231 on
+                                                     ``capture_data[234]/SE``, the second routed
+                                                     afresh that pin's net and ended with 0
+                                                     violations; final.v and final.def identical
+                                                     to det-1's (sig-top-det-1)
+make handoff               18:52           PASS      19 views, 4 marked as estimates
+signoff-tributary          19:00:37        PASS      29 checks, lock compared; setup +6.2 ps,
+                                                     hold +6.9 ps, drop 0.25% and 0.26%,
+                                                     72.0 mW
+signoff-top                19:33:24        PASS      30 checks, levels and lock among them;
+                                                     setup +20.7 ps, hold +4.5 ps, port skew
+                                                     38.4 ps at SS, drop 2.10% and 2.09%,
+                                                     601.5 mW
+make targets               19:36           FAIL      7 of 8; port_registers NOT RUN: no flat
+                                                     timing record yet
+make scan-flush            19:54           PASS      8 of 8 partition chains, 9 of 9 top chains
+make flat-timing           19:59           PASS      all eight contexts; least SS setup +0.9 ps
+                                                     (u_tributary_n3's reset input), least FF
+                                                     hold +6.9 ps inside, +11.6 ps on an output
+=========================  ==============  ========  ============================================
+
+The failure is the order of the steps, not the design. ``make signoff``
+ran ``make targets`` before ``make flat-timing``, and the target
+``port_registers`` reads the flat timing record that the later step
+writes; in a clean build it is not there yet, so the target reported NOT
+RUN and failed, as a check that cannot run must. The stage-by-stage builds
+never met this, because their flat timing had always been run before.
+Fixed in 082fba9: flat timing now runs before ``make targets``. Run on the
+same build after the flat timing had written its record (``targets-rel-2``,
+same clone, nothing rebuilt), ``make targets`` met 8 of 8::
+
+    port_registers | skew at most 44.4 ps per instance, insertion within 44.4 ps
+      across instances | skew at most 21.0 ps (u_tributary_s2 at SS); insertion
+      SS 214.1 to 214.2, FF 148.2 to 148.2 ps | PASS
+    check_targets: PASS 8 of 8 targets met
+
+That rerun is not part of the ``make signoff`` run, whose verdict stays
+FAIL. A clean ``make signoff`` of 082fba9 or later has not been run.
+
+What the run showed:
+
+* Both levels now reproduce from a clean checkout: the partition as in
+  release-1, and the top byte for byte in its netlist and DEF as det-1's
+  top of two sessions earlier, so the sign-off of sig-top-det-1 (every
+  check of the top's own layout and timing) applied to it in advance.
+* The ECO route's restart served as designed: one DRT-1231 stop, on the
+  same pin as in det-eco-1, and a clean route in the second session.
+* The thinnest margins of the released pair: flat SS setup +0.9 ps on
+  ``u_tributary_n3``'s reset input (the station's ``tributary_rst_n``
+  register across the spine, through eight repeaters and three hold
+  buffers inside the partition), hold +4.5 ps at FF at the top
+  (sign-off), and port register skew 38.4 ps at SS against 44.4 ps.
+
+Committed excerpts: runs/signoff_tributary.txt and runs/signoff_top.txt
+(the sign-off command's output in this run), runs/top_merged.png,
+runs/top_clock.png and runs/top_drop.png (drawn from this run's GDS,
+database and ``ir`` folder).

@@ -27,23 +27,23 @@ top-grt-1,top,6_grt,,,,0,,,7ab730d,diagnostic global route after fencing the por
 tributary-route-2,tributary,7_route,,,,,,,771f4d5,DRT-0255 in iteration 0 at output bank 0's clock pin: SRAM rows at y = 1.08 um put the M4 pins half a track off
 tributary-route-3,tributary,7_route,,,,,0,,bf383de,detailed route converged to 0 violations in 7 iterations; 44 min on 8 threads; 23.7 GB peak
 signoff-tributary-1,tributary,signoff,-0.018,,-0.004,,0,9603,33e3f82,SIGNOFF FAIL: rtl slack clocks; 25 passed; ir 0.38%; power 71.9 mW; clock slew 118 ps on 58 pins
-top-cts-1,top,5_cts,,,,,,,ef5b2e2,RSZ-0060: hold buffers ran out on the equalizer inputs (west capture 50 ps after the mean, 850 ps insertion)
+top-cts-1,top,5_cts,,,,,,,ef5b2e2,"RSZ-0060: hold buffers ran out on the equalizer inputs (west capture 50 ps after the mean, 850 ps insertion)"
 ci-2,both,4_1_global_place,,,,,,,33e3f82,clean clone: .ci/run 11 passed 0 failed in 26 minutes
 top-route-1,top,7_route,,,,,64,,57d06ed,stopped at iteration 57: 31 to 98 violations at the south pins under the M7 straps since iteration 17; late iterations up to 10 min
 top-route-2,top,final,,,,,65,,01a423e,eight detailed-route iterations: 6682 to 65 violations at the south pins; GDS with the partition merged; 24976 cells; SLVT 6.5%
-sig-top-timing-1,top,signoff,-0.399,,-0.151,,,,88678e0,layout and timing groups only: slack (scan-in hops, equalizer hold), structure (scan_out drivers), electrical (57 slow pins) fail; placement grid macros crossings corners parasitics pass
+sig-top-timing-1,top,signoff,-0.399,,-0.151,,,,88678e0,"layout and timing groups only: slack (scan-in hops, equalizer hold), structure (scan_out drivers), electrical (57 slow pins) fail; placement grid macros crossings corners parasitics pass"
 tributary-eco-1,tributary,8_eco,,,,,,,7558385,ECO route with only the touched nets stripped: the router laid every net over the old wires (819624 violations at 30% of iteration 0); stopped
 tributary-eco-3,tributary,8_eco,,,,,0,,b778833,routed to 0 violations but six SRAM clock nets had no guides (made before global_route -start_incremental); database kept as 8_eco_open.odb
 tributary-eco-4,tributary,8_eco,0.005,,0.010,,0,,88b3062,8 SRAM clock buffers; 15 cells resized; 235 hold buffers; 0 violations in 5 iterations (43 min on 8 threads); slack figures are the ECO's own before it routes again
 top-flow-3,top,6_grt,-0.181,,,,,,7558385,hold repair of the equalizer inputs: 10232 hold buffers (4746 in the west fence); scan-in hops -181 ps to chain heads at the die's ends; global route stopped in overflow iterations
 top-flow-4,top,6_grt,-0.091,,,21410,,,328ec71,top flops after the partitions in each chain; 10259 hold buffers; global route overflow 21410 (3 iterations) all at x < 40 um in the west fence; stopped
 top-flow-5,top,final,-0.021,-0.027,-0.016,0,89,,4bb5812,equalizer hold left to sign-off; pins on M5; 2368 + 759 hold buffers; 89 router violations after 8 iterations in the east alignment fence; flow's final report
-flat-before,both,flat,-0.040,,-0.145,,,,72aff18,top-flow-5 over signoff-tributary-1 on 8 instances; rebudget: data inputs 0.716 to 0.667 (min 13 to 29 ps), outputs 0.666 to 0.487 (min -34 to -37 ps)
+flat-before,both,flat,-0.040,,-0.145,,,,72aff18,"top-flow-5 over signoff-tributary-1 on 8 instances; rebudget: data inputs 0.716 to 0.667 (min 13 to 29 ps), outputs 0.666 to 0.487 (min -34 to -37 ps)"
 sig-tributary-2,tributary,signoff,-0.005,-0.010,-0.020,,0,9623,88b3062,SIGNOFF OPEN: 25 passed; open rtl slack clocks; clock slew 88 ps on 2 pins; ir 0.32%; power 72.0 mW; flat budgets
 sig-top-1,top,signoff,-0.021,,-0.146,,89,3935,88b3062,SIGNOFF FAIL: 20 passed; structure (stale pending row) routing ir drc lvs slack clocks electrical levels fail; V6 spacing 57964 markers from the grid's M6-M7 vias
 sig-top-ir-1,top,signoff,,,,,,,88b3062,ir with bumps on the routed straps: VDD 3.43% and VSS 2.72% against 2%
 flat-after,both,flat,-0.039,,-0.145,,,,88b3062,top-flow-5 over tributary-eco-4; inside -4.8 ps setup and -19.5 ps FF hold in every instance; s0 outputs -35.5 ps FF hold
-scan-final-1,both,final,,,,,,,88b3062,scan_flush: partition 8 of 8 chains (11 s), top 9 of 9 chains (1327 s) on the final netlists
+scan-final-1,both,final,,,,,,,88b3062,"scan_flush: partition 8 of 8 chains (11 s), top 9 of 9 chains (1327 s) on the final netlists"
 targets-3,both,final,,,,,,,88b3062,make targets: 6 of 8; utilization 55.2% and combined drop 3.75% and 3.03% miss; port registers 42.1 ps at most
 ci-3,both,4_1_global_place,,,,,,,88b3062,clean clone: .ci/run 11 passed 0 failed
 sig-ir-place-0,top,4_place,,,,,,,,signoff --only ir -D stage=4_place: error run (extraction found no routed net); the drop needs a routed database
@@ -68,7 +68,7 @@ topdev-flow-6,top,5_cts,,,,,,,0d25e07,ends 30 ps early at FF: 7103 hold buffers 
 topdev-flow-8,top,6_grt,0.002,,0.008,9089,,,0d25e07,hold repaired in a session of its own: 5295 buffers; global route overflow 9089 at x < 50 um (diagnostic route)
 topdev-flow-9,top,6_grt,-0.031,,0.001,,,,c16402a,west end 28.9 um and west pins within the spine: 9247 hold buffers; global route in overflow iterations; stopped
 tributary-eco-6,tributary,8_eco,-0.0215,,0.0081,,0,,0d25e07,sizing ECO at 15 ps margin: 54 resized and 62 pin swaps to +9.8 ps on the wires before; 125 hold buffers; routed again to 0 violations; the new routes gave back 31 ps
-tributary-vt-1,tributary,8_1_vt,-0.0011,,0.0081,,,,896e77e,73 cells of the paths within 5 ps swapped to SLVT on the routed wires; applied in a session of its own; the lookup by the timer's name skipped every cell with a bracketed name (all flip-flops of the lanes), found in tributary-vt-2
+tributary-vt-1,tributary,8_1_vt,-0.0011,,0.0081,,,,896e77e,"73 cells of the paths within 5 ps swapped to SLVT on the routed wires; applied in a session of its own; the lookup by the timer's name skipped every cell with a bracketed name (all flip-flops of the lanes), found in tributary-vt-2"
 sig-tributary-3,tributary,signoff,-0.0011,,0.0081,,,25648,97eccf5,SIGNOFF FAIL: 22 passed; setup -1.1 ps on 1 endpoint; routing drc lvs failed on router patches that the swap stage's extraction dropped; stale pending rows for hold clock slew rtl
 ci-4,both,4_1_global_place,,,,,,,c16402a,clean clone: 11 passed 1 failed (tributary_flow: the met utilization was still a pending row); 31 min beside a partition ECO
 sig-tributary-4,tributary,signoff,-0.0011,,0.0081,,0,25648,896e77e,SIGNOFF OPEN: 27 passed; open slack (setup -1.1 ps on 1 endpoint); drc lvs routing rtl clocks pass; ir 0.25% and 0.26%; clock slew 46.9 ps at TT; port skew 20.8 ps; power 72.0 mW
@@ -86,9 +86,9 @@ top-vt-1,top,7_1_vt,0.0062,,-0.0006,,,,08e78f5,138 cells of the setup paths to S
 sig-top-2,top,signoff,0.0062,,-0.0006,,0,,08e78f5,whole run on top-vt-1 stopped during drc to free the cores for the ECO's run: setup met; hold -0.6 ps on 5 scan hops at FF; 2 pins 15 ps over the slew limit at SS; ir routing lvs pass (their pending rows stale); port skew 84 ps at SS (the end registers 55 to 74 ps below the mean of all registers and the chain tails 60 to 84 ps above); clock slew 63.9 ps on 7 station pins at TT
 top-eco-1,top,7_2_eco,0.0056,,0.0028,,0,,08e78f5,one slew driver to x2 and one HB4 hold buffer on the extracted wires; 7 nets routed again to 0 violations (about 35 min beside a sign-off run); final setup +5.6 ps hold +2.8 ps
 flat-final-2,both,flat,-0.0022,,-0.0058,,,,255ca10,make flat-timing on sig-tributary-6 and sig-top-3: FAIL 6 misses; SS setup n3 inputs -2.2 ps; FF hold on the input paths of n0 n1 s0 s1 (-1.4 to -5.8 ps) and the top's two equalizer inputs (-0.4 ps); partition clock pins spread 47 ps at SS on the routed trunk
-scan-final-2,both,final,,,,,,,d1726ad,make scan-flush on the final netlists of sig-tributary-6 and top-eco-1: partition 8 of 8 chains (15 s), top 9 of 9 chains (1772 s) PASS
+scan-final-2,both,final,,,,,,,d1726ad,"make scan-flush on the final netlists of sig-tributary-6 and top-eco-1: partition 8 of 8 chains (15 s), top 9 of 9 chains (1772 s) PASS"
 handoff-2,both,handoff,,,,,,,d1726ad,make handoff on the final databases of sig-tributary-6 and top-eco-1: 19 views in 2 min; check_handoff PASS with 4 Liberty views marked as estimates
-sig-top-3,top,signoff,0.0056,,-0.0004,,0,280410,d1726ad,SIGNOFF FAIL: 21 passed; open clocks (port skew 84 ps at SS 62 TT 51 FF; clock slew 63.9 ps on 7 pins at TT); slack hold -0.4 ps at FF on 2 equalizer inputs; ir 2.10% and 2.09%; routing lvs drc (576 of 2880 windows) levels electrical pass but failed on stale pending rows, removed since; power 600.8 mW; 47 min at -j 14
+sig-top-3,top,signoff,0.0056,,-0.0004,,0,280410,d1726ad,"SIGNOFF FAIL: 21 passed; open clocks (port skew 84 ps at SS 62 TT 51 FF; clock slew 63.9 ps on 7 pins at TT); slack hold -0.4 ps at FF on 2 equalizer inputs; ir 2.10% and 2.09%; routing lvs drc (576 of 2880 windows) levels electrical pass but failed on stale pending rows, removed since; power 600.8 mW; 47 min at -j 14"
 targets-5,both,final,,,,,,,d1726ad,make targets on the final pair: PASS 8 of 8; combined drop 2.35% and 2.35%; SLVT 21.2% and 8.4%; channels 9.99 um; port registers skew 21.0 ps per instance
 ci-6,both,4_1_global_place,,,,,,,9cf55eb,clean clone: .ci/run 12 passed 0 failed in 27m11.428s
 top-flow-16,top,6_grt,,,,0,,,a5882b8,floorplan port search through chains of single-input cells (fec_data[233] fenced); tree against the mean of all registers with clock wires at the routed trunk's extracted capacitance; port-register tap found 4 of the 8 chain tails (the others sit behind the configuration's clock gate); 1514 hold buffers; stopped after global route
@@ -96,7 +96,7 @@ top-flow-17,top,7_1_vt,-0.0023,,0.0038,0,0,,a5882b8,clock gate joins the port-re
 top-eco-2,top,7_2_eco,0.0004,,0.0045,,0,,62d9558,ECO trims: one delay buffer ahead of the east alignment tap and one ahead of the port-register tap (earliest -46.7 and -45.9 ps against the mean at SS); 3 cells sized on the scan-in hop; 6 hold buffers; 33 nets routed again; final setup +0.4 ps hold +4.5 ps
 sig-top-4,top,signoff,0.0103,,-0.0067,,0,280410,62d9558,SIGNOFF FAIL: 28 passed; port register skew 38.8 ps SS 33.1 TT 30.3 FF and clock slew 37.9 ps TT pass (their pending rows stale); hold -6.7 ps at FF on 6 equalizer-valid inputs: sign-off's reference register at FF arrives 21.7 ps before the flow's; ir 2.10% and 2.09%; drc on 576 windows; power 601.5 mW; 51 min at -j 13
 flat-sig4,both,flat,-0.0077,,-0.0067,,,,62d9558,make flat-timing on sig-tributary-6 and sig-top-4: FAIL 2 misses; SS setup u_tributary_s2 scan_in[3] -7.7 ps (the partition's own path behind its pin); top FF hold -6.7 ps; partition clock pins within 14.4 ps at SS; 8 min
-scan-final-3,both,final,,,,,,,62d9558,make scan-flush on sig-tributary-6 and top-eco-2: partition 8 of 8 chains, top 9 of 9 chains PASS (1804 s)
+scan-final-3,both,final,,,,,,,62d9558,"make scan-flush on sig-tributary-6 and top-eco-2: partition 8 of 8 chains, top 9 of 9 chains PASS (1804 s)"
 top-eco-3,top,7_2_eco,-0.0376,,0.0045,,0,,f577f42,ECO with the input hold against sign-off's reference register (gap 25.6 ps after the trims): 42 hold buffers incl. HB4xp67 ahead of inputs that had one; legalizer within 200 um moved 1255 cells; 2122 nets routed again; final setup -37.6 ps on eq_data[472]; not signed off
 top-eco-4,top,7_2_eco,0.0175,,0.0038,,0,,09b5369,ECO hold repair with HB1xp67 and HB2xp67 only and 30 ps setup margin; legalization within 40 um; setup sizing with 20 ps margin (scan-in hop +12.9 ps estimated); 42 hold buffers; 624 cells moved; 1247 nets routed again to 0 violations in 20 min; final setup +17.5 ps hold +3.8 ps (flow's reference)
 flat-final-3,both,flat,0.0062,,0.0037,,,,8df11a9,make flat-timing on sig-tributary-6 and sig-top-5: PASS; all eight contexts meet SS setup and SS and FF hold; worst interface SS setup +26.7 ps (s0 out_valid) and FF hold +9.8 ps (s3 outputs); top SS setup +17.5 ps FF hold +3.7 ps; partition clock pins within 14.4 ps at SS
@@ -113,3 +113,9 @@ eco-probe-2,top,7_2_eco,,,,,,,794fe21,release-1's ECO database after its global 
 det-top-1,top,7_2_eco,,,,0,,,d809d06,det-1's top through the flow: routed to 0 violations; the ECO (741 cells on 1479 nets; setup +20.8 ps hold +5.0 ps before routing) stopped in its route at the second iteration with DRT-1231 on capture_data[234]/SE (916 then 123 violations); not signed off
 det-eco-1,top,7_2_eco,,,,,0,,750a078,the ECO stage with its route in sessions of its own on det-1's top: attempt 1 stopped with DRT-1231 on capture_data[234]/SE; attempt 2 with net12214 (136 guides) routed afresh: 927 124 105 7 2 2 then 0 violations in 21 min; stage passed; not finished or signed off
 sig-top-det-1,top,signoff,0.0207,,0.0045,,0,280406,8787f9a,signoff run -j 6 on det-1's top finished at 8787f9a (final stage only) with sig-tributary-6 as the partition run: SIGNOFF FAIL 28 passed; levels (no partition run on this GDS) and record (power 25.1 mW without the partitions) failed; port skew 38.4/32.7/30.2 ps; slew 37.5 ps; drc lvs routing pass; 77 min
+release-2,both,signoff,,,,,,,8787f9a,make signoff from a clean clone beside the lock: 4 h 29 min (15:29:59-19:59:22); partition 2 h 0 min and top 1 h 21 min to GDS (ECO route: DRT-1231 on capture_data[234]/SE then 0 violations); handoff PASS 19 views; both levels SIGNOFF PASS; targets FAIL 7 of 8 (port_registers not run: targets ran before flat-timing); scan-flush PASS; flat-timing PASS; exit 2
+sig-tributary-rel-2,tributary,signoff,0.0062,,0.0069,,0,25648,8787f9a,signoff run in make signoff of release-2 (15 cores): SIGNOFF PASS 29 passed with lock; drop 0.25%/0.26%; port skew 20.8 ps; slew 46.9 ps; 72.0 mW
+sig-top-rel-2,top,signoff,0.0207,,0.0045,,0,280406,8787f9a,signoff run in make signoff of release-2 (15 cores): SIGNOFF PASS 30 passed with levels and lock; port skew 38.4/32.7/30.2 ps; slew 37.5 ps; drop 2.10%/2.09%; 601.5 mW; drc on 576 of 2880 windows; 33 min
+scan-rel-2,both,signoff,,,,,,,8787f9a,make scan-flush in release-2: 8 of 8 partition chains and 9 of 9 top chains shift
+flat-rel-2,both,signoff,0.0009,,0.0069,,,,8787f9a,make flat-timing in release-2: PASS in all eight contexts; least SS setup +0.9 ps (u_tributary_n3 pin_reset_n from the station's tributary_rst_n); FF hold +6.9 ps inside and +11.6 ps on an output; top +20.7 setup +4.5 hold
+targets-rel-2,both,signoff,,,,,,,8787f9a,make targets on release-2's build after its flat timing (same clone; nothing rebuilt; not part of make signoff): 8 of 8; port_registers skew 21.0 ps and insertion spread under 0.1 ps

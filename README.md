@@ -13,44 +13,46 @@ clock.
 
 ![Routed top level with its eight partitions merged](runs/top_merged.png)
 
-The picture is the routed top of `sig-top-5` (commit 8df11a9) drawn from
-its GDS with the eight partitions' own layout merged in (M2 to M7). Both
-levels are signed off: the partition's `sig-tributary-6` and the top's
-`sig-top-5` each end SIGNOFF PASS, and `make flat-timing` on that pair
-passes in all eight contexts (`flat-final-3`). The top's clock tree is in
-`runs/top_clock.png`. These are stage-by-stage builds: the first `make
-signoff` from a clean checkout (`release-1`) rebuilt the same partition but
-stopped in the top's ECO route, and the top that the committed flow makes
-now differs from the one signed off (Status below). So there is no release
-1.0 yet.
+The picture is the routed top of release 1.0 (commit 8787f9a, tag `v1.0`),
+drawn from the GDS of the release run `release-2` with the eight
+partitions' own layout merged in (M2 to M7). That run was one `make
+signoff` from a clean checkout with an empty build folder: both levels
+ended SIGNOFF PASS (`cpr_tributary` 29 checks, `cpr_top` 30), and `make
+handoff`, `make scan-flush` and `make flat-timing` passed in it. `make
+targets` failed in it because the run took it before the flat timing that
+one target reads; on the same build after the flat timing it meets 8 of 8
+(`targets-rel-2`), and the order is fixed in 082fba9 (Status below). The
+release note is `runs/release_1_0.rst`, the run's record
+`runs/release_run.rst`. The top's clock tree is in `runs/top_clock.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/table.csv`, the records in `runs/`
-(`runs/closure.rst` for this round) and whole `signoff` runs (figures in
-`runs/signoff.csv`). Sign-off times each level on its own extracted layout
+Every figure comes from the release run `release-2` (commit 8787f9a),
+unless a row names another run; the runs are in `runs/table.csv` and their
+records in `runs/`. Sign-off times each level on its own extracted layout
 at SS, TT and FF with 5% OCV.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +17.5 ps; flat: every instance met, +26.7 ps at least on the interface | sig-tributary-6 (ca14671), sig-top-5 (8df11a9), flat-final-3 |
-| hold, both modes | no negative slack at any corner | partition +6.9 ps; top +3.7 ps; flat: every instance met, +9.8 ps at least on the interface at FF | sig-tributary-6, sig-top-5, flat-final-3 |
-| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | sig-tributary-6 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +20.7 ps; flat: every instance met, +0.9 ps at least (u_tributary_n3's reset input) | release-2 (8787f9a): sig-tributary-rel-2, sig-top-rel-2, flat-rel-2 |
+| hold, both modes | no negative slack at any corner | partition +6.9 ps; top +4.5 ps at FF; flat: every instance met, +6.9 ps inside and +11.6 ps on the interface at FF | release-2 |
+| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | release-2 |
 | lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst |
-| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | sig-tributary-6 |
-| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | sig-tributary-6 |
-| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | sig-top-5 |
-| SLVT share | at most 35% at each level | partition 21.2%, top 7.5% of cells in the final databases | make targets (targets-6) |
-| channels between partitions | at most 10 um | 9.99 um | make targets (targets-6) |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | sig-tributary-6, sig-top-5, make targets (targets-6) |
-| partition power | about 100 mW expected | 72.0 mW on the workload | sig-tributary-6 |
-| top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | sig-top-5 |
-| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.8 ps at SS, 33.1 at TT, 30.3 at FF | sig-tributary-6, sig-top-5 |
-| clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.9 ps | sig-tributary-6, sig-top-5 |
-| half latency | constant, equal in all instances | 265 edges in the partition, 269 at the top in all eight | benches, make targets |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | ci-5 |
-| mutants | 85% of 30 and 70% of 20 caught | pass at both levels | sig-tributary-6, sig-top-5 |
-| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | sig-tributary-6, sig-top-5 |
+| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | release-2 |
+| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | release-2 |
+| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | release-2 |
+| SLVT share | at most 35% at each level | partition 21.2%, top 7.5% of cells in the final databases | targets-rel-2 (release-2's build) |
+| channels between partitions | at most 10 um | 9.99 um | targets-rel-2 |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | release-2, targets-rel-2 |
+| partition power | about 100 mW expected | 72.0 mW on the workload | release-2 |
+| top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | release-2 |
+| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.4 ps at SS, 32.7 at TT, 30.2 at FF; flat 21.0 ps per instance | release-2, targets-rel-2 |
+| clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.5 ps | release-2 |
+| half latency | constant, equal in all instances | 265 edges in the partition, 269 at the top in all eight | benches, targets-rel-2 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | release-2 |
+| mutants | 85% of 30 and 70% of 20 caught | partition 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | release-2 |
+| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | release-2 |
+| scan | every chain shifts | 8 of 8 partition chains, 9 of 9 top chains | release-2 (scan-rel-2) |
 
 The partition's cells go mostly to its six lanes (55,469 of 74,898 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
@@ -171,76 +173,49 @@ such changes followed:
 
 ## Status
 
-Closed in this round (runs/closure.rst, runs/flat_timing.rst):
+Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
 
-- Both levels are signed off. The partition: `sig-tributary-6` (commit
-  ca14671), SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.9 ps.
-  The top: `sig-top-5` (commit 8df11a9), SIGNOFF PASS with 29 checks,
-  setup +17.5 ps, hold +3.7 ps, port register skew 38.8 ps at SS (33.1 TT,
-  30.3 FF) against 44.4 ps, clock slew 37.9 ps at TT, `ir` 2.10% and 2.09%
-  against 2.4%, `drc` on 576 of 2,880 windows, `lvs`, `routing` and
-  `levels`. `signoff/pending` is empty.
-- The top's clock tree now holds every port register near the mean arrival
-  of all registers, as sign-off measures it: the ends lead the stations by
-  26 and 22 ps at FF (they led by 81 and 47), the chain tails and the
-  configuration registers behind their clock gate have a tap of their own,
-  clock wires are estimated from the routed trunk's extraction (the
-  platform's wire figures had put the far taps up to 88 ps early once
-  routed), and the ECO stage trims a port group's tap on the extracted
-  wires. The equalizer hold is carried by hold buffers in the west fence
-  (1,526 after the tree), and the ECO stage repairs input hold against the
-  register that sign-off takes as the budgets' reference at FF, which
-  arrives 22 to 26 ps before the flow's (flow/top/reference.tcl).
-- `make flat-timing` on the final pair passes in all eight contexts
-  (`flat-final-3`): the partitions' clock pins lie within 14.4 ps at SS
-  (47 ps in flat-final-2).
-- `make targets` on the final pair: 8 of 8 met (`targets-6`).
-- `make scan-flush` on the final pair: 8 of 8 partition chains and 9 of 9
-  top chains shift (`scan-final-4`).
-- `make handoff` builds the 19 views of both levels from the final
-  databases (`handoff-3`, check_handoff PASS, 4 views marked as estimates).
-- The rebudget record gives each instance the split of its worst flat
-  path, whose two sides add up to its flat slack (review R3-4).
-- CI on a clean clone of 753832f (`ci-7`): 12 passed, 0 failed in 22m55.862s.
-- Pictures: the routed top with its partitions merged
-  (`runs/top_merged.png`), its clock tree (`runs/top_clock.png`) and the
-  drop map of sig-top-5 (`runs/top_drop.png`).
+- One `make signoff` from a clean checkout of 8787f9a (`release-2`, 4 h 29
+  min) built both levels, wrote and checked the 19 hand-off views, and
+  signed off both levels: `cpr_tributary` SIGNOFF PASS with 29 checks
+  (setup +6.2 ps, hold +6.9 ps, drop 0.25% and 0.26%, 72.0 mW), `cpr_top`
+  SIGNOFF PASS with 30 checks (setup +20.7 ps, hold +4.5 ps, port register
+  skew 38.4 ps at SS against 44.4 ps, clock slew 37.5 ps at TT, drop 2.10%
+  and 2.09%, 601.5 mW, `levels` on the partition's run of the same build).
+  `make scan-flush` and `make flat-timing` passed in it. `signoff/pending`
+  is empty.
+- Both levels reproduce from a clean checkout: the partition's netlist and
+  DEF are the same byte for byte in release-1, release-2 and the
+  stage-by-stage build, and the top's in det-1 and release-2, since the top
+  flow sorts by name where it sorted database handles (d809d06).
+- The top's ECO route runs in sessions of its own that start again, with
+  the net of a DRT-1231 pin routed afresh, at most four times
+  (flow/top/eco_route.tcl, 750a078). In release-2 it stopped once, on
+  `capture_data[234]/SE`, and the second session routed to 0 violations.
+- The top that the committed flow makes was judged before the release run
+  on its own as well (`sig-top-det-1`), with the same figures.
+- Pictures of the released top: `runs/top_merged.png`, `runs/top_clock.png`
+  and the drop map `runs/top_drop.png`, all from release-2.
 
 Open:
 
-- The release run failed (runs/release_run.rst). A `make signoff` from a
-  clean clone of 794fe21 (`release-1`) stopped after 3 h 48 min in the
-  top's ECO route, with the router's error DRT-1231 (no access point for
-  the D pin of `in_data[110]`, a register that the ECO did not touch), so
-  neither level's sign-off nor `make targets`, `scan-flush` or
-  `flat-timing` ran in it. The release 1.0 note and tag wait for a run that
-  passes. The stop is a class of the ECO route: the flow of d809d06 met it
-  too, on another untouched net (`det-top-1`), and the same route with the
-  failing pin's net routed afresh from its guide ended with 0 violations
-  (`eco-probe-2`). The ECO's route now runs in a session of its own that
-  the makefile starts again, with each such pin's net routed afresh, at
-  most four times (flow/top/eco_route.tcl). On det-1's top the second
-  session routed to 0 violations (`det-eco-1`); that top is not yet
-  finished or signed off, and the cause inside the router is not known.
-- The partition reproduces exactly from a clean checkout: every stage
-  report of `release-1` is identical to the stage-by-stage build's, and its
-  netlist and DEF are those that `sig-tributary-6` signed off. The command's
-  whole run with the release bars on that partition passed
-  (`sig-tributary-rel-1`, 28 checks).
-- The top did not reproduce: the floorplan sorted the end fences' cells by
-  database handle, whose name holds an address, so the order changed
-  between sessions and placement followed. The floorplan, the tree stage's
-  clock-gate search and the swap stage now sort by name, and two sessions
-  then write identical floorplan, grid, placement and tree-stage databases
-  (`det-1`, d809d06).
-  So the database that `sig-top-5` signed off is one that the committed
-  flow no longer makes; the top that it makes now has not been signed off.
-- Thin margins and known weaknesses of the top's flow: the port register
-  skew is 5.6 ps under its limit at SS and hold 3.7 ps over at FF. Only the
-  ECO stage judges input hold against sign-off's reference register; the
-  tree stage and global route still use the register that a session with
-  both corners picks, 22 to 26 ps later at FF. The ECO's port-group trim
-  and its 41 ps window rest on the flow's derated figures, which run about
-  5% above sign-off's. On the final database the flow's own report and
-  sign-off agree (setup +17.5 ps, hold +3.7 ps), but on sig-top-4's they
-  did not (eq_valid[0] held by +15 ps in the flow, -6.7 ps in sign-off).
+- `make signoff` of 8787f9a fails: it ran `make targets` before `make
+  flat-timing`, and the `port_registers` target reads the flat timing
+  record, so in a clean build it was not run and failed. On the same build
+  after the flat timing, `make targets` meets 8 of 8 (`targets-rel-2`). The
+  order is fixed in 082fba9; a clean `make signoff` of that commit or later
+  has not been run (about 4 h 30 min).
+- Thin margins: flat SS setup +0.9 ps on `u_tributary_n3`'s reset input
+  (the station's `tributary_rst_n` register across the spine into the
+  partition's `pin_reset_n`), top hold +4.5 ps at FF, top port register
+  skew 5.9 ps under its limit at SS.
+- The cause of the router's DRT-1231 stop in the ECO route is not known;
+  the restart works round it.
+- Only the top's ECO stage judges input hold against sign-off's reference
+  register; the tree stage and global route use the register that a
+  session with both corners picks, 22 to 26 ps later at FF. The ECO's
+  port-group trim and its 41 ps window rest on the flow's derated figures,
+  which run about 5% above sign-off's.
+- The cells-by-unit table of the plan is from before the partition's new
+  outline: its generator (scripts/cell_breakdown.py) stops on the flow's
+  synthesis script, which now flattens in two steps, and was not run again.
