@@ -128,7 +128,9 @@ open in the sign-off command. Known weaknesses, each listed in the README:
   route use a register 22 to 26 ps later.
 * The SS and FF views of both levels rest on the SRAM's typical view, and
   no SRAM layout is merged into either GDS.
-* The size table of the implementation plan (cells by unit) is from the
-  build before the partition's new outline; its generator no longer runs
-  on the flow's synthesis script, which now flattens in two steps to keep
-  the bank address registers.
+
+The implementation plan's size table (cells by unit) was written again from
+this run's partition and sign-off reports after the release run
+(scripts/cell_breakdown.py, whose handling of the flow's two-step flatten
+was mended for it): 75,178 cells with the hierarchy kept, 632,493 placed in
+the chip against the estimated 252,000.

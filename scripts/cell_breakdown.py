@@ -38,10 +38,22 @@ def synthesize(script, out):
     # Same script and settings as the flow, with the hierarchy kept.
     with open(script) as handle:
         text = handle.read()
-    # read_slang flattens too unless told to keep the hierarchy
-    if text.count(" -flatten") != 1 or text.count("read_slang ") != 1:
-        sys.exit(f"cell_breakdown: expected one -flatten and one read_slang in {script}")
+    # read_slang flattens too unless told to keep the hierarchy. The flow
+    # flattens in two synth runs with a flatten between them, so that the
+    # register copies named by KEEP_REGISTERS can be kept; here every flatten
+    # is left out, and those registers are named inside their own module.
+    flattens = text.count(" -flatten")
+    plain = len(re.findall(r"^yosys flatten\s*$", text, re.MULTILINE))
+    if flattens < 1 or text.count("read_slang ") != 1:
+        sys.exit(f"cell_breakdown: expected -flatten and one read_slang in {script}")
     text = text.replace(" -flatten", "").replace("read_slang ", "read_slang --keep-hierarchy -j 2 ")
+    text = re.sub(r"^yosys flatten\s*$", "# flatten left out: hierarchy kept", text, flags=re.MULTILINE)
+    print(f"cell_breakdown: {flattens} -flatten and {plain} flatten left out of {script}", flush=True)
+    keep = os.environ.get("KEEP_REGISTERS", "")
+    if keep:
+        # u_input_turn.g_bank*.address becomes g_bank*.address in its module
+        os.environ["KEEP_REGISTERS"] = " ".join(pattern.split(".", 1)[-1] for pattern in keep.split())
+        print(f"cell_breakdown: KEEP_REGISTERS {keep} named as {os.environ['KEEP_REGISTERS']} with the hierarchy kept", flush=True)
     text += f"\ntee -q -o {out}/stat.json stat -json {{*}}$liberty_args\n"
     os.makedirs(out, exist_ok=True)
     hierarchical = os.path.join(out, "synth_hierarchy.tcl")

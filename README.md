@@ -54,10 +54,10 @@ at SS, TT and FF with 5% OCV.
 | DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | release-2 |
 | scan | every chain shifts | 8 of 8 partition chains, 9 of 9 top chains | release-2 (scan-rel-2) |
 
-The partition's cells go mostly to its six lanes (55,469 of 74,898 in a
+The partition's cells go mostly to its six lanes (55,469 of 75,178 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
-635,386 cells against the estimated 252,000 (implementation plan, section
-Size; sig-tributary-2 and sig-top-1, before the new outline).
+632,493 cells against the estimated 252,000 (implementation plan, section
+Size; release-2).
 
 ## Documents
 
@@ -216,6 +216,3 @@ Open:
   session with both corners picks, 22 to 26 ps later at FF. The ECO's
   port-group trim and its 41 ps window rest on the flow's derated figures,
   which run about 5% above sign-off's.
-- The cells-by-unit table of the plan is from before the partition's new
-  outline: its generator (scripts/cell_breakdown.py) stops on the flow's
-  synthesis script, which now flattens in two steps, and was not run again.
