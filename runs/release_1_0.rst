@@ -105,9 +105,9 @@ in all eight contexts, with SS setup +0.9 ps at least (``u_tributary_n3``'s
 reset input) and FF hold +6.9 ps; ``make scan-flush`` shifts every chain of
 both levels; ``make targets`` meets 8 of 8 when run after the flat timing
 (combined drop 2.35% per rail against 3.0%, SLVT 21.2% and 7.5%, channels
-9.99 um, equal latency of 269 edges in all eight tributaries). CI on a
-clean clone of the release commit was not run as its own run; the last
-CI on record is ``ci-7`` (753832f), and CI runs on the commit that lands.
+9.99 um, equal latency of 269 edges in all eight tributaries). CI
+(``.ci/run``) on a clean clone of the release commit with an empty HOME
+passed 12 of 12 checks in 1,249 s (``ci-8``).
 
 Pending items and known weaknesses
 ----------------------------------
