@@ -37,7 +37,7 @@ at SS, TT and FF with 5% OCV.
 | DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +20.7 ps; flat: every instance met, +0.9 ps at least (u_tributary_n3's reset input) | release-2 (8787f9a): sig-tributary-rel-2, sig-top-rel-2, flat-rel-2 |
 | hold, both modes | no negative slack at any corner | partition +6.9 ps; top +4.5 ps at FF; flat: every instance met, +6.9 ps inside and +11.6 ps on the interface at FF | release-2 |
 | partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | release-2 |
-| lanes per partition | 6 to 8, nearest 30,000 cells | 6 | runs/first_synthesis.rst |
+| lanes per partition | 6 to 8, nearest 30,000 cells | 6 (the choice: runs/first_synthesis.rst) | release-2 (bench_lanes = 6 in both sign-offs) |
 | tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | release-2 |
 | partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | release-2 |
 | top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | release-2 |
@@ -48,7 +48,7 @@ at SS, TT and FF with 5% OCV.
 | top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | release-2 |
 | port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.4 ps at SS, 32.7 at TT, 30.2 at FF; flat 21.0 ps per instance | release-2, targets-rel-2 |
 | clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.5 ps | release-2 |
-| half latency | constant, equal in all instances | 265 edges in the partition, 269 at the top in all eight | benches, targets-rel-2 |
+| half latency | constant, equal in all instances | 269 edges at the top in all eight tributaries, all halves and both parities | targets-rel-2 (8787f9a) |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | release-2 |
 | mutants | 85% of 30 and 70% of 20 caught | partition 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | release-2 |
 | DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | release-2 |
