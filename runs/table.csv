@@ -120,3 +120,4 @@ scan-rel-2,both,signoff,,,,,,,8787f9a,make scan-flush in release-2: 8 of 8 parti
 flat-rel-2,both,signoff,0.0009,,0.0069,,,,8787f9a,make flat-timing in release-2: PASS in all eight contexts; least SS setup +0.9 ps (u_tributary_n3 pin_reset_n from the station's tributary_rst_n); FF hold +6.9 ps inside and +11.6 ps on an output; top +20.7 setup +4.5 hold
 targets-rel-2,both,signoff,,,,,,,8787f9a,make targets on release-2's build after its flat timing (same clone; nothing rebuilt; not part of make signoff): 8 of 8; port_registers skew 21.0 ps and insertion spread under 0.1 ps
 ci-8,both,4_1_global_place,,,,,,,8787f9a,clean clone of the release commit with an empty HOME: .ci/run 12 passed 0 failed in 1249 s
+ci-9,both,4_1_global_place,,,,,,,3018046,clean clone after the release records with an empty HOME: .ci/run 12 passed 0 failed in 1280 s

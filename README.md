@@ -197,7 +197,8 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
 - Pictures of the released top: `runs/top_merged.png`, `runs/top_clock.png`
   and the drop map `runs/top_drop.png`, all from release-2.
 - CI on a clean clone of the release commit 8787f9a (`ci-8`): 12 passed, 0
-  failed in 1,249 s.
+  failed in 1,249 s. On 3018046, after the release records and the step order's
+  fix (`ci-9`): 12 passed, 0 failed in 1,280 s.
 
 Open:
 
