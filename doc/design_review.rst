@@ -257,6 +257,8 @@ corrected.
        partition first and the top on its final database and views, and
        both levels' sign-off passed in it. Its ``make targets`` step failed
        on the step order, not on this finding (the release run record).
+       release-3 (fec9b04), with the order fixed: every step of ``make
+       signoff`` passed.
    * - R3-4
      - The rebudget's record split each instance's flat slack into an inside
        and an outside part that did not add up to the flat slack

@@ -709,6 +709,10 @@ What was run
   failed its ``port_registers`` target as not run; run again on the same
   build after the flat timing, it met 8 of 8 (targets-rel-2). The step
   order is fixed after the release.
+* release-3, ``make signoff`` from a clean clone of fec9b04, which runs
+  the flat timing before ``make targets``: every step passed (exit status
+  0), ``make targets`` 8 of 8 among them. Both levels' netlists and DEFs,
+  the 19 views' checks and both sign-off reports' figures are release-2's.
 * The clock and SRAM power tables of this document were written by their
   generator from release-2's partition sign-off and views. The budget
   table comes from the budget record of flat-before, and the pin table of

@@ -271,3 +271,12 @@ it is a path of one cycle that the top times against the partition's
 input budget, which its sign-off met. The released top's placement is
 not the one of sig-top-5 (the flow sorts by name since d809d06), so its
 repeater chain differs. The margin is listed in the README as a weakness.
+
+Repeated in release-3: flat-rel-3
+---------------------------------
+
+``make flat-timing`` in release-3 (fec9b04), the clean ``make signoff``
+that passed as a whole, on that run's two sign-off databases, whose
+netlists and DEFs are release-2's byte for byte. It passes in all eight
+contexts, and its build/flat/flat_timing.txt is the same, line for line, as
+flat-rel-2's above.

@@ -36,9 +36,17 @@ timing record. In a clean build the record is not there yet, so the target
 reports NOT RUN and ``make signoff`` fails. The design is not at fault: on
 the same build, after its flat timing, ``make targets`` meets 8 of 8
 (``targets-rel-2``, port register skew at most 21.0 ps per instance). The
-order is fixed after the release, in 082fba9; a clean ``make signoff`` of
-that commit has not been run. To repeat this release's run in full, run
-``make targets`` again after ``make signoff``.
+order is fixed after the release, in 082fba9. To repeat this release's run
+in full, run ``make targets`` again after ``make signoff``.
+
+Erratum closed: one ``make signoff`` from a clean checkout of fec9b04 (run
+``release-3``, 4 h 13 min), which differs from this release only in that
+order, in scripts/cell_breakdown.py (which ``make signoff`` does not call)
+and in records, passed as a whole with exit status 0: both
+levels SIGNOFF PASS, and ``make handoff``, ``make scan-flush``, ``make
+flat-timing`` and ``make targets`` (8 of 8) passed. Both levels' netlists
+and DEFs are the same byte for byte as this release's, and so is every
+check and figure of both sign-off reports (runs/release_run.rst).
 
 Hand-off views
 --------------
@@ -116,7 +124,7 @@ Pending items and known weaknesses
 open in the sign-off command. Known weaknesses, each listed in the README:
 
 * ``make signoff`` at this commit fails on the step order described above
-  (fixed in 082fba9, not yet run clean).
+  (fixed in 082fba9; release-3 of fec9b04 passed as a whole).
 * Thin margins: flat SS setup +0.9 ps on ``u_tributary_n3``'s reset input,
   top hold +4.5 ps at FF, top port register skew 5.9 ps under its limit at
   SS.

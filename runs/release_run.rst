@@ -7,7 +7,10 @@ This record holds each attempt. The second, release-2 at 8787f9a, signed
 off both levels from a clean checkout; its ``make signoff`` still ended
 with an error, because it ran ``make targets`` before the flat timing that
 one target reads. That commit is release 1.0 (the release note,
-runs/release_1_0.rst), and the README's figures come from release-2.
+runs/release_1_0.rst). The third, release-3 at fec9b04 (the step order
+fixed in 082fba9), passed as a whole: every step of ``make signoff``
+passed, and its figures equal release-2's. The README's figures come from
+release-3.
 
 release-1: 794fe21, stopped at the top's ECO route
 --------------------------------------------------
@@ -233,6 +236,78 @@ What the run showed:
   (sign-off), and port register skew 38.4 ps at SS against 44.4 ps.
 
 Committed excerpts: runs/signoff_tributary.txt and runs/signoff_top.txt
-(the sign-off command's output in this run), runs/top_merged.png,
+held the sign-off command's output in this run until release-3's, with
+the same checks and figures, replaced them; runs/top_merged.png,
 runs/top_clock.png and runs/top_drop.png (drawn from this run's GDS,
 database and ``ir`` folder).
+
+release-3: fec9b04, make signoff passes as a whole
+--------------------------------------------------
+
+A fresh clone of fec9b04 beside the specification's lock, with an empty
+build folder (``build`` a link to a new folder under /var/cache), ran
+``make signoff`` on the flow's eight threads, the sign-off command on its
+default of all 15 cores, with nothing else running beside it. fec9b04
+differs from 8787f9a in the order of the steps of ``make signoff``
+(082fba9), in scripts/cell_breakdown.py, which the run does not call, and
+in records. It started at 21:11:11 UTC on 2026-12-25 and ended at 01:24:19
+on 2026-12-26, after 4 h 13 min, with exit status 0::
+
+    check_targets: PASS 8 of 8 targets met
+    make signoff: every step passed
+
+=========================  ==============  ========  ============================================
+step                       ended (UTC)     verdict   figures
+=========================  ==============  ========  ============================================
+partition, sources to GDS  22:54:02        done      1 h 43 min; final.v and final.def identical
+                                                     to release-2's
+top, floorplan to GDS      00:12:42        done      1 h 19 min; the ECO route's first session
+                                                     stopped with DRT-1231 on
+                                                     ``capture_data[234]/SE``, as in release-2,
+                                                     and the second, with that pin's net routed
+                                                     afresh, ended with 0 violations; final.v
+                                                     and final.def identical to release-2's
+make handoff               00:13:39        PASS      19 views, 4 marked as estimates
+signoff-tributary          00:23:14        PASS      29 checks, lock compared; setup +6.2 ps,
+                                                     hold +6.9 ps, drop 0.25% and 0.26%,
+                                                     72.0 mW
+signoff-top                00:56:34        PASS      30 checks, levels and lock among them;
+                                                     setup +20.7 ps, hold +4.5 ps, port skew
+                                                     38.4 ps at SS, drop 2.10% and 2.09%,
+                                                     601.5 mW
+make scan-flush            01:16:13        PASS      8 of 8 partition chains, 9 of 9 top chains
+                                                     (1,163 s)
+make flat-timing           01:23:57        PASS      all eight contexts; least SS setup +0.9 ps
+                                                     (u_tributary_n3's reset input), least FF
+                                                     hold +6.9 ps inside, +11.6 ps on an output
+make targets               01:24:19        PASS      8 of 8; port_registers skew at most 21.0 ps
+                                                     (u_tributary_s2 at SS), insertion SS 214.1
+                                                     to 214.2 ps, FF 148.2 ps
+=========================  ==============  ========  ============================================
+
+What the run showed:
+
+* ``make signoff`` passes as a whole from a clean checkout: both levels
+  SIGNOFF PASS, and make handoff, scan-flush, flat-timing and targets in
+  the one run. The step order of 082fba9 served: flat timing wrote its
+  record before ``make targets`` read it.
+* The third clean build of the partition and the second of the top gave
+  the same netlists and DEFs, byte for byte, as release-2 (and as
+  release-1 and det-1 before it). Both sign-off reports equal release-2's
+  in every check and figure; only the RTL simulation times and the
+  hashes of the GDS and database files, which hold their dates, differ.
+  The flat timing table (build/flat/flat_timing.txt) is the same as
+  flat-rel-2's.
+* The ECO route's restart served again, on the same pin as in release-2
+  and det-eco-1.
+* Less time than release-2 (4 h 13 min against 4 h 29 min), mostly in the
+  partition (1 h 43 min against 2 h 0 min), with nothing else running on
+  the machine.
+* The thinnest margins stay as in release-2: flat SS setup +0.9 ps on
+  ``u_tributary_n3``'s reset input, hold +4.5 ps at FF at the top, port
+  register skew 38.4 ps at SS against 44.4 ps.
+
+Committed excerpts: runs/signoff_tributary.txt and runs/signoff_top.txt
+(the sign-off command's output in this run). The pictures
+(runs/top_merged.png, runs/top_clock.png, runs/top_drop.png) stay drawn
+from release-2, whose layout this run repeated.

@@ -121,3 +121,9 @@ flat-rel-2,both,signoff,0.0009,,0.0069,,,,8787f9a,make flat-timing in release-2:
 targets-rel-2,both,signoff,,,,,,,8787f9a,make targets on release-2's build after its flat timing (same clone; nothing rebuilt; not part of make signoff): 8 of 8; port_registers skew 21.0 ps and insertion spread under 0.1 ps
 ci-8,both,4_1_global_place,,,,,,,8787f9a,clean clone of the release commit with an empty HOME: .ci/run 12 passed 0 failed in 1249 s
 ci-9,both,4_1_global_place,,,,,,,3018046,clean clone after the release records with an empty HOME: .ci/run 12 passed 0 failed in 1280 s
+release-3,both,signoff,,,,,,,fec9b04,"make signoff from a clean clone beside the lock, nothing else running: 4 h 13 min (21:11:11-01:24:19), exit 0, every step passed; partition 1 h 43 min and top 1 h 19 min to GDS (ECO route: DRT-1231 on capture_data[234]/SE then 0 violations); final.v and final.def of both levels identical to release-2's; handoff PASS 19 views; both levels SIGNOFF PASS; scan-flush, flat-timing and targets PASS"
+sig-tributary-rel-3,tributary,signoff,0.0062,,0.0069,,0,25648,fec9b04,signoff run in make signoff of release-3 (15 cores): SIGNOFF PASS 29 passed with lock; every figure equal to sig-tributary-rel-2's (drop 0.25%/0.26%; port skew 20.8 ps; slew 46.9 ps; 72.0 mW)
+sig-top-rel-3,top,signoff,0.0207,,0.0045,,0,280406,fec9b04,signoff run in make signoff of release-3 (15 cores): SIGNOFF PASS 30 passed with levels and lock; every figure equal to sig-top-rel-2's (port skew 38.4/32.7/30.2 ps; slew 37.5 ps; drop 2.10%/2.09%; 601.5 mW; drc on 576 of 2880 windows); 33 min
+scan-rel-3,both,signoff,,,,,,,fec9b04,make scan-flush in release-3: 8 of 8 partition chains and 9 of 9 top chains shift (1163 s)
+flat-rel-3,both,signoff,0.0009,,0.0069,,,,fec9b04,make flat-timing in release-3: PASS in all eight contexts; table equal to flat-rel-2's (least SS setup +0.9 ps on u_tributary_n3's reset input; FF hold +6.9 ps inside and +11.6 ps on an output)
+targets-rel-3,both,signoff,,,,,,,fec9b04,make targets in release-3 after its flat timing: 8 of 8; port_registers skew 21.0 ps; combined drop 2.35% per rail

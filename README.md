@@ -15,44 +15,47 @@ clock.
 
 The picture is the routed top of release 1.0 (commit 8787f9a, tag `v1.0`),
 drawn from the GDS of the release run `release-2` with the eight
-partitions' own layout merged in (M2 to M7). That run was one `make
-signoff` from a clean checkout with an empty build folder: both levels
-ended SIGNOFF PASS (`cpr_tributary` 29 checks, `cpr_top` 30), and `make
-handoff`, `make scan-flush` and `make flat-timing` passed in it. `make
-targets` failed in it because the run took it before the flat timing that
-one target reads; on the same build after the flat timing it meets 8 of 8
-(`targets-rel-2`), and the order is fixed in 082fba9 (Status below). The
-release note is `runs/release_1_0.rst`, the run's record
-`runs/release_run.rst`. The top's clock tree is in `runs/top_clock.png`.
+partitions' own layout merged in (M2 to M7). One `make signoff` from a
+clean checkout of fec9b04 with an empty build folder (`release-3`) passed
+as a whole: both levels ended SIGNOFF PASS (`cpr_tributary` 29 checks,
+`cpr_top` 30), and `make handoff`, `make scan-flush`, `make flat-timing`
+and `make targets` (8 of 8) passed in it. It made the same layout, byte
+for byte in both levels' netlists and DEFs, as release-2, in which `make
+targets` had failed only because it ran before the flat timing that one
+target reads (fixed in 082fba9). The release note is
+`runs/release_1_0.rst`, the runs' record `runs/release_run.rst`. The top's
+clock tree is in `runs/top_clock.png`.
 
 ## Targets and results
 
-Every figure comes from the release run `release-2` (commit 8787f9a),
-unless a row names another run; the runs are in `runs/table.csv` and their
+Every figure comes from the run `release-3` (commit fec9b04, one `make
+signoff` from a clean checkout that passed as a whole), unless a row names
+another run; release-2 (8787f9a, release 1.0) gave the same layout and
+the same figures; the runs are in `runs/table.csv` and their
 records in `runs/`. Sign-off times each level on its own extracted layout
 at SS, TT and FF with 5% OCV.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +20.7 ps; flat: every instance met, +0.9 ps at least (u_tributary_n3's reset input) | release-2 (8787f9a): sig-tributary-rel-2, sig-top-rel-2, flat-rel-2 |
-| hold, both modes | no negative slack at any corner | partition +6.9 ps; top +4.5 ps at FF; flat: every instance met, +6.9 ps inside and +11.6 ps on the interface at FF | release-2 |
-| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | release-2 |
-| lanes per partition | 6 to 8, nearest 30,000 cells | 6 (the choice: runs/first_synthesis.rst) | release-2 (bench_lanes = 6 in both sign-offs) |
-| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | release-2 |
-| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | release-2 |
-| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | release-2 |
-| SLVT share | at most 35% at each level | partition 21.2%, top 7.5% of cells in the final databases | targets-rel-2 (release-2's build) |
-| channels between partitions | at most 10 um | 9.99 um | targets-rel-2 |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | release-2, targets-rel-2 |
-| partition power | about 100 mW expected | 72.0 mW on the workload | release-2 |
-| top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | release-2 |
-| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.4 ps at SS, 32.7 at TT, 30.2 at FF; flat 21.0 ps per instance | release-2, targets-rel-2 |
-| clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.5 ps | release-2 |
-| half latency | constant, equal in all instances | 269 edges at the top in all eight tributaries, all halves and both parities | targets-rel-2 (8787f9a) |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | release-2 |
-| mutants | 85% of 30 and 70% of 20 caught | partition 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | release-2 |
-| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | release-2 |
-| scan | every chain shifts | 8 of 8 partition chains, 9 of 9 top chains | release-2 (scan-rel-2) |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | partition +6.2 ps; top +20.7 ps; flat: every instance met, +0.9 ps at least (u_tributary_n3's reset input) | release-3 (fec9b04): sig-tributary-rel-3, sig-top-rel-3, flat-rel-3 |
+| hold, both modes | no negative slack at any corner | partition +6.9 ps; top +4.5 ps at FF; flat: every instance met, +6.9 ps inside and +11.6 ps on the interface at FF | release-3 |
+| partition outline | 25,000 to 26,600 um2 at 53%, about 1.6:1 | 201.258 x 127.44 um = 25,648 um2, 53.0%, 1.58:1 | release-3 |
+| lanes per partition | 6 to 8, nearest 30,000 cells | 6 (the choice: runs/first_synthesis.rst) | release-3 (bench_lanes = 6 in both sign-offs) |
+| tributary rate | one symbol per lane and cycle | 6 symbols a cycle, occupancy 1.00 | release-3 |
+| partition cells | about 30,000 (limit 60,000 at synthesis) | 71,655 at synthesis (see Size in the plan) | release-3 |
+| top cells | about 12,000 (limit 24,000) | 11,186 at synthesis | release-3 |
+| SLVT share | at most 35% at each level | partition 21.2%, top 7.5% of cells in the final databases | release-3 (targets-rel-3) |
+| channels between partitions | at most 10 um | 9.99 um | release-3 (targets-rel-3) |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.25% and 0.26%; top 2.10% and 2.09% (runs/top_drop.png); both 2.35% per rail | release-3 (targets-rel-3) |
+| partition power | about 100 mW expected | 72.0 mW on the workload | release-3 |
+| top power | no figure given | 601.5 mW on the workload at TT, the eight partitions included | release-3 |
+| port register skew | 44.4 ps at the sign-off corners | partition 20.8 ps; top 38.4 ps at SS, 32.7 at TT, 30.2 at FF; flat 21.0 ps per instance | release-3 (targets-rel-3) |
+| clock slew | at most 60 ps at TT | partition 46.9 ps; top 37.5 ps | release-3 |
+| half latency | constant, equal in all instances | 269 edges at the top in all eight tributaries, all halves and both parities | release-3 (targets-rel-3) |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.5% | release-3 |
+| mutants | 85% of 30 and 70% of 20 caught | partition 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | release-3 |
+| DRC, LVS, routing | clean | partition clean; top clean (the deck on 576 of 2,880 windows) | release-3 |
+| scan | every chain shifts | 8 of 8 partition chains, 9 of 9 top chains | release-3 (scan-rel-3) |
 
 The partition's cells go mostly to its six lanes (55,469 of 75,178 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
@@ -175,6 +178,13 @@ such changes followed:
 
 Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
 
+- One `make signoff` from a clean checkout of fec9b04 (`release-3`, 4 h 13
+  min, 2026-12-25 21:11 to 2026-12-26 01:24 UTC) passed as a whole, with
+  exit status 0: both levels SIGNOFF PASS with the figures of the table above, `make
+  handoff` (19 views), `make scan-flush` (8 of 8 and 9 of 9 chains), `make
+  flat-timing` (all eight contexts) and `make targets` (8 of 8). Both
+  levels' netlists and DEFs are byte for byte release-2's, and so are
+  both sign-off reports' checks and figures (`runs/release_run.rst`).
 - One `make signoff` from a clean checkout of 8787f9a (`release-2`, 4 h 29
   min) built both levels, wrote and checked the 19 hand-off views, and
   signed off both levels: `cpr_tributary` SIGNOFF PASS with 29 checks
@@ -185,29 +195,29 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
   `make scan-flush` and `make flat-timing` passed in it. `signoff/pending`
   is empty.
 - Both levels reproduce from a clean checkout: the partition's netlist and
-  DEF are the same byte for byte in release-1, release-2 and the
-  stage-by-stage build, and the top's in det-1 and release-2, since the top
+  DEF are the same byte for byte in release-1, release-2, release-3 and the
+  stage-by-stage build, and the top's in det-1, release-2 and release-3, since the top
   flow sorts by name where it sorted database handles (d809d06).
 - The top's ECO route runs in sessions of its own that start again, with
   the net of a DRT-1231 pin routed afresh, at most four times
-  (flow/top/eco_route.tcl, 750a078). In release-2 it stopped once, on
-  `capture_data[234]/SE`, and the second session routed to 0 violations.
+  (flow/top/eco_route.tcl, 750a078). In release-2 and release-3 it stopped
+  once, on `capture_data[234]/SE`, and the second session routed to 0
+  violations.
 - The top that the committed flow makes was judged before the release run
   on its own as well (`sig-top-det-1`), with the same figures.
 - Pictures of the released top: `runs/top_merged.png`, `runs/top_clock.png`
-  and the drop map `runs/top_drop.png`, all from release-2.
+  and the drop map `runs/top_drop.png`, all from release-2, whose layout
+  release-3 repeated.
 - CI on a clean clone of the release commit 8787f9a (`ci-8`): 12 passed, 0
   failed in 1,249 s. On 3018046, after the release records and the step order's
   fix (`ci-9`): 12 passed, 0 failed in 1,280 s.
 
 Open:
 
-- `make signoff` of 8787f9a fails: it ran `make targets` before `make
-  flat-timing`, and the `port_registers` target reads the flat timing
-  record, so in a clean build it was not run and failed. On the same build
-  after the flat timing, `make targets` meets 8 of 8 (`targets-rel-2`). The
-  order is fixed in 082fba9; a clean `make signoff` of that commit or later
-  has not been run (about 4 h 30 min).
+- `make signoff` of the release commit 8787f9a itself fails: it runs `make
+  targets` before `make flat-timing`, and the `port_registers` target reads
+  the flat timing record, so in a clean build it is not run and fails (the
+  release note's erratum). Fixed in 082fba9; release-3 ran the fixed order.
 - Thin margins: flat SS setup +0.9 ps on `u_tributary_n3`'s reset input
   (the station's `tributary_rst_n` register across the spine into the
   partition's `pin_reset_n`), top hold +4.5 ps at FF, top port register
