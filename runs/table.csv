@@ -127,3 +127,4 @@ sig-top-rel-3,top,signoff,0.0207,,0.0045,,0,280406,fec9b04,signoff run in make s
 scan-rel-3,both,signoff,,,,,,,fec9b04,make scan-flush in release-3: 8 of 8 partition chains and 9 of 9 top chains shift (1163 s)
 flat-rel-3,both,signoff,0.0009,,0.0069,,,,fec9b04,make flat-timing in release-3: PASS in all eight contexts; table equal to flat-rel-2's (least SS setup +0.9 ps on u_tributary_n3's reset input; FF hold +6.9 ps inside and +11.6 ps on an output)
 targets-rel-3,both,signoff,,,,,,,fec9b04,make targets in release-3 after its flat timing: 8 of 8; port_registers skew 21.0 ps; combined drop 2.35% per rail
+ci-10,both,4_1_global_place,,,,,,,c33951c,clean clone after the release-3 records with an empty HOME: .ci/run 12 passed 0 failed in 1330 s

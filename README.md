@@ -210,7 +210,8 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
   release-3 repeated.
 - CI on a clean clone of the release commit 8787f9a (`ci-8`): 12 passed, 0
   failed in 1,249 s. On 3018046, after the release records and the step order's
-  fix (`ci-9`): 12 passed, 0 failed in 1,280 s.
+  fix (`ci-9`): 12 passed, 0 failed in 1,280 s. On c33951c, after the
+  release-3 records (`ci-10`): 12 passed, 0 failed in 1,330 s.
 
 Open:
 
