@@ -207,6 +207,16 @@ partition through registers of the same depth as its data.
 is low. The top passes the partition's output through unchanged, so this
 follows from the same rule at the partition's ``out_data``.
 
+Bit ``t`` of ``CONTROL.fec_disable`` switches tributary ``t`` off at the east
+boundary (release 1.1). While the DSP domain's copy of the bit is 1, the
+tributary's output station loads 0 into its valid and data registers in
+place of the partition's outputs, so ``fec_valid[t]`` stays low and
+``fec_data[t]`` zero. The partition keeps running, and its beats are
+discarded at the station. The counter of the tributary counts only beats
+driven with ``fec_valid[t]`` high, so it stops as well. A change in the
+middle of a half gives the FEC a partial half: the beats before the change
+and none after it, or the reverse.
+
 The spine registers carry no logic between them. A hop from one register to
 the next may therefore use the whole cycle for up to about 600 um of
 repeated wire, which takes about 250 ps at the slow corner.
@@ -298,6 +308,13 @@ tables below do not name read 0 and ignore writes.
      - ``lowconf_threshold``
      - 2
      - largest soft-bit magnitude that the counters count
+   * - 31:24
+     - ``fec_disable``
+     - 0
+     - bit ``t`` switches tributary ``t`` off at the ``fec_`` port (see
+       `Data path`_). Release 1.0 ignores these bits and reads them as 0, so
+       software written for it, which writes them as 0, keeps every
+       tributary on.
 
 ``STATUS``
 
@@ -329,7 +346,7 @@ Configuration transfer
 ``CONTROL`` is held on ``fab_clk``. The DSP domain holds its own copy, which
 drives the partitions and the counters. Every write to ``CONTROL`` or
 ``STATUS`` that completes starts one transfer of the whole configuration:
-the three ``CONTROL`` fields, and the clear bits of a ``STATUS`` write (zero
+the four ``CONTROL`` fields, and the clear bits of a ``STATUS`` write (zero
 for a ``CONTROL`` write).
 
 A transfer runs as a four-phase handshake:
@@ -356,6 +373,10 @@ values, and you can rely on the following:
 * The new ``lowconf_threshold`` applies to every ``fec_`` beat driven after
   ``STATUS[9]`` returns to 0. Beats driven before the write completed are
   counted with the old value.
+* The new ``fec_disable`` applies to every ``fec_`` beat driven after
+  ``STATUS[9]`` returns to 0. Beats driven before the write completed use the
+  old value. In the DSP domain a new bit acts on the ``fec_`` beat driven
+  from the third edge after its configuration register loads it.
 * A cleared overflow flag reads 0 in ``STATUS`` at most three ``fab_clk``
   cycles after ``STATUS[9]`` returns to 0, unless its partition has dropped
   another beat since.
@@ -433,7 +454,10 @@ two-stage synchronizer in its own clock. A reset therefore acts from the
 third or fourth edge of each clock after it is asserted, and ends likewise
 after it is released. The synchronizers of both resets are present in both
 clocks. Each side of each crossing, and the low-confidence counters, are
-cleared by either reset.
+cleared by either reset. The one exception is ``fec_disable``: its copies on
+``dsp_clk`` (the configuration register and the copy beside each output
+station) are cleared by the fabric reset alone, through its synchronizer on
+``dsp_clk``, and keep their value through a DSP reset alone.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -481,7 +505,12 @@ change meets the setup window.
      - Cleared. Counting restarts with the first beat after the reset.
    * - DSP configuration
      - Returns to the reset values (``forget`` 24, ``soft_shift`` 0,
-       ``lowconf_threshold`` 2) during the reset.
+       ``lowconf_threshold`` 2) during the reset. ``fec_disable`` keeps its
+       value.
+   * - Disabled tributaries
+     - Stay off through the reset and after it: their ``fec_valid`` stays low
+       and their ``fec_data`` zero on every edge, including the beats that
+       leave the stations after edge ``a``.
    * - ``CONTROL``
      - Keeps its value. When ``STATUS[8]`` returns to 1, the fabric side
        sends the whole configuration again, with ``STATUS[9]`` set until it
@@ -528,6 +557,10 @@ synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low.
        ``eq_`` beat is sampled at edge ``f + 3`` or later uses them, and an
        earlier half keeps the values it had. After the reset the fabric side
        sends ``CONTROL`` again, which changes nothing.
+   * - Disabled tributaries
+     - Turned on: ``fec_disable`` is cleared at edge ``f + 2``, and a beat
+       of a tributary that was off can be driven on ``fec_`` from edge
+       ``f + 5``. Write ``fec_disable`` again after a fabric reset.
    * - Counters
      - Cleared. Beats driven on ``fec_`` within about three ``dsp_clk``
        cycles of the reset's start or end in the DSP domain may or may not
@@ -545,7 +578,9 @@ Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 Together they do what each does alone. The configuration resend starts once
-both have ended.
+both have ended. ``fec_disable`` is cleared at edge ``f + 2``, as under a
+fabric reset alone, so every tributary is on when the data path leaves the
+reset.
 
 Partition ports
 ---------------
