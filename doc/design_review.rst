@@ -288,3 +288,78 @@ corrected.
        ends, and the bump file is written from the final DEF as a
        prerequisite of the top's sign-off.
      - The top's ``ir`` check (runs/closure.rst).
+
+ECO 1 review
+------------
+
+The plan for ECO 1 (plan, section ECO 1: FEC output disable) was reviewed
+against the requirements, the released interface and the released RTL
+before the patch was written, and five faults were corrected. The runs named
+``eco:NAME`` are runs of the ECO's bench on the patched copy
+(tests/README.rst, section ECO 1 runs), and the checks named ``eco1:CHECK``
+are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0 ignores ``CONTROL[31:24]``, so its software writes them as
+       0 (``forget`` 20 is written as 0x0002_0014). An enable field with
+       reset value 0xFF is set to 0x00 by that write, and every
+       ``fec_valid`` stays low once ``STATUS[9]`` falls.
+     - high
+     - The field is ``fec_disable``, reset value 0, where 1 switches a
+       tributary off.
+     - The released top runs passing unchanged on the patched RTL, and an
+       ``eco:`` run that writes ``CONTROL`` with the upper byte 0 in
+       mid-traffic.
+   * - E2
+     - Under a DSP reset alone the DSP copy would load its reset value at
+       ``a + 2`` and the station copy at ``a + 3``, and the alignment
+       register would load the station's valid from ``a + 4``, while beats
+       already in the stations leave until ``a + 7``: up to three beats of a
+       disabled tributary reach the FEC.
+     - high
+     - Every copy of the field on ``dsp_clk`` is cleared only by the fabric
+       reset, through its synchronizer on ``dsp_clk``, and holds through a
+       DSP reset alone.
+     - An ``eco:`` run with a tributary disabled and a DSP reset alone in
+       mid-traffic at each phase of the reset, checking that its
+       ``fec_valid`` never rises.
+   * - E3
+     - Gating only the valid leaves a disabled tributary's ``fec_data``
+       following its station, against the interface's rule that
+       ``fec_data`` is zero whenever ``fec_valid`` is low.
+     - medium
+     - The output station loads 0 into both its valid and data registers
+       while the tributary is disabled.
+     - The released bench check of ``fec_data`` on every beat, unchanged,
+       in the ``eco:`` runs with tributaries disabled.
+   * - E4
+     - ``ahb_rdata`` is combinational from the slave's registers, so bits
+       31:24 of a ``CONTROL`` read end at output ports. An ECO that compares
+       only register cones leaves them out, and a ``CONTROL`` read after
+       setting bit 0 returns the old value.
+     - medium
+     - The ECO compares the fan-in cone of every endpoint (registers, output
+       ports, clock-gate enables and partition inputs) and copies each one
+       that changed.
+     - ``eco1:equiv``, and an ``eco:`` read of ``CONTROL`` after each write
+       of the field.
+   * - E5
+     - The station-to-alignment paths run 715 um for column 0 and were short
+       by 25 to 44 ps before the top's ECO stage. An AND2 costs 37 to 50 ps
+       at SS with the derate, and copying the synthesized cone would also
+       leave the spine repeaters without loads and remove them.
+     - medium
+     - The gate is placed at the output station's D inputs, on the short
+       path from the partition's port registers, after reading the released
+       slack at both candidate points. Every existing repeater is kept.
+     - ``eco1:setup``, ``eco1:hold`` and flat timing in all eight contexts
+       with the unchanged partition budgets.
