@@ -8,6 +8,8 @@ HALF_LATENCY = 265
 TOP_LATENCY = 269
 TOP_STAGES_IN = 2
 TOP_STAGES_OUT = 2
+FEC_DISABLE_DELAY = 3
+FABRIC_CLEAR_EDGE = 2
 REFERENCE_MIN = -4096
 REFERENCE_MAX = 4095
 COUNTER_MAX = (1 << 32) - 1
@@ -222,22 +224,63 @@ class Tributary:
 
 # top level, DSP domain
 
+class FecDisable:
+    """DSP-side copies of CONTROL.fec_disable. step() runs once per edge and
+    returns the mask that gates the fec_ beat driven from that edge: the
+    configuration register as it stood FEC_DISABLE_DELAY edges earlier."""
+
+    def __init__(self, value=0):
+        self.register = value
+        self.history = deque([value] * FEC_DISABLE_DELAY)
+        self.loading = None
+        self.clear_in = None
+
+    def load(self, value):
+        """The configuration register loads value at the next edge."""
+        self.loading = value
+
+    def fabric_reset(self):
+        """The synchronizer of dsp_clk samples fab_rst_n low at the next
+        edge f, and the register is cleared at edge f + 2."""
+        self.clear_in = FABRIC_CLEAR_EDGE
+
+    def step(self):
+        if self.loading is not None:
+            self.register = self.loading
+            self.loading = None
+        if self.clear_in is not None:
+            if self.clear_in == 0:
+                self.register = 0
+                self.clear_in = None
+            else:
+                self.clear_in -= 1
+        self.history.append(self.register)
+        return self.history.popleft()
+
+
 class Top:
     """DSP-domain datapath of cpr_top with the domain out of reset:
-    eq_ to fec_ through the four top registers, and the low-confidence
-    counters at the east alignment register."""
+    eq_ to fec_ through the four top registers, the output stations' gate
+    of CONTROL.fec_disable, and the low-confidence counters at the east
+    alignment register. Of a fabric reset only the clear of fec_disable is
+    modelled, and a DSP reset leaves fec_disable as it is."""
 
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, fec_disable=0):
         self.tributaries = [Tributary(lanes) for _ in range(8)]
         self.inputs = deque()
         self.outputs = deque()
         self.counters = [0] * 8
+        self.fec_disable = FecDisable(fec_disable)
         self.edge = -1
 
-    def step(self, eq_valid, eq_data, forget, shift, threshold):
-        """eq_valid is a mask, eq_data a list of eight 128-bit words; returns
-        (fec_valid mask, list of eight 64-bit words) after the edge."""
+    def step(self, eq_valid, eq_data, forget, shift, threshold, fec_disable=None):
+        """eq_valid is a mask, eq_data a list of eight 128-bit words, and a
+        fec_disable other than None is loaded into the DSP configuration
+        register at this edge; returns (fec_valid mask, list of eight 64-bit
+        words) after the edge."""
         self.edge += 1
+        if fec_disable is not None:
+            self.fec_disable.load(fec_disable)
         self.inputs.append((eq_valid, list(eq_data), forget, shift))
         if len(self.inputs) > TOP_STAGES_IN:
             valid, data, f, s = self.inputs.popleft()
@@ -254,12 +297,23 @@ class Top:
             fec_valid, fec_data = self.outputs.popleft()
         else:
             fec_valid, fec_data = 0, [0] * 8
+
+        # gate disabled tributaries
+        disabled = self.fec_disable.step()
+        fec_valid &= ~disabled & 0xFF
+        fec_data = [word if (fec_valid >> t) & 1 else 0 for t, word in enumerate(fec_data)]
+
         for t in range(8):
             if (fec_valid >> t) & 1:
                 self.counters[t] = min(
                     COUNTER_MAX,
                     self.counters[t] + low_confidence(fec_data[t], threshold))
         return fec_valid, fec_data
+
+    def fabric_reset(self):
+        """fab_rst_n is sampled low by the synchronizer of dsp_clk at the
+        next edge."""
+        self.fec_disable.fabric_reset()
 
     def read_counter(self, t):
         value = self.counters[t]

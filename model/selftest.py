@@ -206,6 +206,37 @@ def check_tributary_timing():
     expect(first_output == 520, f"first output at edge {first_output}, not 520")
 
 
+# fec_disable at the top
+
+def check_fec_disable():
+    print("fec_disable: continuous input on every tributary, tributary 3 turned off and on")
+    top = cm.Top(8)
+    rng = random.Random(5)
+    load_edge = 700
+    reset_edge = 900
+    first_off = None
+    first_on = None
+    for edge in range(1100):
+        data = [rng.getrandbits(128) for _ in range(8)]
+        disable = 0x08 if edge == load_edge else None
+        if edge == reset_edge:
+            top.fabric_reset()
+        valid, words = top.step(0xFF, data, 24, 0, 7, disable)
+        expect(valid & 0xF7 == 0 or valid & 0xF7 == 0xF7, f"edge {edge}: other tributaries out of step")
+        if not valid & 0x08:
+            expect(words[3] == 0, f"edge {edge}: tributary 3 data while its valid is low")
+        if edge > load_edge and valid == 0xF7 and first_off is None:
+            first_off = edge
+        if first_off is not None and valid == 0xFF and first_on is None:
+            first_on = edge
+    print(f"  loaded at edge {load_edge}, first beat off at {first_off}; "
+          f"fabric reset at {reset_edge}, first beat on again at {first_on}")
+    expect(first_off == load_edge + 3, f"first beat off at {first_off}, not {load_edge + 3}")
+    expect(first_on == reset_edge + 5, f"first beat on again at {first_on}, not {reset_edge + 5}")
+    counts = top.counters
+    expect(counts[3] < counts[2], f"counter of tributary 3 ({counts[3]}) did not stop")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--product-width", type=int, default=23)
@@ -219,6 +250,7 @@ def main():
     check_soft_scale()
     check_noise_averaging(arguments.noise_trials)
     check_tributary_timing()
+    check_fec_disable()
 
     if failures:
         print(f"SELFTEST FAIL {len(failures)} expectation(s)")
