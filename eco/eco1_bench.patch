@@ -1,6 +1,7 @@
 ECO 1 top testbench: fec_disable runs played after the released part of
-config_change, dsp_reset, fab_reset and both_resets, the east edge checked
-against the transfer rule and the fabric reset, and +cases=FOLDER.
+config_change, dsp_reset, fab_reset, both_resets and config_reset_sweep, the
+east edge checked against the transfer rule and the fabric reset, and
++cases=FOLDER.
 
 --- a/tb/cpr_top_tb.sv
 +++ b/tb/cpr_top_tb.sv
@@ -384,17 +385,18 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
          if address in (CONTROL, STATUS):
              self._fab_change(self.control)
          self.fab_estimate += 14 if flags != WAIT_NONE else 2
-@@ -372,16 +394,41 @@
+@@ -372,16 +394,42 @@
          self.fab_estimate += 12 if address >= LOWCONF else 2
          self.fab_estimate += (flags >> 12) & 0xF
  
-+    def write_disable(self, value, flags=WAIT_NONE, mid_traffic=False):
++    def write_disable(self, value, flags=WAIT_NONE, mid_traffic=False, read_back=True):
 +        """Write CONTROL with fec_disable at value and the other fields kept,
-+        and read it back at once."""
++        and read it back at once unless read_back is false."""
 +        changed = (self.control >> 24) ^ value
 +        control = (self.control & CONTROL_FIELDS) | (value << 24)
 +        self.write(CONTROL, control, flags)
-+        self.read(CONTROL, control, CONTROL_ALL)
++        if read_back:
++            self.read(CONTROL, control, CONTROL_ALL)
 +
 +        # A change in mid-traffic lands on a beat that only the bench sees.
 +        if mid_traffic:
@@ -427,7 +429,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
  
      def read_counters(self):
          for t in range(8):
-@@ -412,12 +459,15 @@
+@@ -412,12 +460,15 @@
          else:
              self.fab_ops.append((OP_RESET_FAB, cycles, 1, delay, place))
          self.control = CONTROL_RESET
@@ -443,7 +445,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
          self.fab_ops.append((OP_PULSE_DSP, delay, length, place, 0))
          self.pending_pulses += 1
  
-@@ -441,6 +491,9 @@
+@@ -441,6 +492,9 @@
          if self.pending_fab_reset and not self.segment_traffic:
              self.counters = [0] * 8
          self.config = decode_control(self.control)
@@ -453,7 +455,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
          self.exact_changes = []
          self.pending_fab_reset = False
          self.pending_pulses = 0
-@@ -464,10 +517,12 @@
+@@ -464,10 +518,12 @@
          self.dsp_ops.append((OP_END, 0, 0, 0, 0))
          self.fab_ops.append((OP_END, 0, 0, 0, 0))
          data = []
@@ -466,7 +468,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
          assert len(self.dsp_ops) <= BENCH_OPS and len(self.fab_ops) <= BENCH_OPS, \
              f"{self.name}: more operations than the bench holds"
          assert len(records) <= BENCH_HALVES and len(data) <= BENCH_DATA, \
-@@ -477,10 +532,11 @@
+@@ -477,10 +533,11 @@
                     for t in range(8)), f"{self.name}: too many halves on one tributary"
          header = [self.seed_word(t) for t in range(8)]
          header += [self.figure[0], self.figure[1], self.aligned, len(records),
@@ -480,7 +482,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
              for value in header:
                  handle.write(f"{value:08x}\n")
          for name, ops in (("dsp.hex", self.dsp_ops), ("fab.hex", self.fab_ops)):
-@@ -502,6 +558,11 @@
+@@ -502,6 +559,11 @@
              handle.write("// expected fec_ beats of the halves in order\n")
              for word in data:
                  handle.write(f"{word:016x}\n")
@@ -492,7 +494,7 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
          print(f"  {folder}: {self.edge} DSP edges in programs, {len(records)} halves, "
                f"{len(self.fab_ops)} fabric operations")
  
-@@ -924,6 +985,189 @@
+@@ -924,6 +986,219 @@
      return run
  
  
@@ -676,13 +678,43 @@ against the transfer rule and the fabric reset, and +cases=FOLDER.
 +    run.sync()
 +
 +
++def eco_config_reset_sweep(run):
++    """A fec_disable write with a DSP, fabric or combined reset starting on
++    every dsp_clk cycle from 0 to 26 after it, each placed in turn. The half
++    after it runs on a tributary that the write turns off or leaves on."""
++    print(f"  {run.name}: fec_disable writes and resets in each cycle of the transfer")
++    run.control_mask = CONTROL_ALL
++    kinds = ("dsp", "fab", "both")
++    step = 0
++    for offset in range(0, 27):
++        for kind_index, kind in enumerate(kinds):
++            t = step % 8
++            value = (0xA5 | (1 << t)) if offset % 2 else (0x5A & ~(1 << t))
++            place = PLACES[(offset + kind_index + 2) % len(PLACES)]
++            step += 1
++            run.write_disable(value, read_back=False)
++            if kind in ("dsp", "both"):
++                run.dsp_pulse(offset, place=place)
++            if kind in ("fab", "both"):
++                run.fab_reset(delay=offset, place=place)
++            run.settle()
++            run.read_control()
++            run.sync()
++            run.half(mask=1 << t, amplitude=45 + 5 * (step % 12), noise_bits=5)
++            run.drain()
++            run.sync()
++            run.read_counter(t)
++    run.sync()
++
++
 +ECO_PARTS = {"config_change": eco_transfer, "dsp_reset": eco_dsp_reset,
-+             "fab_reset": eco_fab_reset, "both_resets": eco_both_resets}
++             "fab_reset": eco_fab_reset, "both_resets": eco_both_resets,
++             "config_reset_sweep": eco_config_reset_sweep}
 +
  TOP_RUNS = [run_workload, run_gaps, run_dsp_reset, run_fab_reset, run_both_resets,
              run_read_reset_sweep, run_config_reset_sweep, run_back_to_back,
              run_counter_sum, run_config_change, run_overflow, run_reset_traffic]
-@@ -935,4 +1179,6 @@
+@@ -935,4 +1210,6 @@
      print(f"top cases at {lanes} lanes")
      for builder in TOP_RUNS:
          run = builder()
