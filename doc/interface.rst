@@ -374,8 +374,10 @@ values, and you can rely on the following:
   ``STATUS[9]`` returns to 0. Beats driven before the write completed are
   counted with the old value.
 * The new ``fec_disable`` applies to every ``fec_`` beat driven after
-  ``STATUS[9]`` returns to 0. Beats driven before the write completed use the
-  old value. In the DSP domain a new bit acts on the ``fec_`` beat driven
+  ``STATUS[9]`` returns to 0 with ``STATUS[8]`` at 1. Beats driven before the
+  write completed use the old value. During a DSP reset ``STATUS[9]`` reads
+  0 although a value written then arrives only with the resend, so wait for
+  ``STATUS[8]`` too. In the DSP domain a new bit acts on the ``fec_`` beat driven
   from the third edge after its configuration register loads it.
 * A cleared overflow flag reads 0 in ``STATUS`` at most three ``fab_clk``
   cycles after ``STATUS[9]`` returns to 0, unless its partition has dropped
@@ -454,10 +456,12 @@ two-stage synchronizer in its own clock. A reset therefore acts from the
 third or fourth edge of each clock after it is asserted, and ends likewise
 after it is released. The synchronizers of both resets are present in both
 clocks. Each side of each crossing, and the low-confidence counters, are
-cleared by either reset. The one exception is ``fec_disable``: its copies on
-``dsp_clk`` (the configuration register and the copy beside each output
-station) are cleared by the fabric reset alone, through its synchronizer on
-``dsp_clk``, and keep their value through a DSP reset alone.
+cleared by either reset. The one exception is ``fec_disable``. Its
+configuration register on ``dsp_clk`` is cleared by the fabric reset alone,
+through its synchronizer on ``dsp_clk``, and keeps its value through a DSP
+reset alone. The copy beside each output station has no reset of its own
+and follows that register one edge later, so it is cleared one edge after it
+and holds through a DSP reset as well.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -580,7 +584,11 @@ Both resets together
 Together they do what each does alone. The configuration resend starts once
 both have ended. ``fec_disable`` is cleared at edge ``f + 2``, as under a
 fabric reset alone, so every tributary is on when the data path leaves the
-reset.
+reset. Note that when both resets start together in the middle of a half's
+output, a tributary that was off can drive the last beats still in its
+station, at edges ``f + 5`` and ``f + 6``, before its ``fec_valid`` falls
+with the DSP reset. Keep ``fec_`` idle, or the FEC's input for that
+tributary closed, around a fabric reset.
 
 Partition ports
 ---------------
