@@ -2,6 +2,7 @@
 
 FLAT_DIR := build/flat
 FLAT_SIGNOFF ?= build/signoff
+FLAT_TOP_RUN ?= $(FLAT_SIGNOFF)/cpr_top
 FLAT_SLOW ?= SS
 FLAT_FAST ?= FF
 FLAT_THREADS ?= 3
@@ -12,9 +13,9 @@ FLAT_THREADS ?= 3
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py \
 	  --partition-netlist $(FLAT_SIGNOFF)/cpr_tributary/layout/final.v \
-	  --top-netlist $(FLAT_SIGNOFF)/cpr_top/layout/final.v \
+	  --top-netlist $(FLAT_TOP_RUN)/layout/final.v \
 	  --partition-parasitics $(FLAT_SIGNOFF)/cpr_tributary/parasitics \
-	  --top-parasitics $(FLAT_SIGNOFF)/cpr_top/parasitics \
+	  --top-parasitics $(FLAT_TOP_RUN)/parasitics \
 	  --slow $(FLAT_SLOW) --fast $(FLAT_FAST) --platform $(PLATFORM_DIR) \
 	  --threads $(FLAT_THREADS) --out $(FLAT_DIR)
 

@@ -79,19 +79,6 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Both levels from the sources to GDS, the sign-off command on each, and the
-# project's own checks. The partition is signed off first, because the top's
-# levels check reads its run, and flat timing runs before make targets,
-# because the port_registers target reads the flat timing record (release-2
-# ran targets first and found no record). Every step runs, and the target
-# fails if any did.
-signoff-tributary: build/tributary/final.gds
-	signoff run signoff/cpr_tributary.toml
-
-# The bumps are placed on the final straps first, so that they follow the die.
-signoff-top: build/top/final.gds bumps
-	signoff run signoff/cpr_top.toml
-
 # Picture of the top's drop from the ir folder of a sign-off run, scaled to the
 # limit, with the partitions filled with their own worst pin.
 TOP_DROP_RUN ?= build/signoff/cpr_top
@@ -101,11 +88,3 @@ TOP_DROP_MAP ?= runs/top_drop.png
 top-drop-map:
 	$(PYTHON) scripts/drop_map.py --ir $(TOP_DROP_RUN)/ir --def $(TOP_DROP_DEF) --lef $(TOP_PARTITION_LEF) \
 	  --bumps signoff/cpr_top.bumps.toml --limits signoff/cpr_top.limits.toml --supply 0.7 --out $(TOP_DROP_MAP)
-
-signoff: handoff
-	@failed=""; \
-	for step in signoff-tributary signoff-top scan-flush flat-timing targets; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"

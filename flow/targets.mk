@@ -18,6 +18,9 @@ TARGETS_FLAT ?= build/flat/flat_timing.json
 # Give gate netlists here to run the latency bench on them, e.g. build/top/final.v build/tributary/final.v.
 TARGETS_LATENCY_NETLISTS ?=
 
+# Give ORIGINAL=COPY pairs here to run the latency bench with patched sources.
+TARGETS_LATENCY_SWAPS ?=
+
 # Every check runs even when one before it fails; the report then fails on any line that is not PASS.
 .PHONY: targets
 targets:
@@ -38,6 +41,6 @@ targets:
 	-$(PYTHON) scripts/check_targets.py ports --key port_registers --flat $(TARGETS_FLAT) \
 	  --max-skew 44.4 --max-spread 44.4 --record $(TARGETS_DIR)/port_registers.txt 2>&1 | tee $(TARGETS_DIR)/port_registers.log
 	-$(PYTHON) scripts/check_latency.py --key equal_latency --threads $(TARGETS_THREADS) --out $(TARGETS_DIR)/latency \
-	  $(if $(TARGETS_LATENCY_NETLISTS),--netlist $(TARGETS_LATENCY_NETLISTS)) \
+	  $(if $(TARGETS_LATENCY_NETLISTS),--netlist $(TARGETS_LATENCY_NETLISTS)) $(addprefix --swap ,$(TARGETS_LATENCY_SWAPS)) \
 	  --record $(TARGETS_DIR)/equal_latency.txt 2>&1 | tee $(TARGETS_DIR)/equal_latency.log
 	$(PYTHON) scripts/check_targets.py report --dir $(TARGETS_DIR) --output $(TARGETS_DIR)/report.txt $(TARGETS_KEYS)

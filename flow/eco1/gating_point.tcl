@@ -1,0 +1,52 @@
+# Slack at the candidate gating points of ECO 1
+source flow/common/libraries.tcl
+source flow/common/partition_views.tcl
+read_db $::env(ECO_RELEASED_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_RELEASED_SPEF)
+read_spef -corner fast $::env(ECO_RELEASED_SPEF)
+
+# Collect the D pins of one group of registers of one tributary. The
+# output station registers carry the names of the east alignment inputs that
+# they drive (station_valid, station_data), and the east alignment registers
+# those of the ports (fec_valid, fec_data).
+proc group_pins {tributary pattern} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "tributary\\\[$tributary\\\].u_east_align.$pattern" [$inst getName]]} {
+      lappend pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == D"]
+    }
+  }
+  return $pins
+}
+
+proc worst {pins property} {
+  set least ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# report the least setup slack at SS and hold slack at FF of each group
+set record [open $::env(ECO_GATING_REPORT) w]
+puts $record [format "%-10s %-22s %6s %10s %10s" tributary point pins "setup ps" "hold ps"]
+foreach tributary {0 1 2 3 4 5 6 7} {
+  foreach {point pattern} {"station D" "station_*" "east alignment D" "fec_*"} {
+    set pins [group_pins $tributary $pattern]
+    if {[llength $pins] != 65} {
+      error "gating point: [llength $pins] $point pins of tributary $tributary, not 65"
+    }
+    set line [format "%-10s %-22s %6d %10.1f %10.1f" $tributary $point [llength $pins] \
+      [expr {[worst $pins slack_max] * 1e12}] [expr {[worst $pins slack_min] * 1e12}]]
+    puts $record $line
+    puts "gating point: $line"
+  }
+}
+close $record

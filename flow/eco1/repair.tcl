@@ -1,0 +1,102 @@
+# ECO 1 repair on the extracted wires
+source flow/common/libraries.tcl
+source flow/common/partition_views.tcl
+read_db $::env(ECO_ROUTED_DB)
+set stage $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+file mkdir $reports
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# extract the routed wires and time them at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage/routed.spef
+read_spef -corner slow $stage/routed.spef
+read_spef -corner fast $stage/routed.spef
+puts "eco1 repair: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/repair_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end > $reports/repair_hold_before.txt
+
+# the ECO's own cells, from the placement stage's record
+set eco_cells {}
+set source [open $::env(ECO_PLACED_CELLS)]
+foreach line [split [string trim [read $source]] "\n"] {
+  dict set eco_cells [lindex $line 0] 1
+}
+close $source
+
+# Keep every released cell as it is, so that only the ECO's paths are
+# repaired: the released cells passed sign-off as they stand.
+set released {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]]} {
+    lappend released [sta::db_inst_to_sta $inst]
+  }
+}
+set_dont_touch $released
+puts "eco1 repair: [llength $released] released cells kept, [dict size $eco_cells] ECO cells free"
+
+# note each cell's master and place, to find what the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+
+# setup by sizing, then hold at both corners with the kit's two smaller
+# hold buffers, as in the top's own ECO stage
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -repair_tns 100
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+puts "eco1 repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
+
+# legalize the repair's cells with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set held [$inst getName] PLACED
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement -max_displacement $::env(ECO_DISPLACEMENT)
+check_placement -verbose
+dict for {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# route again the nets of every new, resized or moved cell
+set nets {}
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    lappend touched [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+set record [open $reports/repair_cells.txt w]
+foreach name $touched {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $record [format "%s %s %.3f %.3f" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $record
+puts "eco1 repair: [llength $touched] new, resized or moved cells on [dict size $nets] nets"
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+global_connect
+write_db $stage/7_2_eco_grt.odb
