@@ -758,3 +758,96 @@ top's station-to-pin wiring. The budgets are
 rebudgeted once from flat timing across both levels once both levels are
 routed. Kythnos-CPR flat timing, section Rebudget, gives the
 method and where the budgets before and after are recorded.
+
+ECO 1: FEC output disable
+-------------------------
+
+Release 1.1 lets the FEC neighbor switch an unused tributary off at the east
+boundary. ``CONTROL[31:24]`` is ``fec_disable``, reset value 0, and bit
+``t`` holds tributary ``t``'s output station at zero, so its ``fec_valid``
+stays low, its ``fec_data`` zero and its counter still. Kythnos-CPR
+interface, sections Data path, Register map, Configuration transfer and
+Resets, gives the behavior at the ports. The change is made as an ECO on the
+released top. The partition, its views, its sign-off and the constraint set
+stay as released, and ``make`` still rebuilds release 1.0 from the same RTL
+and scripts.
+
+Logic
+~~~~~
+
+The patch (``eco/eco1_rtl.patch``) touches four top-level modules.
+
+========================  ==========================================  =====
+module                    change                                      flops
+========================  ==========================================  =====
+``cpr_ahb_regs``          ``control_fec_disable_q``, written from     8
+                          ``ahb_wdata[31:24]``, read back in bits
+                          31:24 of ``CONTROL``
+``cpr_config_cdc``        transfer copy ``transfer_fec_disable_q``    16
+                          and DSP copy ``fec_disable_q``, loaded on
+                          ``capture`` and cleared only by the fabric
+                          reset's synchronizer on ``dsp_clk``
+``cpr_station_out``       ``fec_disable_q`` beside the station, and   8
+                          the valid and 64 data inputs of the
+                          station ANDed with its inverse
+``cpr_top``               connections                                 0
+========================  ==========================================  =====
+
+The patched top synthesizes to 11,878 cells against the released 11,186
+(692 more, 32 of them flip-flops). Of these, 520 are the AND terms at the
+stations' D inputs. The rest of the difference is ABC mapping unchanged
+logic differently (the counters' adders among it), which the ECO does not
+copy, because the cone comparison finds those cones equal in function.
+
+Gating point
+~~~~~~~~~~~~
+
+The gate can stand at the output station's D inputs or at the east
+alignment register's. The station inputs sit on the short path from the
+partition's port registers. The alignment registers end the spine paths of
+up to 715 um, which had the top's worst setup before its ECO stage, and an
+AND2 costs 37 to 50 ps there at SS with the derate. The gate is therefore
+placed at the station's D inputs, ahead of any repeater on the spine, and
+every existing repeater keeps its load.
+
+Method
+~~~~~~
+
+The ECO is made on ``build/top/final.odb`` by the stages of
+``flow/top_eco1.mk``, one script each, every stage redone only when its
+inputs' content changes:
+
+#. ``eco1-source``: a copy of the sources with the patches of ``eco/``
+   applied and the bench's cases generated in it.
+#. ``eco1-synth``: the patched top through the top's own synthesis script
+   and settings.
+#. ``eco1-cones``: the fan-in cone of every endpoint (flip-flop inputs,
+   clock-gate enables, output ports, partition and SRAM inputs) compared by
+   name with the released synthesis (``scripts/eco_cones.py``). Cones that
+   differ only in ABC's structure are proved equal and left alone.
+#. ``eco1-netlist``: each changed cone copied into the released database
+   (``flow/eco1/netlist.tcl``). A gate in front of a register or a
+   partition pin goes right at the endpoint and takes the net there, so the
+   repeaters ahead of it keep their loads. Cells left without loads are
+   removed. New flip-flops keep their register names, become scan
+   flip-flops and join the clock leaf of a register that they feed or are
+   fed by.
+#. ``eco1-place``: fill removed, every released cell locked, each new
+   flip-flop beside the registers of its clock leaf, each new gate between
+   the pins it connects, repeaters every 100 um on new nets longer than
+   that, each new flip-flop stitched into the chain of its clock leaf right
+   behind its nearest register (chain 8 for ``fab_clk``), the new cells
+   legalized, and the touched nets routed globally
+   (``flow/eco1/place.tcl``).
+#. ``eco1-route``: detailed route of the touched nets, with the released
+   restart after a DRT-1231 stop (``flow/top/eco_route.tcl``).
+#. ``eco1-repair``: extraction, and setup and hold repair of the ECO's
+   cells on the extracted wires with every released cell kept as it is
+   (``flow/eco1/repair.tcl``), then a second detailed route if the repair
+   touched any cell.
+#. ``eco1-final`` and ``eco1-gds``: fill, the final database, netlist,
+   parasitics and GDS, with the partition's layout merged in.
+
+``signoff/cpr_top_eco1.toml`` signs the ECO top off with the same locked
+limits and bump sources as the released top, and a ``[frozen]`` table
+against the released final database.

@@ -36,6 +36,9 @@ check model python3 -m model.selftest
 check tributary_function signoff run signoff/cpr_tributary.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_tributary_function
 check top_function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_top_function
 
+# ECO 1: the patches on a copy, and function and coverage of the patched top
+check eco1_function bash -c 'make eco1-source && signoff run signoff/cpr_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/sig_eco1_function'
+
 # lane counts six and seven, the four-state run and the counter at all ones
 check lanes python3 scripts/bench_lanes.py
 check four_state python3 scripts/four_state.py
