@@ -461,7 +461,7 @@ class Design:
             return ("const", function)
         inputs = [(input_pin, self.pins[name].get(input_pin)) for input_pin in sorted(cell.inputs())]
         for input_pin, input_net in inputs:
-            if input_net is None and input_pin in function:
+            if input_net is None and re.search(rf"\b{input_pin}\b", function):
                 raise NetlistError(f"{self.netlist.path}: {name}/{input_pin} is not connected")
         return ("gate", name, pin, function, inputs)
 
@@ -770,6 +770,7 @@ def compare(arguments):
     # decide the structural differences by function
     changed, restructured, undecided = [], [], []
     sat_jobs = []
+    simulated = 0
     for key in differ:
         net_a = released_endpoints[key]
         net_b = patched_endpoints[key]
@@ -779,6 +780,7 @@ def compare(arguments):
             pass
         if len(support) <= EXHAUSTIVE_SUPPORT:
             (restructured if simulate(released, net_a, patched, net_b, support) else changed).append(key)
+            simulated += 1
         else:
             sat_jobs.append((key, support))
     if sat_jobs:
@@ -795,7 +797,8 @@ def compare(arguments):
                 undecided.append(key)
     changed.sort()
     restructured.sort()
-    log(f"{len(changed)} changed, {len(restructured)} restructured with the same function, {len(undecided)} undecided")
+    log(f"{len(changed)} changed, {len(restructured)} restructured with the same function, {len(undecided)} undecided "
+        f"({simulated} decided by exhaustive simulation, {len(sat_jobs)} by SAT)")
 
     # released nets by signature, startpoints and gate outputs ahead of buffered copies
     by_signature = {}
@@ -875,7 +878,9 @@ def compare(arguments):
         record["key"] = key
         record["status"] = "changed" if key in changed else "new"
         record["net"] = net
-        record["gates"] = sorted(set(cone))
+        record["gates"] = [gates[name] for name in sorted(set(cone))]
+        reached = {net} | {input_net for gate in record["gates"] for input_net in gate["connections"].values()}
+        record["frontier"] = {name: frontier[name] for name in sorted(reached) if name in frontier}
         if key in released_endpoints:
             record["released"] = released_reference(released, released.root(released_endpoints[key]))
         endpoint_records.append(record)

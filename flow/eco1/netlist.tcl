@@ -210,13 +210,9 @@ foreach flop [dict get $changes flops] {
 # count the endpoints that read each copied gate
 set gate_readers {}
 foreach endpoint [dict get $changes endpoints] {
-  foreach name [dict get $endpoint gates] {
-    dict incr gate_readers $name
+  foreach gate [dict get $endpoint gates] {
+    dict incr gate_readers [dict get $gate instance]
   }
-}
-set gate_pins {}
-foreach gate [dict get $changes gates] {
-  dict set gate_pins [dict get $gate instance] [dict get $gate connections]
 }
 
 set candidates {}
@@ -269,12 +265,13 @@ foreach endpoint [dict get $changes endpoints] {
   # carries: its own gates then take the net at the endpoint pin, so the
   # repeaters and hold buffers keep their loads and their delay.
   set reads_chain 0
-  foreach name [dict get $endpoint gates] {
+  foreach gate [dict get $endpoint gates] {
+    set name [dict get $gate instance]
     if {[dict get $gate_readers $name] != 1} {
       continue
     }
     set inst [find_inst eco1_$name]
-    dict for {pin net_name} [dict get $gate_pins $name] {
+    dict for {pin net_name} [dict get $gate connections] {
       set iterm [$inst findITerm $pin]
       if {[$iterm isInputSignal] && [dict exists $frontier $net_name] && [lsearch -exact $chain [dict get $net_of $net_name]] >= 0} {
         $iterm disconnect
