@@ -7,7 +7,6 @@ import gzip
 import hashlib
 import json
 import os
-import random
 import re
 import subprocess
 import sys
@@ -108,40 +107,78 @@ def read_module_ports(path):
 
 # Liberty function strings
 
-FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_]\w*)|([01])|([!()*+^&|]))")
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_]\w*)|([01])|([!'()*+^&|]))")
 
 
 def function_to_expression(text, cell_name):
-    """Return the function in ~ & | ^ notation, which Python and Verilog share."""
-    out = []
+    """Return the function fully parenthesized in ~ & | ^, which Python and Verilog share.
+
+    Liberty binds ^ tighter than AND, unlike both of them.
+    """
+    tokens = []
     position = 0
-    previous = None
-    while position < len(text):
+    while text[position:].strip():
         token = FUNCTION_TOKEN.match(text, position)
-        if not token or token.end() == position:
-            if text[position:].strip() == "":
-                break
+        if not token:
             raise NetlistError(f"{cell_name}: cannot read function '{text}'")
+        tokens.append(token.group(token.lastindex))
         position = token.end()
-        name, constant, operator = token.groups()
-        if name or constant:
-            # juxtaposition means AND in Liberty
-            if previous in ("operand", ")"):
-                out.append("&")
-            out.append(name if name else ("(-1)" if constant == "1" else "0"))
-            previous = "operand"
-        elif operator == "(":
-            if previous in ("operand", ")"):
-                out.append("&")
-            out.append("(")
-            previous = "("
-        elif operator == ")":
-            out.append(")")
-            previous = ")"
+    index = 0
+
+    def peek():
+        return tokens[index] if index < len(tokens) else None
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                raise NetlistError(f"{cell_name}: unbalanced function '{text}'")
+            result = inner
+        elif token == "!":
+            result = f"(~{primary()})"
+        elif token in ("0", "1"):
+            result = "(-1)" if token == "1" else "0"
+        elif token is not None and re.match(r"[A-Za-z_]", token):
+            result = token
         else:
-            out.append({"!": "~", "*": "&", "&": "&", "+": "|", "|": "|", "^": "^"}[operator])
-            previous = "operator"
-    return " ".join(out)
+            raise NetlistError(f"{cell_name}: cannot read function '{text}'")
+        while peek() == "'":
+            take()
+            result = f"(~{result})"
+        return result
+
+    def exclusive():
+        result = primary()
+        while peek() == "^":
+            take()
+            result = f"({result} ^ {primary()})"
+        return result
+
+    def both():
+        result = exclusive()
+        while peek() is not None and (peek() in ("*", "&", "(", "!", "0", "1") or re.match(r"[A-Za-z_]", peek())):
+            if peek() in ("*", "&"):
+                take()
+            result = f"({result} & {exclusive()})"
+        return result
+
+    def either():
+        result = both()
+        while peek() in ("+", "|"):
+            take()
+            result = f"({result} | {both()})"
+        return result
+
+    expression = either()
+    if index != len(tokens):
+        raise NetlistError(f"{cell_name}: cannot read function '{text}'")
+    return expression
 
 
 # Verilog netlist
@@ -775,9 +812,6 @@ def compare(arguments):
         net_a = released_endpoints[key]
         net_b = patched_endpoints[key]
         support = released.support[net_a] | patched.support[net_b]
-        if not support <= released.support[net_a] or not support <= patched.support[net_b]:
-            # a startpoint that only one side reads can still be redundant, so prove it
-            pass
         if len(support) <= EXHAUSTIVE_SUPPORT:
             (restructured if simulate(released, net_a, patched, net_b, support) else changed).append(key)
             simulated += 1
