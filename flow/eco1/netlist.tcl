@@ -16,6 +16,10 @@ foreach status {undecided} {
 }
 puts "eco1 netlist: [llength [dict get $changes endpoints]] endpoints, [llength [dict get $changes gates]] gates,\
   [llength [dict get $changes flops]] flip-flops from $::env(ECO_CHANGES)"
+# Endpoints that the patched netlist lacks keep their cells: flip-flops are never removed here.
+foreach endpoint [dict get $changes removed] {
+  puts "eco1 netlist: [dict get $endpoint key] is gone from the patched netlist and stays as it is"
+}
 
 # OpenDB keeps the brackets of escaped Verilog names behind a backslash.
 proc db_name {name} {
@@ -220,8 +224,12 @@ set candidates {}
 # rewire every changed endpoint of a released cell or port
 set inserted 0
 set redriven 0
+set new_flops {}
+foreach flop [dict get $changes flops] {
+  dict set new_flops [dict get $flop instance] 1
+}
 foreach endpoint [dict get $changes endpoints] {
-  if {[dict get $endpoint status] eq "new"} {
+  if {[dict get $endpoint kind] eq "pin" && [dict exists $new_flops [dict get $endpoint instance]]} {
     continue
   }
   set source_name [dict get $endpoint net]
@@ -239,7 +247,13 @@ foreach endpoint [dict get $changes endpoints] {
   }
   set end_net [$term getNet]
   if {$end_net eq "NULL"} {
-    error "eco1 netlist: [dict get $endpoint key] has no net"
+    $term connect $source_net
+    touch_net $source_net
+    if {[dict get $endpoint kind] eq "pin"} {
+      touch_inst [$term getInst]
+    }
+    incr inserted
+    continue
   }
 
   # walk back through the repeaters to the root of the buffer chain
@@ -595,6 +609,11 @@ puts $record "cells removed ([llength $removed])"
 foreach item $removed {
   lassign $item name master reason
   puts $record "  $name $master: $reason"
+}
+puts $record ""
+puts $record "released endpoints that the patched netlist lacks, left in place ([llength [dict get $changes removed]])"
+foreach endpoint [dict get $changes removed] {
+  puts $record "  [dict get $endpoint key]"
 }
 puts $record ""
 puts $record "nets created ([dict size $nets_created])"
