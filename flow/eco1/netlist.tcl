@@ -9,13 +9,12 @@ set db [ord::get_db]
 set source [open $::env(ECO_CHANGES)]
 set changes [json::json2dict [read $source]]
 close $source
-foreach status {undecided} {
-  if {[llength [dict get $changes $status]] > 0} {
-    error "eco1 netlist: the change list has [llength [dict get $changes $status]] $status endpoints"
-  }
+if {[llength [dict get $changes undecided]] > 0} {
+  error "eco1 netlist: the change list has [llength [dict get $changes undecided]] undecided endpoints"
 }
 puts "eco1 netlist: [llength [dict get $changes endpoints]] endpoints, [llength [dict get $changes gates]] gates,\
   [llength [dict get $changes flops]] flip-flops from $::env(ECO_CHANGES)"
+
 # Endpoints that the patched netlist lacks keep their cells: flip-flops are never removed here.
 foreach endpoint [dict get $changes removed] {
   puts "eco1 netlist: [dict get $endpoint key] is gone from the patched netlist and stays as it is"
