@@ -274,6 +274,14 @@ foreach endpoint [dict get $changes endpoints] {
     }
   }
 
+  if {[lsearch -exact $chain $source_net] >= 0} {
+    puts "eco1 netlist: [dict get $endpoint key] already reads its new function"
+    continue
+  }
+  set root_driver [driver_of [lindex $chain end]]
+  set root_is_gate [expr {$root_driver ne "NULL" && ![[[$root_driver getInst] getMaster] isBlock]
+    && ![regexp {^(SDF|DFF|ICG|TIE)} [[[$root_driver getInst] getMaster] getName]]}]
+
   # Insert at the endpoint when the new cone reads the signal that the chain
   # carries: its own gates then take the net at the endpoint pin, so the
   # repeaters and hold buffers keep their loads and their delay.
@@ -293,17 +301,16 @@ foreach endpoint [dict get $changes endpoints] {
       }
     }
   }
-  if {[lsearch -exact $chain $source_net] >= 0} {
-    puts "eco1 netlist: [dict get $endpoint key] already reads its new function"
-    continue
-  }
-  if {$reads_chain || $top < 0} {
+  if {$reads_chain || $top < 0 || !$root_is_gate} {
     $term disconnect
     $term connect $source_net
     touch_net $end_net
     touch_net $source_net
     if {[dict get $endpoint kind] eq "pin"} {
       touch_inst [$term getInst]
+    }
+    if {[llength [loads_of $end_net]] == 0 && [driver_of $end_net] ne "NULL"} {
+      lappend candidates [list [[driver_of $end_net] getInst] "left without loads when [dict get $endpoint key] took its new cone"]
     }
     incr inserted
     continue
