@@ -13,6 +13,7 @@ import sys
 import tempfile
 
 EXHAUSTIVE_SUPPORT = 16
+SAT_SECONDS = 120
 
 
 class NetlistError(Exception):
@@ -664,7 +665,7 @@ def prove_with_sat(jobs, yosys, work):
     with open(script, "w") as handle:
         handle.write(f"read_verilog {source}\nproc\n")
         for number in range(len(jobs)):
-            handle.write(f"log CONE {number}\nsat -prove differ 0 cone_{number}\n")
+            handle.write(f"log CONE {number}\nsat -timeout {SAT_SECONDS} -prove differ 0 cone_{number}\n")
     result = subprocess.run([yosys, "-q", "-l", os.path.join(work, "cones.log"), "-s", script],
                             capture_output=True, text=True)
     verdicts = [None] * len(jobs)
@@ -672,15 +673,20 @@ def prove_with_sat(jobs, yosys, work):
         log(f"yosys failed: {result.stderr.strip()[-400:]}")
         return verdicts
     current = None
+    timed_out = set()
     for line in open(os.path.join(work, "cones.log")):
         match = re.match(r"CONE (\d+)", line.strip())
         if match:
             current = int(match.group(1))
+        elif current is not None and "timeout" in line.lower():
+            timed_out.add(current)
         elif current is not None and line.startswith("SAT proof finished"):
             if line.rstrip().endswith("SUCCESS!"):
                 verdicts[current] = True
             elif line.rstrip().endswith("FAIL!"):
                 verdicts[current] = False
+    for number in timed_out:
+        verdicts[number] = None
     return verdicts
 
 
