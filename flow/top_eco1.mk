@@ -18,7 +18,7 @@ ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
 eco1: eco1-gds runs/eco1_top.png
 eco1-source: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1)/synth/1_synth.v
-eco1-cones: $(ECO1)/cones.json
+eco1-cones: $(ECO1)/changes.json
 eco1-netlist: $(ECO1)/1_netlist.odb
 eco1-place: $(ECO1)/route/7_2_eco_grt.odb
 eco1-route: $(ECO1)/route/7_2_eco.odb
@@ -43,23 +43,29 @@ $(ECO1)/synth/1_synth.hash: $(ECO1_SRC)/patched FORCE
 	$(call content_stamp,flow/top/synth.tcl $(ECO1_RTL),$(TOP_COMMON) $(TOP_SYNTH))
 
 $(ECO1)/synth/1_synth.v: $(ECO1)/synth/1_synth.hash
-	@mkdir -p $(ECO1)/synth/logs $(ECO1)/synth/reports
+	@mkdir -p $(ECO1)/synth/logs $(ECO1)/synth/reports $(ECO1_LOGS)
 	env $(TOP_COMMON) $(TOP_SYNTH) RTL_FILES='$(ECO1_RTL)' STAGE_DIR=$(ECO1)/synth REPORT_DIR=$(ECO1)/synth/reports \
 	  $(YOSYS) -q -l $(ECO1)/synth/logs/1_synth.log -c flow/top/synth.tcl
 
 # endpoint cones of the patched synthesis against the released one
-$(ECO1)/cones.json: build/top/1_synth.v $(ECO1)/synth/1_synth.v scripts/eco_cones.py
+ECO1_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
+
+$(ECO1)/changes.json: build/top/1_synth.v $(ECO1)/synth/1_synth.v scripts/eco_cones.py
+	@mkdir -p $(ECO1_REPORTS) $(ECO1_LOGS)
 	$(PYTHON) scripts/eco_cones.py --released build/top/1_synth.v --patched $(ECO1)/synth/1_synth.v \
-	  --json $@ --report $(ECO1_REPORTS)/cones.txt
+	  --liberty '$(ECO1_LIBERTY)' --black-box rtl/cpr_tributary.sv --yosys $(YOSYS) \
+	  --changes $@ --table $(ECO1_REPORTS)/changes.txt 2>&1 | tee $(ECO1_LOGS)/changes.log
 
 # the change made on the released top's final database, new cells unplaced
-$(ECO1)/1_netlist.hash: build/top/final.odb $(ECO1)/cones.json FORCE
-	$(call content_stamp,build/top/final.odb $(ECO1)/cones.json flow/eco1/netlist.tcl flow/common/scan.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON))
+$(ECO1)/1_netlist.hash: build/top/final.odb $(ECO1)/changes.json FORCE
+	$(call content_stamp,build/top/final.odb $(ECO1)/changes.json flow/eco1/netlist.tcl flow/common/scan.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON))
 
 $(ECO1)/1_netlist.odb: $(ECO1)/1_netlist.hash
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
-	$(call TOP_OPENROAD,$(ECO1_COMMON) ECO_RELEASED_DB=build/top/final.odb ECO_CHANGES=$(ECO1)/cones.json \
-	  ECO_NETLIST_DB=$@ ECO_TOUCHED_NETS=$(ECO1)/1_netlist_nets.txt) flow/eco1/netlist.tcl 2>&1 | tee $(ECO1_LOGS)/1_netlist.log
+	$(call TOP_OPENROAD,$(ECO1_COMMON) ECO_START_DB=build/top/final.odb ECO_CHANGES=$(ECO1)/changes.json \
+	  ECO_DB=$@ ECO_RECORD=$(ECO1_REPORTS)/1_netlist.txt ECO_NEW_CELLS=$(ECO1)/1_netlist_new.txt \
+	  ECO_TOUCHED_CELLS=$(ECO1)/1_netlist_touched.txt ECO_TOUCHED_NETS=$(ECO1)/1_netlist_nets.txt ECO_TIMED=1) \
+	  flow/eco1/netlist.tcl 2>&1 | tee $(ECO1_LOGS)/1_netlist.log
 
 # Placement, scan and routing of the touched nets. Every released cell stays
 # where it is; the new flip-flops sit among their clock leaf's registers, the

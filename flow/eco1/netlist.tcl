@@ -642,6 +642,11 @@ foreach name [lsort [dict keys $cells_touched]] {
   puts $list $name
 }
 close $list
+set list [open $::env(ECO_TOUCHED_NETS) w]
+foreach name [lsort [concat [dict keys $nets_created] [dict keys $nets_touched]]] {
+  puts $list $name
+}
+close $list
 puts "eco1 netlist: [dict size $cells_new] cells added, [llength $removed] removed, [dict size $cells_touched] touched,\
   [dict size $nets_created] nets created, [dict size $nets_touched] touched"
 
