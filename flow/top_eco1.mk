@@ -13,9 +13,9 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_SOURCES = $(shell git ls-files rtl tb tests model design.json)
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
 
-.PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-netlist eco1-place eco1-route eco1-repair eco1-final eco1-gds
+.PHONY: eco1 eco1-gating-point eco1-source eco1-synth eco1-cones eco1-netlist eco1-place eco1-route eco1-repair eco1-final eco1-gds
 
-eco1: eco1-gds runs/eco1_top.png
+eco1: eco1-gds eco1-gating-point
 eco1-source: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1)/synth/1_synth.v
 eco1-cones: $(ECO1)/changes.json
@@ -47,6 +47,15 @@ $(ECO1)/synth/1_synth.v: $(ECO1)/synth/1_synth.hash
 	env $(TOP_COMMON) $(TOP_SYNTH) RTL_FILES='$(ECO1_RTL)' STAGE_DIR=$(ECO1)/synth REPORT_DIR=$(ECO1)/synth/reports \
 	  $(YOSYS) -q -l $(ECO1)/synth/logs/1_synth.log -c flow/top/synth.tcl
 
+# released slack at the two candidate gating points
+build/top/final.spef: build/top/final.odb ;
+
+eco1-gating-point: $(ECO1_REPORTS)/gating_point.txt
+$(ECO1_REPORTS)/gating_point.txt: build/top/final.odb build/top/final.spef flow/eco1/gating_point.tcl
+	@mkdir -p $(ECO1_REPORTS) $(ECO1_LOGS)
+	$(call TOP_OPENROAD,$(ECO1_COMMON) ECO_RELEASED_DB=build/top/final.odb ECO_RELEASED_SPEF=build/top/final.spef \
+	  ECO_GATING_REPORT=$@) flow/eco1/gating_point.tcl 2>&1 | tee $(ECO1_LOGS)/gating_point.log
+
 # endpoint cones of the patched synthesis against the released one
 ECO1_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
 
@@ -67,18 +76,22 @@ $(ECO1)/1_netlist.odb: $(ECO1)/1_netlist.hash
 	  ECO_TOUCHED_CELLS=$(ECO1)/1_netlist_touched.txt ECO_TOUCHED_NETS=$(ECO1)/1_netlist_nets.txt ECO_TIMED=1) \
 	  flow/eco1/netlist.tcl 2>&1 | tee $(ECO1_LOGS)/1_netlist.log
 
-# Placement, scan and routing of the touched nets. Every released cell stays
-# where it is; the new flip-flops sit among their clock leaf's registers, the
-# new gates between the pins they connect, and new nets longer than the hop
-# pitch get repeaters as the spine's hops do.
+# Placement, scan, repair on placement estimates and routing of the touched
+# nets. Every released cell and net stays as it is; the new flip-flops sit
+# among their clock leaf's registers and the new gates between the pins they
+# connect.
 ECO1_COMMON := \
   STAGE_DIR=$(ECO1) \
   REPORT_DIR=$(ECO1_REPORTS) \
   PARTITION_LIBS='$(TOP_PARTITION_LIBS)'
 
 ECO1_PLACE := \
-  ECO_HOP_BUFFER=BUFx8_ASAP7_75t_SL \
-  ECO_HOP_PITCH=100 \
+  ECO_MAX_WIRE=150 \
+  ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
+  ECO_HOLD_BARRED='HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*' \
+  ECO_HOLD_MARGIN=5 \
+  ECO_HOLD_SETUP_MARGIN=30 \
   ECO_DISPLACEMENT='40 20'
 
 ECO1_REPAIR := \
@@ -96,7 +109,7 @@ ECO1_ROUTE := \
   ROUTE_END_ITERATION=64
 
 $(ECO1)/route/7_2_eco_grt.hash: $(ECO1)/1_netlist.odb FORCE
-	$(call content_stamp,$< $(ECO1)/1_netlist_nets.txt flow/eco1/place.tcl $(TOP_OPENROAD_INPUTS),$(TOP_COMMON) $(ECO1_PLACE))
+	$(call content_stamp,$< $(ECO1)/1_netlist_nets.txt flow/eco1/place.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(ECO1_PLACE))
 
 $(ECO1)/route/7_2_eco_grt.odb: $(ECO1)/route/7_2_eco_grt.hash
 	@mkdir -p $(ECO1_LOGS) $(ECO1)/route/reports

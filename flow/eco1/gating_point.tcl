@@ -10,15 +10,26 @@ read_spef -corner slow $::env(ECO_RELEASED_SPEF)
 read_spef -corner fast $::env(ECO_RELEASED_SPEF)
 
 # Collect the D pins of one group of registers of one tributary. The
-# output station registers carry the names of the east alignment inputs that
-# they drive (station_valid, station_data), and the east alignment registers
-# those of the ports (fec_valid, fec_data).
-proc group_pins {tributary pattern} {
+# output station registers carry the names of the nets that they drive
+# (station_valid, station_data), and the east alignment registers those of
+# the ports (fec_valid, fec_data).
+set registers {}
+foreach inst [$block getInsts] {
+  dict set registers [string map {\\[ [ \\] ]} [$inst getName]] [$inst getName]
+}
+
+proc group_pins {tributary kind} {
+  global registers
+  set names [list "tributary\[$tributary\].u_east_align.${kind}_valid\$_DFF_P_"]
+  for {set bit [expr {64 * $tributary}]} {$bit < 64 * ($tributary + 1)} {incr bit} {
+    lappend names "${kind}_data\[$bit\]\$_DFF_P_"
+  }
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "tributary\\\[$tributary\\\].u_east_align.$pattern" [$inst getName]]} {
-      lappend pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == D"]
+  foreach name $names {
+    if {![dict exists $registers $name]} {
+      error "gating point: no register $name"
     }
+    lappend pins [get_pins "[dict get $registers $name]/D"]
   }
   return $pins
 }
@@ -38,8 +49,8 @@ proc worst {pins property} {
 set record [open $::env(ECO_GATING_REPORT) w]
 puts $record [format "%-10s %-22s %6s %10s %10s" tributary point pins "setup ps" "hold ps"]
 foreach tributary {0 1 2 3 4 5 6 7} {
-  foreach {point pattern} {"station D" "station_*" "east alignment D" "fec_*"} {
-    set pins [group_pins $tributary $pattern]
+  foreach {point kind} {"station D" station "east alignment D" fec} {
+    set pins [group_pins $tributary $kind]
     if {[llength $pins] != 65} {
       error "gating point: [llength $pins] $point pins of tributary $tributary, not 65"
     }

@@ -167,69 +167,10 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Repeat every new two-pin net that runs further than the hop pitch, along
-# its driver's row and then up or down to its load, as the top's spine hops
-# are repeated.
-set master [$db findMaster $::env(ECO_HOP_BUFFER)]
-set pitch $::env(ECO_HOP_PITCH)
-set repeaters 0
 set new_names {}
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-      continue
-    }
-    set load ""
-    foreach other [$net getITerms] {
-      if {$other ne $iterm} {
-        set load $other
-      }
-    }
-    lassign [$iterm getAvgXY] found x0 y0
-    lassign [$load getAvgXY] found x1 y1
-    set x0 [um $x0]
-    set y0 [um $y0]
-    set x1 [um $x1]
-    set y1 [um $y1]
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= $pitch} {
-      continue
-    }
-    set points {}
-    for {set along $pitch} {$along < $length - $pitch / 4.0} {set along [expr {$along + $pitch}]} {
-      set leg [expr {abs($x1 - $x0)}]
-      if {$along <= $leg} {
-        lappend points [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
-      } else {
-        set rest [expr {$along - $leg}]
-        lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
-      }
-    }
-    $load disconnect
-    set feed $net
-    foreach point $points {
-      set name eco1_hop_buffer_$repeaters
-      set repeater [odb::dbInst_create $block $master $name]
-      $repeater setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
-      $repeater setPlacementStatus PLACED
-      [$repeater findITerm A] connect $feed
-      set feed [odb::dbNet_create $block eco1_hop_net_$repeaters]
-      [$repeater findITerm Y] connect $feed
-      lappend new_cells $repeater
-      incr repeaters
-    }
-    $load connect $feed
-    puts [format "eco1 place: %s runs %.0f um, %d repeaters" [$net getName] $length [llength $points]]
-  }
-}
-puts "eco1 place: $repeaters repeaters on the new long nets"
 
 # Stitch each new scan flip-flop into the chain of a register on its own
 # clock net, right behind that register: the register's scan successors move
@@ -290,6 +231,60 @@ foreach inst $new_cells {
   incr stitched
 }
 puts "eco1 place: $stitched new scan flip-flops stitched"
+
+# Repair the new nets' slew, capacitance and length, and the new paths'
+# setup and hold, on placement estimates. Every released cell and net is
+# kept as it is, so only the ECO's own logic changes; the routed repair
+# stage then finds little or nothing left.
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set fresh 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set fresh 1
+      break
+    }
+  }
+  if {!$fresh} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "eco1 place: [llength $kept_cells] released cells and [llength $kept_nets] released nets kept"
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -repair_tns 100
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+puts "eco1 place: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on placement estimates"
+foreach inst [$block getInsts] {
+  if {![dict exists $released_status [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+    lappend new_cells $inst
+    dict set new_names [$inst getName] 1
+  }
+}
+
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # legalize the new cells only
 detailed_placement -max_displacement $::env(ECO_DISPLACEMENT)

@@ -30,14 +30,14 @@ close $source
 
 # Keep every released cell as it is, so that only the ECO's paths are
 # repaired: the released cells passed sign-off as they stand.
-set released {}
+set kept_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $eco_cells [$inst getName]]} {
-    lappend released [sta::db_inst_to_sta $inst]
+  if {![dict exists $eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
   }
 }
-set_dont_touch $released
-puts "eco1 repair: [llength $released] released cells kept, [dict size $eco_cells] ECO cells free"
+puts "eco1 repair: [llength $kept_cells] released cells kept, [dict size $eco_cells] ECO cells free"
 
 # note each cell's master and place, to find what the repair touches
 set before {}
@@ -54,6 +54,10 @@ unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 puts "eco1 repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
+
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 
 # legalize the repair's cells with every other cell held
 set held {}
