@@ -642,9 +642,12 @@ foreach name [lsort [dict keys $cells_touched]] {
   puts $list $name
 }
 close $list
+# nets to route again, leaving out those that a later step merged away
 set list [open $::env(ECO_TOUCHED_NETS) w]
-foreach name [lsort [concat [dict keys $nets_created] [dict keys $nets_touched]]] {
-  puts $list $name
+foreach name [lsort -unique [concat [dict keys $nets_created] [dict keys $nets_touched]]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $list $name
+  }
 }
 close $list
 puts "eco1 netlist: [dict size $cells_new] cells added, [llength $removed] removed, [dict size $cells_touched] touched,\

@@ -20,10 +20,7 @@ proc is_placed {inst} {
   return [expr {[lsearch -exact {NONE UNPLACED} [$inst getPlacementStatus]] < 0}]
 }
 
-# Track the routing of every net that this stage changes. The netlist stage
-# ran in a session of its own, so the nets it rewired are named in its record
-# and touched here again.
-global_route -start_incremental
+# nets that the netlist stage created or rewired
 set touched_nets {}
 set source [open $::env(ECO_TOUCHED_NETS)]
 foreach name [split [string trim [read $source]] "\n"] {
@@ -172,10 +169,68 @@ foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
 
+# Track the routing of every net that changes from here on. The incremental
+# router takes only a placed design, and the netlist stage ran in a session
+# of its own, so each of its nets is reconnected once here to be marked.
+global_route -start_incremental
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched_nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The pins and ports on a net that carry a scan chain on: scan inputs of
+# flip-flops and partitions, scan outputs, and buffers whose loads carry
+# only the chain (hold buffers on scan hops).
+proc scan_successors {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || [[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend terms $iterm
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set output [$other getNet]
+        }
+      }
+      if {$output ne "" && $output ne "NULL"} {
+        set onward [scan_successors $output]
+        set loads [expr {[llength [$output getITerms]] - 1 + [llength [$output getBTerms]]}]
+        if {[llength $onward] > 0 && [llength $onward] == $loads} {
+          lappend terms $iterm
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend terms $bterm
+    }
+  }
+  return $terms
+}
+
 # Stitch each new scan flip-flop into the chain of a register on its own
-# clock net, right behind that register: the register's scan successors move
-# behind the new flip-flop. The nearest such register is taken, so each new
-# flip-flop joins the chain that already runs through its clock leaf.
+# clock net, right behind that register: the register's scan successor
+# moves behind the new flip-flop. The nearest register with one successor
+# is taken, so each new flip-flop joins the chain that already runs through
+# its clock leaf (chain 8 for fab_clk).
 set stitched 0
 foreach inst $new_cells {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -183,48 +238,37 @@ foreach inst $new_cells {
   }
   lassign [$inst getLocation] x y
   set clock [[$inst findITerm CLK] getNet]
-  set best ""
+  set candidates {}
   foreach iterm [$clock getITerms] {
     set other [$iterm getInst]
     if {$other eq $inst || [dict exists $new_names [$other getName]] || ![string match SDFH* [[$other getMaster] getName]]} {
       continue
     }
     lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list $other [expr {abs($ox - $x) + abs($oy - $y)}]]
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set other [lindex $candidate 0]
+    set successors [scan_successors [[$other findITerm QN] getNet]]
+    if {[llength $successors] == 1} {
       set best $other
-      set best_distance $distance
+      break
     }
   }
   if {$best eq ""} {
-    error "eco1 place: no scan register on the clock net of [$inst getName]"
+    error "eco1 place: no scan register with one successor on the clock net of [$inst getName]"
   }
   set previous [[$best findITerm QN] getNet]
-  set successors {}
-  foreach iterm [$previous getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin]} {
-      lappend successors $iterm
-    }
-  }
-  set outputs [$previous getBTerms]
-  if {[llength $successors] + [llength $outputs] != 1} {
-    error "eco1 place: [$best getName] feeds [llength $successors] scan inputs and [llength $outputs] ports"
-  }
   set own [[$inst findITerm QN] getNet]
-  foreach iterm $successors {
-    $iterm disconnect
-    $iterm connect $own
-    dict set touched_nets [$own getName] $own
-  }
-  foreach bterm $outputs {
-    $bterm disconnect
-    $bterm connect $own
-  }
+  set successor [lindex $successors 0]
+  $successor disconnect
+  $successor connect $own
   [$inst findITerm SI] connect $previous
   set enable [[$best findITerm SE] getNet]
   [$inst findITerm SE] disconnect
   [$inst findITerm SE] connect $enable
+  dict set touched_nets [$own getName] $own
   dict set touched_nets [$previous getName] $previous
   dict set touched_nets [$enable getName] $enable
   puts "eco1 place: [$inst getName] stitched behind [$best getName]"
@@ -239,13 +283,6 @@ puts "eco1 place: $stitched new scan flip-flops stitched"
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
-set kept_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept_cells $inst
-  }
-}
 set kept_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched_nets [$net getName]]} {
@@ -263,27 +300,35 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
-puts "eco1 place: [llength $kept_cells] released cells and [llength $kept_nets] released nets kept"
+puts "eco1 place: [llength $kept_nets] released nets kept"
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+
+# Size only the new cells for setup: the released ones are held while it runs.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released_status [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -repair_tns 100
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 puts "eco1 place: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on placement estimates"
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![dict exists $released_status [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
     lappend new_cells $inst
     dict set new_names [$inst getName] 1
   }
-}
-
-foreach inst $kept_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-  $net setDoNotTouch 0
 }
 
 # legalize the new cells only

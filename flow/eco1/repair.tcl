@@ -28,8 +28,26 @@ foreach line [split [string trim [read $source]] "\n"] {
 }
 close $source
 
-# Keep every released cell as it is, so that only the ECO's paths are
-# repaired: the released cells passed sign-off as they stand.
+# Keep every released net as it is, and every released cell while setup is
+# sized, so that only the ECO's paths are repaired: the released logic
+# passed sign-off as it stands.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set eco 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $eco_cells [[$iterm getInst] getName]]} {
+      set eco 1
+      break
+    }
+  }
+  if {!$eco} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
 set kept_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -37,7 +55,7 @@ foreach inst [$block getInsts] {
     lappend kept_cells $inst
   }
 }
-puts "eco1 repair: [llength $kept_cells] released cells kept, [dict size $eco_cells] ECO cells free"
+puts "eco1 repair: [llength $kept_cells] released cells and [llength $kept_nets] released nets kept"
 
 # note each cell's master and place, to find what the repair touches
 set before {}
@@ -46,17 +64,20 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# setup by sizing, then hold at both corners with the kit's two smaller
-# hold buffers, as in the top's own ECO stage
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+# setup by sizing the ECO's cells, then hold at both corners with the kit's
+# two smaller hold buffers, as in the top's own ECO stage
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -repair_tns 100
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 puts "eco1 repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps before routing"
 
-foreach inst $kept_cells {
-  $inst setDoNotTouch 0
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 
 # legalize the repair's cells with every other cell held
