@@ -1,28 +1,30 @@
 # Release run
 
 # make signoff builds both levels from the sources to GDS, makes ECO 1 on
-# the released top, and runs the sign-off command on the partition, the
-# released top and the ECO top, then the project's own checks. Steps that do
-# not depend on each other run side by side. Every flow stage keeps its own
-# thread count, so the layouts do not change with the schedule; the sign-off
-# runs and the scripts get fixed core counts so that no more than about 15
-# cores are busy at once:
+# the released top, and runs the sign-off command on the partition and the
+# ECO top, then the project's own checks. Steps that do not depend on each
+# other run side by side. Every flow stage keeps its own thread count, so
+# the layouts do not change with the schedule; the sign-off runs and the
+# scripts get fixed core counts so that no more than 15 cores are busy at
+# once:
 #
 #   partition flow (8)
 #   top flow (8), partition sign-off (4), partition scan flush (3)
-#   ECO 1 flow (8), released top sign-off (5)
-#   ECO top sign-off (7), top scan flush (3), hand-off views (2)
+#   ECO 1 flow (8)
+#   ECO top sign-off (10), top scan flush (3), hand-off views (2)
 #   flat timing (3), then targets (3)
 #
-# A step that fails is recorded and the others go on; a step whose inputs
-# could not be built does not run. The target fails if any step failed or
-# did not run.
+# The released top's own sign-off (make signoff-top) is left out: release
+# 1.1's top is the ECO top, and the released top was signed off in release
+# 1.0. A step that fails is recorded and the others go on; a step whose
+# inputs could not be built does not run. The target fails if any step
+# failed or did not run.
 STEPS := build/steps
 SIGNOFF_JOBS := 6
 SIGNOFF_TRIBUTARY_CORES := 4
 SIGNOFF_TOP_CORES := 5
-SIGNOFF_ECO1_CORES := 7
-SIGNOFF_STEPS := signoff-tributary scan-partition bumps signoff-top signoff-eco1 handoff scan-top flat-timing targets
+SIGNOFF_ECO1_CORES := 10
+SIGNOFF_STEPS := signoff-tributary scan-partition bumps signoff-eco1 handoff scan-top flat-timing targets
 
 # ECO inputs of the project's own checks
 ECO1_PATCHED_RTL := rtl/cpr_ahb_regs.sv rtl/cpr_config_cdc.sv rtl/cpr_station_out.sv rtl/cpr_top.sv
@@ -70,14 +72,11 @@ $(STEPS)/signoff-tributary: build/tributary/final.gds
 $(STEPS)/scan-partition: build/tributary/final.v
 	$(call run_step,$(SCAN_FLUSH) build/tributary/final.v --out $(SCAN_FLUSH_DIR)/tributary)
 
-# The bumps are placed on the released top's final straps. The ECO does not
-# touch the grid, so both tops take them. The tops' levels checks read the
-# partition's run, so they follow it.
-$(STEPS)/bumps: build/top/final.def
+# The bumps are placed on the released top's final straps, which the ECO
+# does not touch, once release 1.0's top is streamed out. The ECO top's
+# levels check reads the partition's run, so it follows it.
+$(STEPS)/bumps: build/top/final.def build/top/final.gds
 	$(call run_step,$(MAKE) --no-print-directory bumps)
-
-$(STEPS)/signoff-top: build/top/final.gds $(STEPS)/bumps $(STEPS)/signoff-tributary
-	$(call run_step,signoff run signoff/cpr_top.toml -j $(SIGNOFF_TOP_CORES))
 
 $(STEPS)/signoff-eco1: build/eco1/final.gds $(STEPS)/bumps $(STEPS)/signoff-tributary
 	$(call run_step,signoff run signoff/cpr_top_eco1.toml -j $(SIGNOFF_ECO1_CORES))
