@@ -128,3 +128,8 @@ scan-rel-3,both,signoff,,,,,,,fec9b04,make scan-flush in release-3: 8 of 8 parti
 flat-rel-3,both,signoff,0.0009,,0.0069,,,,fec9b04,make flat-timing in release-3: PASS in all eight contexts; table equal to flat-rel-2's (least SS setup +0.9 ps on u_tributary_n3's reset input; FF hold +6.9 ps inside and +11.6 ps on an output)
 targets-rel-3,both,signoff,,,,,,,fec9b04,make targets in release-3 after its flat timing: 8 of 8; port_registers skew 21.0 ps; combined drop 2.35% per rail
 ci-10,both,4_1_global_place,,,,,,,c33951c,clean clone after the release-3 records with an empty HOME: .ci/run 12 passed 0 failed in 1330 s
+base-1,tributary,final,,,,,,25648,070a6f0,"make -j2 top-gds from a fresh clone of 070a6f0 (release 1.0 content) on a new machine, eight threads a stage: partition 08:27-10:40:48 UTC (2 h 14 min: global route 26 min, detailed route 41 min, ECO stage 41 min)"
+sig-tributary-base-1,tributary,signoff,0.0062,,0.0069,,0,25648,d87888b,"signoff run -j 4 on base-1's partition beside the top's flow (10:43-11:14, 31 min): SIGNOFF PASS 29 passed with lock, figures equal to sig-tributary-rel-3's (setup +6.169 ps, hold +6.945 ps, 72.044 mW)"
+scan-tributary-base-1,tributary,signoff,,,,,,,d87888b,scan_flush.py on base-1's partition beside the top's flow: 8 of 8 chains shift (14 s)
+eco1-cones-1,top,1_synth,,,,,,,405bdf6,"make eco1-cones: 5557 released and 5589 patched endpoints; 4569 same structure, 460 restructured with the same function (684 cones by exhaustive simulation, 304 by SAT), 528 changed (520 station D inputs, ahb_rdata[31:24]), 32 new, 0 undecided; 571 gates and 32 flip-flops to copy"
+ci-11,both,4_1_global_place,,,,,,,cdc3c71,"clean clone with an empty HOME, at nice 19 beside base-1's top flow: .ci/run 13 passed 0 failed in 2524 s (eco1_function 458 s, tributary_flow 1130 s under load)"

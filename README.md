@@ -98,7 +98,9 @@ scripts/run_tests.sh
 ```
 
 This is what `.ci/run` calls. It runs the model's self-test; `signoff run
---only lock,design,bench,mutants,coverage` on each level; the partition
+--only lock,design,bench,mutants,coverage` on each level and on ECO 1's
+patched top (`make eco1-source` applies the patches of `eco/` to a copy
+first); the partition
 bench at six and seven lanes; the four-state Icarus run; the low-confidence
 counter at all ones; the equal-latency check on the top's RTL; the partition
 flow through global placement with the floorplan and scan target check; a
@@ -151,10 +153,27 @@ of it.
 - `make doc-tables`: the generated tables of the documents (pin order, cells
   by unit, budgets, clock insertion and SRAM power) written again from the
   build.
-- `make signoff`: both levels from a clean checkout to GDS, the hand-off
-  views, the sign-off command on each, `make scan-flush`, `make flat-timing`
-  and `make targets` (the targets that the command does not measure, one of
-  which reads the flat timing record). It fails if any step failed.
+- `make eco1`: ECO 1 (FEC output disable) on the released top's final
+  database, in `build/eco1` (implementation plan, section ECO 1): the
+  patched copy of the sources, its synthesis, the endpoint cone comparison
+  (`scripts/eco_cones.py`), the netlist change, placement with every
+  released cell locked, scan stitching and repair on placement estimates,
+  the detailed route of the touched nets with the released restart, repair
+  on the extracted wires, fill and GDS (`flow/top_eco1.mk`,
+  `flow/eco1/*.tcl`), and the released slack at the two candidate gating
+  points (`make eco1-gating-point`).
+- `make signoff`: both levels from a clean checkout to GDS, ECO 1 on the
+  released top, the hand-off views of the partition and the ECO top, the
+  sign-off command on the partition and on the ECO top
+  (`signoff/cpr_top_eco1.toml`), both levels' scan shift, flat timing and
+  `make targets` (the targets that the command does not measure, one of
+  which reads the flat timing record). Independent steps run side by side
+  with make's own prerequisites (`flow/signoff_run.mk` gives the schedule
+  and the cores of each step), and each step's log is in
+  `build/steps/logs`. It fails if any step failed or could not run. Start
+  it early in a session: the steps on its critical path took about 6 hours
+  on this machine (runs/release_run.rst, section Schedule of release 1.1).
+  `make signoff-top` signs off release 1.0's top on its own.
 
 Every stage writes a checkpoint under `build/` and is redone only when the
 content of its inputs changes. The flow's settings are in `flow/*.mk`, one
