@@ -803,12 +803,35 @@ Gating point
 ~~~~~~~~~~~~
 
 The gate can stand at the output station's D inputs or at the east
-alignment register's. The station inputs sit on the short path from the
-partition's port registers. The alignment registers end the spine paths of
-up to 715 um, which had the top's worst setup before its ECO stage, and an
-AND2 costs 37 to 50 ps there at SS with the derate. The gate is therefore
-placed at the station's D inputs, ahead of any repeater on the spine, and
-every existing repeater keeps its load.
+alignment register's. An AND2 costs 37 to 50 ps at SS with the derate. The
+released database's least slack over the 65 D pins of each group
+(``make eco1-gating-point``, flow timing on the released extracted wires,
+run eco1-2) decides:
+
+=========  ==================  ==================  ==================
+tributary  station D setup     alignment D setup   hold, station and
+           (ps)                (ps)                alignment (ps)
+=========  ==================  ==================  ==================
+0          170.8               28.8                18.1 / 15.2
+1          196.6               220.7               20.5 / 23.8
+2          378.4               352.9               16.0 / 19.5
+3          564.6               542.8               16.5 / 20.3
+4          94.0                25.3                18.1 / 19.1
+5          200.7               209.3               23.0 / 24.6
+6          360.7               380.8               24.6 / 19.6
+7          565.4               547.0               17.1 / 19.1
+=========  ==================  ==================  ==================
+
+The alignment registers of column 0 end the 715 um spine paths with 25 to
+29 ps to spare, less than the gate costs, while every station keeps at
+least 94 ps. The gate is therefore placed at the station's D inputs, and
+every existing repeater keeps its load. Note that the valid register of
+each output station is placed in the east fence with the alignment
+registers (the fence takes registers by the name ``u_east_align``, which
+synthesis gives the station's valid register after the net it drives), so
+its data input already crosses the spine through repeaters. Its gate goes
+beside it, at the east end, and the station copy of ``fec_disable`` reaches
+it through the new net's repeaters.
 
 Method
 ~~~~~~

@@ -311,3 +311,54 @@ Committed excerpts: runs/signoff_tributary.txt and runs/signoff_top.txt
 (the sign-off command's output in this run). The pictures
 (runs/top_merged.png, runs/top_clock.png, runs/top_drop.png) stay drawn
 from release-2, whose layout this run repeated.
+
+Schedule of release 1.1
+-----------------------
+
+``make signoff`` from release 1.1 on (flow/signoff_run.mk) adds ECO 1 and
+its sign-off to the release run, and runs every step that does not depend
+on another beside it, with make's own prerequisites. Each flow stage keeps
+its thread count (eight), so the layouts cannot change with the schedule;
+the sign-off runs and the project's scripts take fixed core counts, so that
+at most 15 cores are busy:
+
+==========================================  ============================================
+phase                                       steps side by side (cores)
+==========================================  ============================================
+partition flow                              partition stages (8), top synthesis (1)
+top flow                                    top stages (8), partition sign-off (4),
+                                            partition scan flush (3)
+ECO 1 flow                                  ECO stages (8), release 1.0's top to GDS
+ECO top sign-off                            ECO sign-off (10), top scan flush (3),
+                                            hand-off views (2)
+end                                         flat timing (3), then targets (3)
+==========================================  ============================================
+
+The released top's own sign-off is left out of ``make signoff`` (release
+1.0 signed it off, and release 1.1's top is the ECO top); ``make
+signoff-top`` runs it on its own.
+
+The whole schedule has not yet run from a clean checkout. Its steps were
+timed on this machine in base-1 and the ECO runs (runs/eco1.rst), which
+used the same thread counts:
+
+====================================  ==============  ===============================
+step                                  time            run
+====================================  ==============  ===============================
+partition, sources to final database  2 h 12 min      base-1 (global route 26 min,
+                                                      detailed route 41 min, ECO 41)
+top, floorplan to final database      1 h 45 min      base-1 (detailed route 41 min,
+                                                      ECO route 44 min with one
+                                                      DRT-1231 restart)
+partition sign-off, beside the top    31 min (4)      sig-tributary-base-1
+partition scan flush                  14 s            scan-tributary-base-1
+ECO netlist and placement             6 min           eco1-2
+====================================  ==============  ===============================
+
+On the critical path (partition, top, ECO, ECO sign-off, flat timing and
+targets) the partition and top alone take 3 h 57 min here, so a clean
+``make signoff`` with ECO 1 takes about 6 hours on this machine, not the
+five that are wanted: the ECO's detailed route and its sign-off each add
+about 40 minutes behind the top. The partition's sign-off and scan flush
+and the top's scan flush are off that path now. What remains would have to
+come from the routes themselves, whose settings fix the layouts.

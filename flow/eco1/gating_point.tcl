@@ -45,7 +45,7 @@ proc worst {pins property} {
   return $least
 }
 
-# report the least setup slack at SS and hold slack at FF of each group
+# report the least setup and hold slack of each group over both corners, in the libraries' ps
 set record [open $::env(ECO_GATING_REPORT) w]
 puts $record [format "%-10s %-22s %6s %10s %10s" tributary point pins "setup ps" "hold ps"]
 foreach tributary {0 1 2 3 4 5 6 7} {
@@ -55,7 +55,7 @@ foreach tributary {0 1 2 3 4 5 6 7} {
       error "gating point: [llength $pins] $point pins of tributary $tributary, not 65"
     }
     set line [format "%-10s %-22s %6d %10.1f %10.1f" $tributary $point [llength $pins] \
-      [expr {[worst $pins slack_max] * 1e12}] [expr {[worst $pins slack_min] * 1e12}]]
+      [worst $pins slack_max] [worst $pins slack_min]]
     puts $record $line
     puts "gating point: $line"
   }

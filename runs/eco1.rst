@@ -1,0 +1,68 @@
+ECO 1 runs
+==========
+
+ECO 1 (implementation plan, section ECO 1) is made on the released top's
+final database by ``make eco1``. The runs below used the build base-1: a
+fresh clone of 070a6f0 (release 1.0's RTL and flow) built with
+``make -j2 top-gds`` on this machine, eight threads a stage, from 08:27 to
+12:27 UTC. Its partition signed off with release 1.0's figures
+(sig-tributary-base-1). The SHA-256 of its final netlists and DEFs are kept
+for the release run's comparison:
+
+==========================  ==================================================================
+file                        SHA-256
+==========================  ==================================================================
+tributary/final.v           e5e6855bb247d2007e942c16bafab0d04b3649b48ef4a34cc53b239802036580
+tributary/final.def         36aad9c25984797ad34562f44e0b23b29a4c86d463e3ff75bfb8cf81fc3200a1
+top/final.v                 9d5ed226bcefc8c1558df4c5a2d1cb00fe1a28505a0d598c7099bbcfc3d37724
+top/final.def               84cae49edfc5adcbc77c302922b0fcb84efbf3d5e563a12022e593d275097c0c
+==========================  ==================================================================
+
+Cone comparison and netlist change
+----------------------------------
+
+``make eco1-cones`` (eco1-cones-1) compared 5,557 released and 5,589
+patched endpoints. 4,569 cones have the same structure, and 460 were mapped
+differently by ABC but proved equal in function (684 cones by exhaustive
+simulation, 304 by SAT), so they are not copied. 528 changed: the 512 data
+and 8 valid inputs of the output stations and ``ahb_rdata[31:24]``. 32 are
+new, 0 removed and 0 undecided.
+
+The netlist stage added 603 cells (528 AND2, 18 INV, 8 each of NAND2,
+OA211 and OAI22, one AND3 and 32 SDFH) and removed 8: the NOR2 cells that
+drove ``ahb_rdata[31:24]`` behind the port buffers, whose net the new read
+multiplexer now drives. 520 station registers take an AND2 at their D pin
+on the net that was there, so every repeater and hold buffer in front of
+them keeps its load. Every new and changed endpoint is timed (560, none
+unconstrained), and only the 32 new SI pins float until stitching.
+
+eco1-1: gates at the centroid of their pins, stopped
+----------------------------------------------------
+
+The first placement seeded each new gate at the mean of the pins it
+connects. The station's valid register stands in the east fence (the plan,
+section ECO 1, Gating point), so its gate landed a third of the way back to
+the station copy of ``fec_disable``, and the repair of the new nets put 14
+buffers around it. On placement estimates the valid inputs of tributaries
+4, 0, 5 and 1 missed setup by 702, 531, 239 and 215 ps::
+
+    tributary[4].u_east_align.station_valid$_DFF_P_/D  1468.19  2170.02  -701.83 (VIOLATED)
+
+The run was stopped in its detailed route. Fix (d87888b and later): a new
+gate whose output drives only placed released cells is seeded beside them.
+
+eco1-2: gates beside their loads
+--------------------------------
+
+528 gates were seeded beside their released loads, the 32 flip-flops among
+the registers of their clock leaves, and the other gates between their
+pins. Repair on placement estimates inserted 144 buffers on 19 nets and
+resized 7 cells, all of them new. Setup on placement estimates was -8.2 ps,
+on a released capture register (``capture_data[510]``) that the
+estimates time 8 ps short of the extracted figure, and hold +7.6 ps. 747
+cells were placed and 1,421 nets sent to the router. The 32 flip-flops
+were stitched behind the nearest register of their clock leaf:
+the CONTROL copies behind ``control_forget[0]`` on chain 8, the transfer
+copies behind ``u_config_cdc.transfer_clear_q[0]``, the DSP copies behind
+``u_config_cdc.acknowledge_q`` and each station copy behind a register of
+its own station.
