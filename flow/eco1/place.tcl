@@ -83,6 +83,7 @@ proc sink_centroid {net skip} {
 }
 
 set seeded {}
+set anchored {}
 foreach inst $new_cells {
   if {![[$inst getMaster] isSequential]} {
     continue
@@ -144,9 +145,54 @@ proc pin_mean {inst seeded} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A gate whose output drives only placed released cells is put beside them
+# instead: the gates at the stations' D inputs belong at their registers,
+# whose data inputs arrive through the spine's repeaters already, and a gate
+# halfway to the station copy would add two long wires to a short path.
+proc load_mean {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set load [$other getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {![is_placed $load]} {
+        return {}
+      }
+      lassign [$load getLocation] x y
+      set sum_x [expr {$sum_x + [um $x]}]
+      set sum_y [expr {$sum_y + [um $y]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set beside_loads 0
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential]} {
+    continue
+  }
+  set point [load_mean $inst]
+  if {$point ne ""} {
+    dict set seeded [$inst getName] $point
+    dict set anchored [$inst getName] 1
+    incr beside_loads
+  }
+}
+puts "eco1 place: $beside_loads new gates beside their released loads"
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
-    if {[[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] || [dict exists $anchored [$inst getName]]} {
       continue
     }
     set point [pin_mean $inst $seeded]
