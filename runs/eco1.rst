@@ -48,7 +48,7 @@ buffers around it. On placement estimates the valid inputs of tributaries
 
     tributary[4].u_east_align.station_valid$_DFF_P_/D  1468.19  2170.02  -701.83 (VIOLATED)
 
-The run was stopped in its detailed route. Fix (d87888b and later): a new
+The run was stopped in its detailed route. Fix (7ad360d): a new
 gate whose output drives only placed released cells is seeded beside them.
 
 eco1-2: gates beside their loads
