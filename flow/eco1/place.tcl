@@ -413,5 +413,52 @@ puts $record [join [lsort [dict keys $touched_nets]] "\n"]
 close $record
 puts "eco1 place: [llength $new_cells] new cells, [dict size $touched_nets] nets to route"
 global_route -end_incremental -congestion_report_file $reports/place_congestion.rpt
+
+# Guide the touched nets that the incremental router left without guides:
+# nets that had a single pin when it started (ahb_wdata[31:24], unread in
+# release 1.0) and some nets inside one routing cell (eco1-2 left 241 nets
+# unrouted this way). Each gets the box of its pins, widened by a micron, on
+# every layer from M1 to the top routing layer, so that the detailed router
+# routes it.
+set tech [ord::get_db_tech]
+set guide_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend guide_layers [$tech findLayer $name]
+}
+set margin [dbu 1.0]
+set guided 0
+dict for {name net} $touched_nets {
+  if {[$net isSpecial] || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set x0 ""
+  foreach box $boxes {
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set area [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  for {set index 0} {$index < [llength $guide_layers]} {incr index} {
+    set layer [lindex $guide_layers $index]
+    set above [lindex $guide_layers [expr {min($index + 1, [llength $guide_layers] - 1)}]]
+    odb::dbGuide_create $net $layer $above $area 0
+  }
+  incr guided
+}
+puts "eco1 place: $guided touched nets given guides over their pins"
 global_connect
 write_db $stage/7_2_eco_grt.odb
