@@ -856,12 +856,15 @@ inputs' content changes:
    flip-flops and join the clock leaf of a register that they feed or are
    fed by.
 #. ``eco1-place``: fill removed, every released cell locked, each new
-   flip-flop beside the registers of its clock leaf, each new gate between
-   the pins it connects, repeaters every 100 um on new nets longer than
-   that, each new flip-flop stitched into the chain of its clock leaf right
+   flip-flop beside the registers of its clock leaf, each new gate beside
+   the released cells that it drives or else between the pins it connects,
+   repair of the new nets and paths on placement estimates with every
+   released cell and net held, each new flip-flop stitched into the chain of its clock leaf right
    behind its nearest register (chain 8 for ``fab_clk``), the new cells
    legalized, and the touched nets routed globally
-   (``flow/eco1/place.tcl``).
+   (``flow/eco1/place.tcl``). A touched net that the incremental router
+   leaves without guides (a net that had one pin when it started, or one
+   inside a single routing cell) is guided over its pins' box.
 #. ``eco1-route``: detailed route of the touched nets, with the released
    restart after a DRT-1231 stop (``flow/top/eco_route.tcl``).
 #. ``eco1-repair``: extraction, and setup and hold repair of the ECO's

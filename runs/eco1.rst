@@ -66,3 +66,22 @@ the CONTROL copies behind ``control_forget[0]`` on chain 8, the transfer
 copies behind ``u_config_cdc.transfer_clear_q[0]``, the DSP copies behind
 ``u_config_cdc.acknowledge_q`` and each station copy behind a register of
 its own station.
+
+The detailed route of eco1-2 converged to 0 violations in 20 iterations
+(about 33 minutes), but the stage failed its own check::
+
+    [WARNING ODB-0232] Net eco1_tributary\[5\].u_station_out.fec_disable is not routed.
+    Error: eco_route.tcl, 54 the ECO route left nets unrouted
+
+241 touched nets had no guide from the incremental global route: the
+eight ``ahb_wdata[31:24]`` nets, which release 1.0 leaves unread and which
+had a single pin when the router started, and nets of the netlist stage
+within one routing cell, such as the gates' outputs into the station D
+pins. Fix (the next commit): each touched net left without guides gets the
+box of its pins, widened by a micron, on M1 to M7.
+
+eco1-3: guides for every touched net
+------------------------------------
+
+The same placement as eco1-2, with the 241 nets guided by the placement
+stage.
