@@ -77,7 +77,7 @@ The detailed route of eco1-2 converged to 0 violations in 20 iterations
 eight ``ahb_wdata[31:24]`` nets, which release 1.0 leaves unread and which
 had a single pin when the router started, and nets of the netlist stage
 within one routing cell, such as the gates' outputs into the station D
-pins. Fix (the next commit): each touched net left without guides gets the
+pins. Fix (84cfe61): each touched net left without guides gets the
 box of its pins, widened by a micron, on M1 to M7.
 
 eco1-3: guides for every touched net
