@@ -232,7 +232,35 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
   fix (`ci-9`): 12 passed, 0 failed in 1,280 s. On c33951c, after the
   release-3 records (`ci-10`): 12 passed, 0 failed in 1,330 s.
 
-Open:
+Release 1.1 (ECO 1, FEC output disable) is in progress, and is not
+signed off:
+
+- Done: the field `CONTROL[31:24]` `fec_disable` in the interface, the
+  plan's section ECO 1 with the gating point read from the released
+  slacks (station D at least 94.0 ps, east alignment D 25.3 ps at column
+  0), the design review's rows E1 to E5, the reference model, the RTL and
+  bench patches in `eco/`, and the ECO's sign-off configuration
+  `signoff/cpr_top_eco1.toml`. On the patched copy, `signoff run --only
+  design,bench,coverage,mutants` passed (bench 12 of 12, coverage 99.6% and
+  99.5%, mutants 29 of 30 and 18 of 20, the released top's survivors), and
+  CI runs these checks (`ci-11`: 13 passed, 0 failed). Six faulty copies of
+  the patched RTL each fail the new runs (tests/README.rst).
+- Done: the cone comparison (528 endpoints changed, 32 new, 460 only
+  restructured and proved equal, 0 undecided), the netlist change on the
+  released database (603 cells added, 8 removed, every repeater kept) and
+  the placement stage (eco1-2, eco1-3), on the build base-1 of release
+  1.0's sources on this machine (`runs/eco1.rst`).
+- Open: the ECO's detailed route, repair, fill and GDS (eco1-3 was still
+  routing when this was written), its `[frozen]` table and goals, its
+  sign-off, the hand-off views, scan flush, flat timing and targets on the
+  ECO top, the release run of `make signoff` from a clean checkout with
+  ECO 1, the release note and the tag `v1.1`.
+- Open: `make signoff` is now scheduled side by side
+  (`flow/signoff_run.mk`), but on this machine its critical path takes
+  about 6 hours, not the 5 that are wanted (runs/release_run.rst, section
+  Schedule of release 1.1), and the schedule has not yet run as a whole.
+
+Open in release 1.0:
 
 - `make signoff` of the release commit 8787f9a itself fails: it runs `make
   targets` before `make flat-timing`, and the `port_registers` target reads
