@@ -295,9 +295,11 @@ ECO 1 review
 The plan for ECO 1 (plan, section ECO 1: FEC output disable) was reviewed
 against the requirements, the released interface and the released RTL
 before the patch was written, and five faults were corrected. The runs named
-``eco:NAME`` are runs of the ECO's bench on the patched copy
-(tests/README.rst, section ECO 1 runs), and the checks named ``eco1:CHECK``
-are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
+``eco:NAME`` are runs of the ECO's bench on the patched copy, whose ECO
+part follows the released part of the run (tests/README.rst, section ECO 1
+runs), and the checks named ``eco1:CHECK`` are checks of the ECO's sign-off
+configuration ``signoff/cpr_top_eco1.toml``. A cover marked open has not
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +318,9 @@ are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
      - high
      - The field is ``fec_disable``, reset value 0, where 1 switches a
        tributary off.
-     - The released top runs passing unchanged on the patched RTL, and an
-       ``eco:`` run that writes ``CONTROL`` with the upper byte 0 in
-       mid-traffic.
+     - The released top bench and cases passing on the patched RTL (12 of
+       12), and ``eco:config_change``, which writes ``CONTROL`` with the
+       upper byte 0 in mid-traffic.
    * - E2
      - Under a DSP reset alone the DSP copy would load its reset value at
        ``a + 2`` and the station copy at ``a + 3``, and the alignment
@@ -329,9 +331,10 @@ are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
      - Every copy of the field on ``dsp_clk`` is cleared only by the fabric
        reset, through its synchronizer on ``dsp_clk``, and holds through a
        DSP reset alone.
-     - An ``eco:`` run with a tributary disabled and a DSP reset alone in
-       mid-traffic at each phase of the reset, checking that its
-       ``fec_valid`` never rises.
+     - ``eco:dsp_reset`` (a DSP reset alone at each of 13 edges around a
+       half's first beat, with tributaries disabled) and
+       ``eco:config_reset_sweep``; ``fec_valid`` of a disabled tributary
+       must never rise.
    * - E3
      - Gating only the valid leaves a disabled tributary's ``fec_data``
        following its station, against the interface's rule that
@@ -340,7 +343,8 @@ are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
      - The output station loads 0 into both its valid and data registers
        while the tributary is disabled.
      - The released bench check of ``fec_data`` on every beat, unchanged,
-       in the ``eco:`` runs with tributaries disabled.
+       in ``eco:config_change``, ``eco:dsp_reset``, ``eco:fab_reset`` and
+       ``eco:both_resets`` with tributaries disabled.
    * - E4
      - ``ahb_rdata`` is combinational from the slave's registers, so bits
        31:24 of a ``CONTROL`` read end at output ports. An ECO that compares
@@ -350,8 +354,8 @@ are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
      - The ECO compares the fan-in cone of every endpoint (registers, output
        ports, clock-gate enables and partition inputs) and copies each one
        that changed.
-     - ``eco1:equiv``, and an ``eco:`` read of ``CONTROL`` after each write
-       of the field.
+     - ``eco:config_change`` reads ``CONTROL`` after each write of the
+       field; ``eco1:equiv`` is open.
    * - E5
      - The station-to-alignment paths run 715 um for column 0 and were short
        by 25 to 44 ps before the top's ECO stage. An AND2 costs 37 to 50 ps
@@ -361,5 +365,6 @@ are checks of the ECO's sign-off configuration ``signoff/cpr_top_eco1.toml``.
      - The gate is placed at the output station's D inputs, on the short
        path from the partition's port registers, after reading the released
        slack at both candidate points. Every existing repeater is kept.
-     - ``eco1:setup``, ``eco1:hold`` and flat timing in all eight contexts
-       with the unchanged partition budgets.
+     - The released slacks of both points (plan, section ECO 1, Gating
+       point); ``eco1:setup``, ``eco1:hold`` and flat timing in all eight
+       contexts with the unchanged partition budgets are open.
