@@ -877,3 +877,36 @@ inputs' content changes:
 ``signoff/cpr_top_eco1.toml`` signs the ECO top off with the same locked
 limits and bump sources as the released top, and a ``[frozen]`` table
 against the released final database.
+
+Sign-off
+~~~~~~~~
+
+The ``[frozen]`` table of ``signoff/cpr_top_eco1.toml`` keeps the ports,
+pins, pin order, outline, placement and clock tree of the released final
+database. Its exceptions are the eight cells that ended the
+``ahb_rdata[31:24]`` cones behind the port buffers, which the new read
+multiplexer replaces, and the 32 new registers, which are new sinks of the
+clock tree. Fill is not counted by the check. The goals bound what the ECO
+may change, from the patch's size:
+
+=================  =======  ===================================================
+figure             bound    derivation
+=================  =======  ===================================================
+``cells_added``    787      603 cells of the cone copy (571 gates, 32
+                            flip-flops); at most 10 buffers on each station
+                            copy's net, which reaches an AND 715 um away in the
+                            east fence (one per 150 um) and 65 loads (one per
+                            16), 80 in all; at most 5 on each DSP copy's net
+                            across the spine, 40; and a hold buffer for each
+                            of the 32 new scan hops and 32 new register inputs
+``cells_removed``  8        the last gate of each ``ahb_rdata[31:24]`` cone
+``cells_moved``    0        every released cell is locked
+``nets_rerouted``  1,552    603 new nets and 669 rewired nets of the netlist
+                            change, 64 of the scan stitching (the hops in and
+                            out), at most 32 clock leaves, and one new net per
+                            added buffer (184)
+=================  =======  ===================================================
+
+On the routed database of eco1-3, before fill, ``signoff run --only
+frozen,goals`` found 747 cells added, 8 removed, 0 resized or moved and
+1,519 nets rerouted, and the frozen table passed with its exceptions.

@@ -84,3 +84,30 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The ECO against the released top's final database. The eight removed
+# cells are the last gates of ahb_rdata[31:24] behind the port buffers, whose
+# net the new read multiplexer drives; the 32 added clock sinks are the new
+# registers of fec_disable.
+[frozen]
+start = "build/top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_08040_", "_08041_", "_08042_", "_08043_", "_08044_", "_08045_", "_08046_", "_13904_", "control_fec_disable*", "u_config_cdc.transfer_fec_disable_q*", "tributary*u_station_out.fec_disable*"]
+reason = "ECO 1 replaces the last gate of each ahb_rdata[31:24] cone (removed) and adds the fec_disable registers in CONTROL, the transfer copy, the DSP copy and beside each output station (new clock sinks)"
+
+# Bounds from the patch's size (implementation plan, section ECO 1, Sign-off)
+[[goal]]
+figure = "cells_added"
+max = 787
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1552
