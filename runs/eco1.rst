@@ -84,4 +84,40 @@ eco1-3: guides for every touched net
 ------------------------------------
 
 The same placement as eco1-2, with the 241 nets guided by the placement
-stage.
+stage. The detailed route took 28 minutes (13:21 to 13:49 UTC), ended with
+0 violations in its first session, with no DRT-1231 stop, and left no net
+unrouted.
+
+The repair stage extracted the routed top and timed it at both corners.
+The only new misses were the valid inputs of the column 0 stations, whose
+registers stand in the east fence: the station copy of ``fec_disable``
+reaches their gates across the spine, a 715 um path that the east fence's
+earlier clock shortens further. Sizing eight of the ECO's own cells (three
+load buffers, four wire buffers and the AND2 of tributary 0) mended them;
+the miss left is on a released counter path that the flow's timing puts
+0.4 ps short and that sign-off passed in release 1.0. No released cell was
+touched.
+
+========================================  ===============  ===============
+figure (flow timing, extracted)           after the route  after repair
+========================================  ===============  ===============
+least setup, ``dsp_clk``                  -10.8 ps         -0.4 ps
+``tributary[0]`` station valid D          -10.8 ps         met
+``tributary[4]`` station valid D          -2.0 ps          met
+least hold (released ``in_data`` inputs)  +4.5 ps          +4.5 ps
+========================================  ===============  ===============
+
+The eight resized cells send 15 nets to a second detailed route, which was
+still running when this record was written. Fill, the final database, GDS
+and the ECO top's sign-off are still to run.
+
+A probe of the sign-off configuration on the routed database before fill
+(``signoff run --only frozen,goals``, frozen-probe-2) passed the frozen
+table with its exceptions: ports, pins, pin order and outline unchanged,
+the 8 removed cells and the 32 new clock sinks allowed, 747 cells added
+(bound 787), 8 removed (bound 8), 0 resized or moved and 1,519 nets
+rerouted (bound 1,552). The probe without the exceptions (frozen-probe-1)
+failed as it must::
+
+    fail placement: 8 changes: _08040_ (removed), _08041_ (removed), ...
+    fail clock_tree: 32 changes: control_fec_disable[0]$_SDFF_PN0_ (added), ...

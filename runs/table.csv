@@ -133,3 +133,8 @@ sig-tributary-base-1,tributary,signoff,0.0062,,0.0069,,0,25648,d87888b,"signoff 
 scan-tributary-base-1,tributary,signoff,,,,,,,d87888b,scan_flush.py on base-1's partition beside the top's flow: 8 of 8 chains shift (14 s)
 eco1-cones-1,top,1_synth,,,,,,,405bdf6,"make eco1-cones: 5557 released and 5589 patched endpoints; 4569 same structure, 460 restructured with the same function (684 cones by exhaustive simulation, 304 by SAT), 528 changed (520 station D inputs, ahb_rdata[31:24]), 32 new, 0 undecided; 571 gates and 32 flip-flops to copy"
 ci-11,both,4_1_global_place,,,,,,,cdc3c71,"clean clone with an empty HOME, at nice 19 beside base-1's top flow: .ci/run 13 passed 0 failed in 2524 s (eco1_function 458 s, tributary_flow 1130 s under load)"
+eco1-1,top,eco1-place,-0.702,,,,,,d87888b,"ECO 1 on base-1's top: gates seeded at the mean of their pins; setup -702 ps on placement estimates at the station valid inputs of tributaries 4 0 5 1 (their registers stand in the east fence); stopped in the detailed route"
+eco1-2,top,eco1-route,-0.0082,,0.0076,,0,,7ad360d,"gates seeded beside their released loads: 144 repair buffers on 19 nets, setup -8.2 ps (released capture_data[510]) and hold +7.6 ps on placement estimates; detailed route 0 violations but 241 nets without guides left unrouted (ahb_wdata[31:24] and local nets); failed its routed check"
+eco1-3,top,eco1-repair,-0.0004,,0.0045,,0,,84cfe61,"touched nets without guides guided over their pins' box: detailed route 28 min, 0 violations, no DRT-1231; extracted setup -10.8 ps (tributary 0 station valid) -> -0.4 ps (released count[17]) after sizing 8 ECO cells, hold +4.5 ps; second route of 15 nets, fill, GDS and sign-off not finished in this session"
+frozen-probe-1,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen on eco1-3's routed database without exceptions: FAIL placement (8 removed) and clock_tree (32 added sinks), as it must; cells_added 747, removed 8, resized 0, moved 0, nets_rerouted 1519"
+frozen-probe-2,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen,goals with the [frozen] exceptions and goals: frozen 7 of 7; cells_added 747 <= 787, cells_removed 8 <= 8, cells_moved 0, nets_rerouted 1519 <= 1552"
