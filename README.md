@@ -250,11 +250,19 @@ signed off:
   released database (603 cells added, 8 removed, every repeater kept) and
   the placement stage (eco1-2, eco1-3), on the build base-1 of release
   1.0's sources on this machine (`runs/eco1.rst`).
-- Open: the ECO's detailed route, repair, fill and GDS (eco1-3 was still
-  routing when this was written), its `[frozen]` table and goals, its
-  sign-off, the hand-off views, scan flush, flat timing and targets on the
-  ECO top, the release run of `make signoff` from a clean checkout with
-  ECO 1, the release note and the tag `v1.1`.
+- Done: eco1-3 routed the touched nets with 0 violations in one session
+  (28 min, no DRT-1231 stop), and its repair on the extracted wires mended
+  the column 0 stations' valid inputs (-10.8 ps) by sizing eight of the
+  ECO's own cells. The `[frozen]` table and the goals, derived in the plan,
+  passed a probe on the routed database before fill (747 cells added, 8
+  removed, 0 moved, 1,519 nets rerouted).
+- Open: the second route of the 15 repaired nets, fill and GDS of the ECO
+  top (still running when this was written), its sign-off, the hand-off
+  views, scan flush, flat timing and targets on the ECO top, the release
+  run of `make signoff` from a clean checkout with ECO 1, the release note
+  and the tag `v1.1`. The sign-off bars for the ECO top's mutants hold on
+  sign-off's own draw only (another draw caught 25 of 30, tests/README.rst,
+  Not covered).
 - Open: `make signoff` is now scheduled side by side
   (`flow/signoff_run.mk`), but on this machine its critical path takes
   about 6 hours, not the 5 that are wanted (runs/release_run.rst, section
