@@ -352,8 +352,19 @@ top, floorplan to final database      1 h 45 min      base-1 (detailed route 41 
                                                       DRT-1231 restart)
 partition sign-off, beside the top    31 min (4)      sig-tributary-base-1
 partition scan flush                  14 s            scan-tributary-base-1
+release 1.0's top sign-off, beside    1 h 25 min (6)  sig-top-base-1 (drc alone
+the ECO flow                                          86 min)
 ECO netlist and placement             6 min           eco1-2
+ECO detailed route                    28 min          eco1-3
+ECO repair on extracted wires         about 5 min     eco1-3
 ====================================  ==============  ===============================
+
+Both sign-offs of base-1 gave release 1.0's figures exactly, so base-1 is
+release 1.0 built on this machine. The top's sign-off spends most of its
+time in ``drc``, which took 86 minutes on six cores beside the ECO's route;
+release-3's whole top sign-off took 33 minutes on 15 idle cores. The ECO
+top's sign-off on the release run's critical path should therefore get as
+many cores as the machine has free.
 
 On the critical path (partition, top, ECO, ECO sign-off, flat timing and
 targets) the partition and top alone take 3 h 57 min here, so a clean

@@ -138,3 +138,4 @@ eco1-2,top,eco1-route,-0.0082,,0.0076,,0,,7ad360d,"gates seeded beside their rel
 eco1-3,top,eco1-repair,-0.0004,,0.0045,,0,,84cfe61,"touched nets without guides guided over their pins' box: detailed route 28 min, 0 violations, no DRT-1231; extracted setup -10.8 ps (tributary 0 station valid) -> -0.4 ps (released count[17]) after sizing 8 ECO cells, hold +4.5 ps; second route of 15 nets, fill, GDS and sign-off not finished in this session"
 frozen-probe-1,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen on eco1-3's routed database without exceptions: FAIL placement (8 removed) and clock_tree (32 added sinks), as it must; cells_added 747, removed 8, resized 0, moved 0, nets_rerouted 1519"
 frozen-probe-2,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen,goals with the [frozen] exceptions and goals: frozen 7 of 7; cells_added 747 <= 787, cells_removed 8 <= 8, cells_moved 0, nets_rerouted 1519 <= 1552"
+sig-top-base-1,top,signoff,0.0207,,0.0045,,0,280406,582c300,"signoff run -j 6 on base-1's released top beside the ECO flow (12:43-14:08, 85 min; drc alone 5168 s): SIGNOFF PASS 30 passed with levels and lock, figures equal to sig-top-rel-3's (setup +20.712 ps, hold +4.512 ps, 601.49 mW, 11186 cells)"
