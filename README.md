@@ -249,7 +249,9 @@ signed off:
   restructured and proved equal, 0 undecided), the netlist change on the
   released database (603 cells added, 8 removed, every repeater kept) and
   the placement stage (eco1-2, eco1-3), on the build base-1 of release
-  1.0's sources on this machine (`runs/eco1.rst`).
+  1.0's sources on this machine (`runs/eco1.rst`). Both levels of base-1
+  signed off again with release 1.0's figures (sig-tributary-base-1 and
+  sig-top-base-1: SIGNOFF PASS, 29 and 30 checks).
 - Done: eco1-3 routed the touched nets with 0 violations in one session
   (28 min, no DRT-1231 stop), and its repair on the extracted wires mended
   the column 0 stations' valid inputs (-10.8 ps) by sizing eight of the
