@@ -143,15 +143,21 @@ endef
 $(ECO1)/route/7_2_eco.odb: $(ECO1)/route/7_2_eco_grt.odb
 	$(call eco1_route,$(ECO1)/route,3_route)
 
+# extraction of the routed wires, in a session that writes no database
+$(ECO1)/route/7_2_eco.spef: $(ECO1)/route/7_2_eco.odb flow/eco1/extract.tcl
+	$(call TOP_OPENROAD,$(ECO1_COMMON) STAGE_DIR=$(ECO1)/route ECO_ROUTED_DB=$< ECO_ROUTED_SPEF=$@) \
+	  flow/eco1/extract.tcl 2>&1 | tee $(ECO1_LOGS)/4_extract.log
+
 # repair of the ECO's paths on the extracted wires, and a second route of
 # the nets that it touched, if any
-$(ECO1)/repair/7_2_eco_grt.hash: $(ECO1)/route/7_2_eco.odb FORCE
-	$(call content_stamp,$< $(ECO1)/route/reports/place_cells.txt flow/eco1/repair.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(ECO1_REPAIR))
+$(ECO1)/repair/7_2_eco_grt.hash: $(ECO1)/route/7_2_eco.odb $(ECO1)/route/7_2_eco.spef FORCE
+	$(call content_stamp,$< $(ECO1)/route/7_2_eco.spef $(ECO1)/route/reports/place_cells.txt flow/eco1/repair.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(ECO1_REPAIR))
 
 $(ECO1)/repair/7_2_eco_grt.odb: $(ECO1)/repair/7_2_eco_grt.hash
 	@mkdir -p $(ECO1_LOGS) $(ECO1)/repair/reports
 	$(call TOP_OPENROAD,$(ECO1_COMMON) STAGE_DIR=$(ECO1)/repair REPORT_DIR=$(ECO1)/repair/reports $(ECO1_REPAIR) \
-	  ECO_ROUTED_DB=$(ECO1)/route/7_2_eco.odb ECO_PLACED_CELLS=$(ECO1)/route/reports/place_cells.txt) \
+	  ECO_ROUTED_DB=$(ECO1)/route/7_2_eco.odb ECO_ROUTED_SPEF=$(ECO1)/route/7_2_eco.spef \
+	  ECO_PLACED_CELLS=$(ECO1)/route/reports/place_cells.txt) \
 	  flow/eco1/repair.tcl 2>&1 | tee $(ECO1_LOGS)/4_repair.log
 
 $(ECO1)/repair/7_2_eco.odb: $(ECO1)/repair/7_2_eco_grt.odb

@@ -107,9 +107,22 @@ least setup, ``dsp_clk``                  -10.8 ps         -0.4 ps
 least hold (released ``in_data`` inputs)  +4.5 ps          +4.5 ps
 ========================================  ===============  ===============
 
-The eight resized cells send 15 nets to a second detailed route, which was
-still running when this record was written. Fill, the final database, GDS
-and the ECO top's sign-off are still to run.
+The eight resized cells sent 15 nets to a second detailed route, which
+ended in a mess: 981,528 violations after its first iteration and broken
+released nets::
+
+    Error: checkConnectivity break, net dsp_clk
+
+The repair stage had extracted the wires in the same session in which it
+wrote its database, and extraction drops the router's patches (the
+finishing script writes its database before extracting for this reason).
+Fix (the commit after this record's first version): extraction runs in a
+stage of its own that writes only the SPEF (flow/eco1/extract.tcl), and the
+repair stage reads it. Repeated so (eco1-4), the repair gave the same
+figures as above, and the second route started with 3 to 39 violations in
+its first iteration, as a route of 15 nets should. It was still running
+when this session ended. Fill, the final database, GDS and the ECO top's
+sign-off are still to run.
 
 A probe of the sign-off configuration on the routed database before fill
 (``signoff run --only frozen,goals``, frozen-probe-2) passed the frozen

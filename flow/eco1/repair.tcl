@@ -10,12 +10,12 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# extract the routed wires and time them at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage/routed.spef
-read_spef -corner slow $stage/routed.spef
-read_spef -corner fast $stage/routed.spef
+# Time the routed wires at both corners from the extraction stage's
+# parasitics. Extracting here would drop the router's patches from the
+# database that this stage writes: eco1-3's second route then found 981,528
+# violations and broken released nets.
+read_spef -corner slow $::env(ECO_ROUTED_SPEF)
+read_spef -corner fast $::env(ECO_ROUTED_SPEF)
 puts "eco1 repair: routed setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/repair_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end > $reports/repair_hold_before.txt
