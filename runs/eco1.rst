@@ -116,7 +116,7 @@ released nets::
 The repair stage had extracted the wires in the same session in which it
 wrote its database, and extraction drops the router's patches (the
 finishing script writes its database before extracting for this reason).
-Fix (the commit after this record's first version): extraction runs in a
+Fix (e5929b6): extraction runs in a
 stage of its own that writes only the SPEF (flow/eco1/extract.tcl), and the
 repair stage reads it. Repeated so (eco1-4), the repair gave the same
 figures as above, and the second route started with 3 to 39 violations in
