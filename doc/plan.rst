@@ -867,10 +867,11 @@ inputs' content changes:
    inside a single routing cell) is guided over its pins' box.
 #. ``eco1-route``: detailed route of the touched nets, with the released
    restart after a DRT-1231 stop (``flow/top/eco_route.tcl``).
-#. ``eco1-repair``: extraction, and setup and hold repair of the ECO's
-   cells on the extracted wires with every released cell kept as it is
-   (``flow/eco1/repair.tcl``), then a second detailed route if the repair
-   touched any cell.
+#. ``eco1-repair``: extraction in a session that writes no database,
+   because extraction drops the router's patches (``flow/eco1/extract.tcl``),
+   then setup and hold repair of the ECO's cells on the extracted wires with
+   every released cell and net kept as it is (``flow/eco1/repair.tcl``),
+   and a second detailed route if the repair touched any cell.
 #. ``eco1-final`` and ``eco1-gds``: fill, the final database, netlist,
    parasitics and GDS, with the partition's layout merged in.
 
