@@ -120,8 +120,8 @@ Fix (e5929b6): extraction runs in a
 stage of its own that writes only the SPEF (flow/eco1/extract.tcl), and the
 repair stage reads it. Repeated so (eco1-4), the repair gave the same
 figures as above, and the second route started with 3 to 39 violations in
-its first iteration, as a route of 15 nets should. It was still running
-when this session ended. Fill, the final database, GDS and the ECO top's
+its first iteration, as a route of 15 nets should. It was stopped unfinished
+at the end of this session. Fill, the final database, GDS and the ECO top's
 sign-off are still to run.
 
 A probe of the sign-off configuration on the routed database before fill
