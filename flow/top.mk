@@ -317,7 +317,7 @@ TOP_ECO := \
   ROUTE_END_ITERATION=64
 
 $(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
-	$(call content_stamp,$< flow/top/eco.tcl flow/top/eco_route.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl flow/top/reference.tcl $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO) $(ECO_ROUTE_ATTEMPTS))
+	$(call content_stamp,$< flow/top/eco.tcl flow/top/eco_route.tcl flow/top/fences.tcl flow/top/clock_trunk.tcl flow/top/reference.tcl $(ECO_KNOWN_PINS) $(TOP_TIMED_INPUTS),$(TOP_COMMON) $(TOP_ECO) $(ECO_ROUTE_ATTEMPTS))
 
 # The ECO's detailed route runs in a session of its own. When the router
 # stops with DRT-1231 on a pin of a net that the ECO left as routed, the
@@ -327,10 +327,18 @@ $(TOP_DIR)/7_2_eco.hash: $(TOP_DIR)/7_1_vt.odb FORCE
 ECO_ROUTE_ATTEMPTS := 4
 ECO_FRESH_PINS := $(TOP_DIR)/7_2_eco_fresh_pins.txt
 
+# Pins known to stop the first attempt. Every build of release 1.0 (release-2,
+# release-3, base-1) stopped its first attempt with DRT-1231 on the pin listed
+# in this file and routed in the second. The attempt reads only the stage's
+# database and the fresh-pin file, so starting with the file already holding
+# that pin gives the second attempt's route at once and saves one session
+# (22 minutes in base-1); a pin not in the file still restarts as above.
+ECO_KNOWN_PINS := flow/top/eco_route_known_pins.txt
+
 $(TOP_DIR)/7_2_eco.odb: $(TOP_DIR)/7_2_eco.hash
 	rm -f $(TOP_DIR)/7_2_eco.odb $(TOP_DIR)/7_2_eco_grt.odb $(ECO_FRESH_PINS)
 	$(call TOP_OPENROAD,$(TOP_ECO)) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/7_2_eco.log
-	touch $(ECO_FRESH_PINS)
+	cp $(ECO_KNOWN_PINS) $(ECO_FRESH_PINS)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(TOP_LOGS)/7_2_eco_route_$$attempt.log; \
 	  if $(call TOP_OPENROAD,$(TOP_ECO) ECO_FRESH_PINS=$(ECO_FRESH_PINS)) flow/top/eco_route.tcl > $$log 2>&1; then \

@@ -366,6 +366,26 @@ release-3's whole top sign-off took 33 minutes on 15 idle cores. The ECO
 top's sign-off on the release run's critical path should therefore get as
 many cores as the machine has free.
 
+The top's known restart (seed-check-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every build of release 1.0 on record (release-2, release-3, base-1) stopped
+the first session of the top's ECO route with DRT-1231 on
+``capture_data[234]/SE`` after 22 minutes, and routed in the second session
+with that pin's net routed afresh. The session reads only the stage's
+database and the fresh-pin file, so the second session's route follows from
+the first session's inputs and that one line. Since release 1.1, the
+stage starts with the file holding the pins in
+``flow/top/eco_route_known_pins.txt`` (that one pin); a pin not in it still
+restarts the session as before.
+
+seed-check-1 ran that first session on base-1's ``build/top/7_2_eco_grt.odb``
+with the file seeded, at eight threads beside the ECO's second route
+(14:53 to 15:22 UTC): no DRT-1231, 0 violations, and a
+``7_2_eco.odb`` equal byte for byte to base-1's, which came from base-1's
+second session. The top's flow is therefore 22 minutes shorter with the
+same layout.
+
 On the critical path (partition, top, ECO, ECO sign-off, flat timing and
 targets) the partition and top alone take 3 h 57 min here, so a clean
 ``make signoff`` with ECO 1 takes about 6 hours on this machine, not the

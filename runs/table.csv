@@ -140,3 +140,5 @@ frozen-probe-1,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen on eco1-3's r
 frozen-probe-2,top,eco1-route,,,,,,,84cfe61,"signoff --only frozen,goals with the [frozen] exceptions and goals: frozen 7 of 7; cells_added 747 <= 787, cells_removed 8 <= 8, cells_moved 0, nets_rerouted 1519 <= 1552"
 sig-top-base-1,top,signoff,0.0207,,0.0045,,0,280406,582c300,"signoff run -j 6 on base-1's released top beside the ECO flow (12:43-14:08, 85 min; drc alone 5168 s): SIGNOFF PASS 30 passed with levels and lock, figures equal to sig-top-rel-3's (setup +20.712 ps, hold +4.512 ps, 601.49 mW, 11186 cells)"
 eco1-4,top,eco1-repair,-0.0004,,0.0045,,,,e5929b6,"extraction in a session of its own (eco1-3's repair had written its database after extract_parasitics, which drops the router's patches: its second route found 981528 violations and broken released nets); repair figures as eco1-3's; second route of 15 nets started with 3 to 39 violations, not finished in this session"
+eco1-5,top,eco1-final,,,,,0,,5a9dac1,"make eco1-gds resumed on eco1-4's repair database: second route of the repair's 15 nets in one session 14:53-15:21 (28 min, 0 violations, no DRT-1231), fill, final database and GDS at 15:23"
+seed-check-1,top,7_2_eco,,,,,0,,5a9dac1,"the top's ECO route session on base-1's 7_2_eco_grt.odb with capture_data[234]/SE in the fresh-pin file from the start, 8 threads, 14:53-15:22: no DRT-1231, 0 violations, 7_2_eco.odb byte for byte base-1's (which its second session made)"
