@@ -893,8 +893,9 @@ may change, from the patch's size:
 =================  =======  ===================================================
 figure             bound    derivation
 =================  =======  ===================================================
-``cells_added``    787      603 cells of the cone copy (571 gates, 32
-                            flip-flops); at most 10 buffers on each station
+``cells_added``    795      611 cells of the netlist change (571 gates and 32
+                            flip-flops of the cone copy, 8 port buffers on
+                            ``ahb_wdata[31:24]``); at most 10 buffers on each station
                             copy's net, which reaches an AND 715 um away in the
                             east fence (one per 150 um) and 65 loads (one per
                             16), 80 in all; at most 5 on each DSP copy's net
@@ -902,7 +903,7 @@ figure             bound    derivation
                             of the 32 new scan hops and 32 new register inputs
 ``cells_removed``  8        the last gate of each ``ahb_rdata[31:24]`` cone
 ``cells_moved``    0        every released cell is locked
-``nets_rerouted``  1,552    603 new nets and 669 rewired nets of the netlist
+``nets_rerouted``  1,560    611 new nets and 669 rewired nets of the netlist
                             change, 64 of the scan stitching (the hops in and
                             out), at most 32 clock leaves, and one new net per
                             added buffer (184)

@@ -96,6 +96,9 @@ ECO1_PLACE := \
 
 ECO1_REPAIR := \
   ECO_SETUP_MARGIN=10 \
+  ECO_VT_MARGIN=5 \
+  ECO_VT_ROUNDS=12 \
+  ECO_VT_HOLD_FLOOR=3 \
   ECO_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
   ECO_HOLD_BARRED='HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*' \
   ECO_HOLD_MARGIN=5 \
@@ -163,6 +166,9 @@ $(ECO1)/repair/7_2_eco_grt.odb: $(ECO1)/repair/7_2_eco_grt.hash
 $(ECO1)/repair/7_2_eco.odb: $(ECO1)/repair/7_2_eco_grt.odb
 	if [ -s $(ECO1)/repair/reports/repair_cells.txt ]; then \
 	  $(MAKE) --no-print-directory eco1-route-repair; \
+	elif [ -s $(ECO1)/repair/reports/vt_swaps.txt ]; then \
+	  echo "eco1 repair: $$(grep -c . $(ECO1)/repair/reports/vt_swaps.txt) cells took their SLVT twins and no wire changed; the repair's database stands"; \
+	  cp $< $@; \
 	else \
 	  echo "eco1 repair: no cell touched, the routed database stands"; \
 	  cp $(ECO1)/route/7_2_eco.odb $@; \
@@ -186,3 +192,11 @@ $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef: $(ECO1)/final.odb ;
 $(ECO1)/final.gds: $(ECO1)/final.def $(TOP_DIR)/klayout.lyt build/tributary/final.gds
 	$(call TOP_STREAM,$<,$@) 2>&1 | tee $(ECO1_LOGS)/gds.log
 	mv $@.tmp.gds $@
+
+# the ECO top with the ECO's cells highlighted, for the ECO's record
+.PHONY: eco1-picture
+eco1-picture: runs/eco1_cells.png
+runs/eco1_cells.png: build/top/final.odb $(ECO1)/final.odb flow/eco1/picture.tcl scripts/eco_picture.py
+	env PICTURE_DB=build/top/final.odb CELL_DUMP=$(ECO1)/cells_released.tsv $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/eco1/picture.tcl
+	env PICTURE_DB=$(ECO1)/final.odb CELL_DUMP=$(ECO1)/cells_eco.tsv $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/eco1/picture.tcl
+	$(PYTHON) scripts/eco_picture.py --released $(ECO1)/cells_released.tsv --eco $(ECO1)/cells_eco.tsv --out $@

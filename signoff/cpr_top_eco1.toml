@@ -98,7 +98,7 @@ reason = "ECO 1 replaces the last gate of each ahb_rdata[31:24] cone (removed) a
 # Bounds from the patch's size (implementation plan, section ECO 1, Sign-off)
 [[goal]]
 figure = "cells_added"
-max = 787
+max = 795
 
 [[goal]]
 figure = "cells_removed"
@@ -110,4 +110,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1552
+max = 1560

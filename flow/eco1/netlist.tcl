@@ -157,8 +157,14 @@ foreach name [dict get $changes nets] {
 
 # map the frontier to nets of the database
 # An input port is taken behind its port buffer, so the port keeps its one load.
+# A port that release 1.0 leaves unread (ahb_wdata[31:24]) has no buffer, so
+# it gets one of the master that the released flow put on the register
+# interface's inputs (input14 and its neighbors); sign-off's port_buffers
+# check failed the ports without one in sig-top-eco1-1.
 set frontier [dict get $changes frontier]
 set ties 0
+set port_buffers {}
+set PORT_BUFFER BUFx2_ASAP7_75t_L
 dict for {name reference} $frontier {
   switch [dict get $reference kind] {
     driver {
@@ -178,6 +184,14 @@ dict for {name reference} $frontier {
       set loads [loads_of $net]
       if {[llength $loads] == 1 && [[lindex $loads 0] isInputSignal] && [is_buffer [[lindex $loads 0] getInst]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      } elseif {[llength $loads] == 0} {
+        set port [dict get $reference name]
+        set buffer [new_inst $PORT_BUFFER [db_name eco1_input_$port]]
+        [$buffer findITerm A] connect $net
+        touch_net $net
+        set net [new_net [db_name eco1_input_${port}_net]]
+        [$buffer findITerm Y] connect $net
+        lappend port_buffers $port
       }
     }
     constant {
@@ -610,6 +624,11 @@ dict for {master count} [lsort -stride 2 -index 0 $added] {
   puts $record [format "  %-28s %5d" $master $count]
 }
 puts $record [format "  %-28s %5d" total [tcl::mathop::+ 0 {*}[dict values $added]]]
+puts $record ""
+puts $record "port buffers added on ports that release 1.0 leaves unread ([llength $port_buffers])"
+foreach port $port_buffers {
+  puts $record "  $port"
+}
 puts $record ""
 puts $record "cells removed ([llength $removed])"
 foreach item $removed {

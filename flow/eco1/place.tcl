@@ -177,9 +177,36 @@ proc load_mean {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A port buffer that the netlist stage added stands at its port, as the
+# released flow's input buffers do.
+proc port_point {inst} {
+  set iterm [$inst findITerm A]
+  if {![string match eco1_input_* [$inst getName]] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  foreach bterm [[$iterm getNet] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  error "eco1 place: the port buffer [$inst getName] has no port"
+}
+
+set at_ports 0
+foreach inst $new_cells {
+  set point [port_point $inst]
+  if {$point ne ""} {
+    dict set seeded [$inst getName] $point
+    dict set anchored [$inst getName] 1
+    incr at_ports
+  }
+}
+puts "eco1 place: $at_ports port buffers at their ports"
+
 set beside_loads 0
 foreach inst $new_cells {
-  if {[[$inst getMaster] isSequential]} {
+  if {[[$inst getMaster] isSequential] || [dict exists $anchored [$inst getName]]} {
     continue
   }
   set point [load_mean $inst]

@@ -71,6 +71,74 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -ski
 foreach inst $kept_cells {
   $inst setDoNotTouch 0
 }
+
+# Released paths that the ECO's route made slower. The router rips up and
+# routes again released nets beside the new ones, and in sig-top-eco1-1 a
+# released counter path (dsp_reset_n to count[17]) lost 21 ps to two longer
+# wires and missed setup by 0.07 ps. The cells of every path still short of
+# ECO_VT_MARGIN are swapped to their SLVT twins, as the released flow's VT
+# stage does (flow/top/vt_swap.tcl): the twins share footprint and pins, so
+# no cell moves and no wire is routed again. A round that takes hold below
+# ECO_VT_HOLD_FLOOR, or further below it than it was, is undone.
+set db [ord::get_db]
+set vt_swaps {}
+for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_VT_MARGIN) \
+    -group_path_count 500 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  # expand every path before the first swap, which rebuilds timing arcs
+  set named {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set named [get_full_name $cell] $cell
+      }
+    }
+  }
+  set hold_before [worst_slack -min]
+  set round_undo {}
+  foreach name [lsort [dict keys $named]] {
+    set inst [sta::sta_to_db_inst [dict get $named $name]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "eco1 repair: no instance $name in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor] || [string match ICG* $master]} {
+      continue
+    }
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    lappend round_undo $inst [$inst getMaster]
+    $inst swapMaster $twin
+  }
+  if {[worst_slack -min] < $::env(ECO_VT_HOLD_FLOOR) && [worst_slack -min] < $hold_before - 0.5} {
+    puts "eco1 repair: VT round $round takes hold to [format %.1f [worst_slack -min]] ps; undone"
+    foreach {inst master} $round_undo {
+      $inst swapMaster $master
+    }
+    break
+  }
+  foreach {inst master} $round_undo {
+    dict set vt_swaps [$inst getName] [list [$master getName] [[$inst getMaster] getName]]
+  }
+  puts "eco1 repair: VT round $round, [llength $paths] paths within $::env(ECO_VT_MARGIN) ps,\
+    [expr {[llength $round_undo] / 2}] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
+  if {[llength $round_undo] == 0} {
+    break
+  }
+}
+set record [open $reports/vt_swaps.txt w]
+dict for {name masters} $vt_swaps {
+  puts $record "$name [join $masters { -> }]"
+}
+close $record
+puts "eco1 repair: [dict size $vt_swaps] cells to SLVT twins"
+
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set_dont_use [get_lib_cells $::env(ECO_HOLD_BARRED)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
@@ -99,6 +167,13 @@ set nets {}
 set touched {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  # a cell that only took its SLVT twin keeps its wires
+  if {[dict exists $vt_swaps [$inst getName]] && [dict exists $before [$inst getName]] \
+      && [lrange [dict get $before [$inst getName]] 1 end] eq [lrange $now 1 end] \
+      && [lindex [dict get $before [$inst getName]] 0] eq [lindex [dict get $vt_swaps [$inst getName]] 0] \
+      && [lindex $now 0] eq [lindex [dict get $vt_swaps [$inst getName]] 1]} {
+    continue
+  }
   if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
     lappend touched [$inst getName]
     foreach iterm [$inst getITerms] {
