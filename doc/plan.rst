@@ -854,7 +854,9 @@ inputs' content changes:
    repeaters ahead of it keep their loads. Cells left without loads are
    removed. New flip-flops keep their register names, become scan
    flip-flops and join the clock leaf of a register that they feed or are
-   fed by.
+   fed by. An input port that release 1.0 leaves unread
+   (``ahb_wdata[31:24]``) gets a port buffer of the released input buffers'
+   master (``BUFx2``), so that no port meets logic directly.
 #. ``eco1-place``: fill removed, every released cell locked, each new
    flip-flop beside the registers of its clock leaf, each new gate beside
    the released cells that it drives or else between the pins it connects,
@@ -871,7 +873,12 @@ inputs' content changes:
    because extraction drops the router's patches (``flow/eco1/extract.tcl``),
    then setup and hold repair of the ECO's cells on the extracted wires with
    every released cell and net kept as it is (``flow/eco1/repair.tcl``),
-   and a second detailed route if the repair touched any cell.
+   and a second detailed route if the repair touched any cell. The router
+   rips up and routes again released nets beside the new ones, so a
+   released path can come out slower: the cells of every path still within
+   5 ps of setup, released ones too, take their SLVT twins, as in the
+   released flow's VT stage. The twins share footprint and pins, so no cell
+   moves and no wire changes; a round that takes hold below 3 ps is undone.
 #. ``eco1-final`` and ``eco1-gds``: fill, the final database, netlist,
    parasitics and GDS, with the partition's layout merged in.
 

@@ -81,13 +81,17 @@ $(STEPS)/bumps: build/top/final.def build/top/final.gds
 $(STEPS)/signoff-eco1: build/eco1/final.gds $(STEPS)/bumps $(STEPS)/signoff-tributary
 	$(call run_step,signoff run signoff/cpr_top_eco1.toml -j $(SIGNOFF_ECO1_CORES))
 
-$(STEPS)/handoff: build/tributary/final.gds build/eco1/final.gds
+# The steps that call make again (bumps, handoff, flat-timing, targets) run
+# one after another: two makes that check the same stages' content stamps at
+# once race on the stamps' temporary files (two makes started side by side
+# on one build folder failed so in this release's ECO runs).
+$(STEPS)/handoff: build/tributary/final.gds build/eco1/final.gds | $(STEPS)/bumps
 	$(call run_step,$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=build/eco1 && $(PYTHON) scripts/check_handoff.py $(HANDOFF))
 
 $(STEPS)/scan-top: build/eco1/final.v build/tributary/final.v
 	$(call run_step,$(SCAN_FLUSH) build/eco1/final.v build/tributary/final.v --top cpr_top --chain-clock 8=fab_clk --out $(SCAN_FLUSH_DIR)/top)
 
-$(STEPS)/flat-timing: $(STEPS)/signoff-tributary $(STEPS)/signoff-eco1
+$(STEPS)/flat-timing: $(STEPS)/signoff-tributary $(STEPS)/signoff-eco1 | $(STEPS)/handoff
 	$(call run_step,$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=build/signoff/cpr_top_eco1)
 
 # port_registers reads the flat timing record, so targets follow it

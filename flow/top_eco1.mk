@@ -200,3 +200,10 @@ runs/eco1_cells.png: build/top/final.odb $(ECO1)/final.odb flow/eco1/picture.tcl
 	env PICTURE_DB=build/top/final.odb CELL_DUMP=$(ECO1)/cells_released.tsv $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/eco1/picture.tcl
 	env PICTURE_DB=$(ECO1)/final.odb CELL_DUMP=$(ECO1)/cells_eco.tsv $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/eco1/picture.tcl
 	$(PYTHON) scripts/eco_picture.py --released $(ECO1)/cells_released.tsv --eco $(ECO1)/cells_eco.tsv --out $@
+
+# The slack items of the released top's sign-off (make signoff-top) against
+# the ECO top's, for the ECO's record; ECO1_SLACK_TITLE names the two runs.
+.PHONY: eco1-slack-table
+eco1-slack-table:
+	$(PYTHON) scripts/slack_table.py --before build/signoff/cpr_top/report.json \
+	  --after build/signoff/cpr_top_eco1/report.json --title "$(ECO1_SLACK_TITLE)" --out runs/eco1_slack.txt

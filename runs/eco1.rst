@@ -121,8 +121,52 @@ stage of its own that writes only the SPEF (flow/eco1/extract.tcl), and the
 repair stage reads it. Repeated so (eco1-4), the repair gave the same
 figures as above, and the second route started with 3 to 39 violations in
 its first iteration, as a route of 15 nets should. It was stopped unfinished
-at the end of this session. Fill, the final database, GDS and the ECO top's
-sign-off are still to run.
+at the end of this session.
+
+eco1-5: the second route, fill and GDS
+--------------------------------------
+
+``make eco1-gds`` went on from eco1-4's repair database on 2026-12-26.
+The second route of the 15 repaired nets ran in one session from 14:53 to
+15:21 UTC (28 minutes, no DRT-1231 stop) and ended with 0 violations:
+the router walks the whole die in its first iteration (11 minutes, 75
+violations) however few nets it has to route. Fill, the final database and
+the GDS followed by 15:23.
+
+sig-top-eco1-1: two misses
+--------------------------
+
+``make signoff-eco1`` (``signoff run -j 10``) on eco1-5's top, 15:28 UTC
+on, beside the hand-off views and the top's scan flush. The frozen table
+passed (7 of 7 with its exceptions), and so did the bench, equivalence to
+the patched RTL, routing, lvs, ir, power, clocks and the other checks that
+had finished, but two failed::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 8 ports meet logic with no buffer or pad between: ahb_wdata[24], ahb_wdata[25], ...
+    FAIL  slack        29 of 30 items passed
+          fail setup/func/SS: -7e-05 ns (at least 0), dsp_reset_n$_DFF_P_/QN to count[17]$_SDFF_PP0_/D
+
+* ``ahb_wdata[31:24]`` are unread in release 1.0, so the released flow put
+  no port buffer on them, and the netlist stage wired the new CONTROL
+  field's cone straight to the ports. Fix: the netlist stage gives each
+  such port a buffer of the released input buffers' master (``BUFx2``),
+  which the placement stage puts at its port.
+* The count[17] path is released logic that the ECO did not change, but
+  two of its nets (``net4440`` behind ``load_slew4449`` and ``_04273_``
+  behind ``_11633_``) came out of the ECO's route about 2 fF heavier: the
+  router rips up and routes again released nets beside the new ones. The
+  path lost 21 ps against release 1.0's sign-off (arrival 1.4235 ns
+  against 1.4024 ns). The repair stage had timed it at -0.4 ps and left
+  it, taking it for a released path; that was wrong. Fix: the repair stage
+  swaps the cells of every path still within 5 ps of setup, released ones
+  too, to their SLVT twins, as the released flow's VT stage does; the twins
+  share footprint and pins, so no cell moves and no wire changes.
+
+Both fixes change the ECO from its netlist stage on, so the goals were
+derived again for the 8 buffers and their nets (plan, section ECO 1,
+Sign-off): ``cells_added`` at most 795, ``nets_rerouted`` at most 1,560.
+
 
 A probe of the sign-off configuration on the routed database before fill
 (``signoff run --only frozen,goals``, frozen-probe-2) passed the frozen
