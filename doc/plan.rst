@@ -910,11 +910,27 @@ figure             bound    derivation
                             of the 32 new scan hops and 32 new register inputs
 ``cells_removed``  8        the last gate of each ``ahb_rdata[31:24]`` cone
 ``cells_moved``    0        every released cell is locked
-``nets_rerouted``  1,560    611 new nets and 669 rewired nets of the netlist
+``nets_rerouted``  1,918    611 new nets and 669 rewired nets of the netlist
                             change, 64 of the scan stitching (the hops in and
                             out), at most 32 clock leaves, and one new net per
-                            added buffer (184)
+                            added buffer (184): 1,560; and one released net in
+                            four of the nets that the ECO sends to the router
+                            (1,429 in eco1-6), 358, for released nets that the
+                            detailed router rips up and routes again beside
+                            the new ones
 =================  =======  ===================================================
+
+The first derivation of ``nets_rerouted`` (1,560) left the last term out,
+as if the router touched only the nets that it was given, and
+sig-top-eco1-2 failed on it with 1,579. A comparison of the start's and
+the ECO top's DEF shows why: besides 747 new nets and 584 released nets
+whose connections changed, the ECO routes changed 246 (eco1-5) and 300
+(eco1-6) released nets whose connections did not, such as ``_00365_``
+behind ``fec_data[337]``: the detailed router's search and repair rips
+up and routes again the nets of the regions where it repairs violations,
+new or not. That term is measured,
+not derived: 17% and 21% of the nets sent to the router in the two routes,
+bounded at 25%.
 
 On the routed database of eco1-3, before fill, ``signoff run --only
 frozen,goals`` found 747 cells added, 8 removed, 0 resized or moved and

@@ -15,6 +15,22 @@ cpr_top,setup_slack_ns,0.017453
 cpr_top,synth_cells,11186
 cpr_top,timed_endpoints,18624
 cpr_top,wire_length_um,776094
+cpr_top_eco1,bench_lanes,6
+cpr_top_eco1,bench_symbols_per_cycle,6
+cpr_top_eco1,cell_area_um2,4129.87
+cpr_top_eco1,core_area_um2,279171
+cpr_top_eco1,die_area_um2,280406
+cpr_top_eco1,excepted_endpoints,1452
+cpr_top_eco1,exceptions,16
+cpr_top_eco1,hold_slack_ns,0.003757
+cpr_top_eco1,lane_occupancy,1
+cpr_top_eco1,max_delays_ns,10.888
+cpr_top_eco1,period_ns,0.888
+cpr_top_eco1,power_mw,601.636
+cpr_top_eco1,setup_slack_ns,0.019792
+cpr_top_eco1,synth_cells,11878
+cpr_top_eco1,timed_endpoints,18752
+cpr_top_eco1,wire_length_um,783899
 cpr_tributary,bench_lanes,6
 cpr_tributary,bench_symbols_per_cycle,6
 cpr_tributary,cell_area_um2,9489.22

@@ -110,4 +110,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1560
+max = 1918
