@@ -80,11 +80,26 @@ foreach inst $kept_cells {
 # stage does (flow/top/vt_swap.tcl): the twins share footprint and pins, so
 # no cell moves and no wire is routed again. A round that takes hold below
 # ECO_VT_HOLD_FLOOR, or further below it than it was, is undone.
+#
+# Paths into the partitions' input pins are held to ECO_VT_PIN_MARGIN
+# instead: the partition's Liberty view, which this timing uses, reads them
+# about 40 ps more optimistic than the flat timing of both levels. In
+# release 1.0 the reset input of u_tributary_n3 had +40.9 ps in the top's
+# sign-off and +0.9 ps flat; after eco1-6 it had +35.8 ps and -4.3 ps flat,
+# 5 ps lost with no wire of its own changed (flat-eco1-1).
 set db [ord::get_db]
 set vt_swaps {}
+set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == cpr_tributary"] \
+  -filter "direction == input"]
+puts "eco1 repair: [llength $partition_inputs] partition input pins held to $::env(ECO_VT_PIN_MARGIN) ps"
+if {[llength $partition_inputs] == 0} {
+  error "eco1 repair: no input pin of a cpr_tributary instance"
+}
 for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_VT_MARGIN) \
     -group_path_count 500 -endpoint_path_count 1]
+  lappend paths {*}[find_timing_paths -path_delay max -corner slow -to $partition_inputs \
+    -slack_max $::env(ECO_VT_PIN_MARGIN) -group_path_count 500 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     break
   }
@@ -126,7 +141,7 @@ for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
   foreach {inst master} $round_undo {
     dict set vt_swaps [$inst getName] [list [$master getName] [[$inst getMaster] getName]]
   }
-  puts "eco1 repair: VT round $round, [llength $paths] paths within $::env(ECO_VT_MARGIN) ps,\
+  puts "eco1 repair: VT round $round, [llength $paths] paths within $::env(ECO_VT_MARGIN) ps (partition inputs $::env(ECO_VT_PIN_MARGIN) ps),\
     [expr {[llength $round_undo] / 2}] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
   if {[llength $round_undo] == 0} {
     break
