@@ -96,22 +96,28 @@ if {[llength $partition_inputs] == 0} {
   error "eco1 repair: no input pin of a cpr_tributary instance"
 }
 for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_VT_MARGIN) \
-    -group_path_count 500 -endpoint_path_count 1]
-  lappend paths {*}[find_timing_paths -path_delay max -corner slow -to $partition_inputs \
-    -slack_max $::env(ECO_VT_PIN_MARGIN) -group_path_count 500 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # expand every path before the first swap, which rebuilds timing arcs
+  # Expand each search's paths before the next search and before the first
+  # swap: a later search or a swap leaves the paths found before it
+  # unreadable (the timer stopped with signal 6 on them in eco1-7's first
+  # try).
   set named {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne ""} {
-        dict set named [get_full_name $cell] $cell
+  set found 0
+  foreach search [list \
+      [list -slack_max $::env(ECO_VT_MARGIN)] \
+      [list -to $partition_inputs -slack_max $::env(ECO_VT_PIN_MARGIN)]] {
+    set paths [find_timing_paths -path_delay max -corner slow {*}$search -group_path_count 500 -endpoint_path_count 1]
+    incr found [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          dict set named [get_full_name $cell] $cell
+        }
       }
     }
+  }
+  if {$found == 0} {
+    break
   }
   set hold_before [worst_slack -min]
   set round_undo {}
@@ -141,7 +147,7 @@ for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
   foreach {inst master} $round_undo {
     dict set vt_swaps [$inst getName] [list [$master getName] [[$inst getMaster] getName]]
   }
-  puts "eco1 repair: VT round $round, [llength $paths] paths within $::env(ECO_VT_MARGIN) ps (partition inputs $::env(ECO_VT_PIN_MARGIN) ps),\
+  puts "eco1 repair: VT round $round, $found paths within $::env(ECO_VT_MARGIN) ps (partition inputs $::env(ECO_VT_PIN_MARGIN) ps),\
     [expr {[llength $round_undo] / 2}] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
   if {[llength $round_undo] == 0} {
     break
