@@ -11,7 +11,7 @@
 #   partition flow (8)
 #   top flow (8), partition sign-off (4), partition scan flush (3)
 #   ECO 1 flow (8)
-#   ECO top sign-off (10), top scan flush (3), hand-off views (2)
+#   hand-off views (2), then ECO top sign-off (12) and top scan flush (3)
 #   flat timing (3), then targets (3)
 #
 # The released top's own sign-off (make signoff-top) is left out: release
@@ -23,7 +23,7 @@ STEPS := build/steps
 SIGNOFF_JOBS := 6
 SIGNOFF_TRIBUTARY_CORES := 4
 SIGNOFF_TOP_CORES := 5
-SIGNOFF_ECO1_CORES := 10
+SIGNOFF_ECO1_CORES := 12
 SIGNOFF_STEPS := signoff-tributary scan-partition bumps signoff-eco1 handoff scan-top flat-timing targets
 
 # ECO inputs of the project's own checks
@@ -78,7 +78,7 @@ $(STEPS)/scan-partition: build/tributary/final.v
 $(STEPS)/bumps: build/top/final.def build/top/final.gds
 	$(call run_step,$(MAKE) --no-print-directory bumps)
 
-$(STEPS)/signoff-eco1: build/eco1/final.gds $(STEPS)/bumps $(STEPS)/signoff-tributary
+$(STEPS)/signoff-eco1: build/eco1/final.gds $(STEPS)/bumps $(STEPS)/signoff-tributary | $(STEPS)/handoff
 	$(call run_step,signoff run signoff/cpr_top_eco1.toml -j $(SIGNOFF_ECO1_CORES))
 
 # The steps that call make again (bumps, handoff, flat-timing, targets) run

@@ -234,3 +234,29 @@ of 2 levels, 4 of them estimates) and the top's scan flush (16:52 to
 (``fab_clk``) holds 126 flip-flops, the 16 new CONTROL and transfer copies
 among them; the 16 new DSP-side flip-flops sit in the DSP chains 0 to 7
 (6,771 to 6,780 flip-flops each) behind their neighbors.
+
+flat-eco1-1: the partitions' reset inputs
+-----------------------------------------
+
+``make flat-timing FLAT_TOP_RUN=build/signoff/cpr_top_eco1`` on
+sig-tributary-base-1 and sig-top-eco1-2, 17:47 to 17:59 UTC, failed::
+
+    flat_timing: miss: SS setup u_tributary_n3: -4.3 ps
+    flat_timing: miss: SS setup u_tributary_s3: -0.2 ps
+
+Both are the path from ``tributary[0].u_station_in.tributary_rst_n`` along
+the spine's repeaters (``load_slew1955``, ``wire1954`` to ``wire1948``) into
+the partition's ``dsp_rst_n`` and on to ``pin_reset_n``, release 1.0's
+thinnest flat path (+0.9 ps in flat-rel-3). The top's own sign-off reads it
+through the partition's Liberty view, about 40 ps more optimistic: +40.9 ps
+in sig-top-base-1, +35.8 ps in sig-top-eco1-2 for ``u_tributary_n3``
+(+43.6 and +38.4 ps for ``u_tributary_s3``). None of the path's nets was
+routed again by the ECO (their DEF entries are unchanged), so the 5.2 ps
+that both lost come from around them: the nets beside them and the clock
+leaves that gained the ECO's registers.
+
+The repair stage's SLVT step only looked at paths within 5 ps in the
+flow's timing, which uses the same Liberty view. Fix (c85ff82, ad28258):
+paths into the partitions' input pins are held to 45 ps there, the
+Liberty view's optimism on this path and a few ps more. eco1-7 repeats
+the repair stage and what follows it on eco1-6's routed database.
