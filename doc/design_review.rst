@@ -298,8 +298,8 @@ before the patch was written, and five faults were corrected. The runs named
 ``eco:NAME`` are runs of the ECO's bench on the patched copy, whose ECO
 part follows the released part of the run (tests/README.rst, section ECO 1
 runs), and the checks named ``eco1:CHECK`` are checks of the ECO's sign-off
-configuration ``signoff/cpr_top_eco1.toml``. A cover marked open has not
-run yet.
+configuration ``signoff/cpr_top_eco1.toml``, run on the ECO top of eco1-7
+(runs/eco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,9 @@ run yet.
        ports, clock-gate enables and partition inputs) and copies each one
        that changed.
      - ``eco:config_change`` reads ``CONTROL`` after each write of the
-       field; ``eco1:equiv`` is open.
+       field; ``eco1:equiv`` and ``eco1:rtl`` passed on the ECO top
+       (sig-top-eco1-3): every output, ``ahb_rdata[31:24]`` among them, and
+       every register proved equal to the patched RTL.
    * - E5
      - The station-to-alignment paths run 715 um for column 0 and were short
        by 25 to 44 ps before the top's ECO stage. An AND2 costs 37 to 50 ps
@@ -366,5 +368,7 @@ run yet.
        path from the partition's port registers, after reading the released
        slack at both candidate points. Every existing repeater is kept.
      - The released slacks of both points (plan, section ECO 1, Gating
-       point); ``eco1:setup``, ``eco1:hold`` and flat timing in all eight
-       contexts with the unchanged partition budgets are open.
+       point); ``eco1:slack`` in sig-top-eco1-3 (setup +19.8 ps, hold
+       +3.8 ps), and flat timing in all eight contexts with the unchanged
+       partition budgets (flat-eco1-2: SS setup +6.2 ps inside and +39.9 ps
+       at least on the interface, FF hold +6.9 ps and +13.2 ps).

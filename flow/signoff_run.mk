@@ -31,6 +31,7 @@ ECO1_PATCHED_RTL := rtl/cpr_ahb_regs.sv rtl/cpr_config_cdc.sv rtl/cpr_station_ou
 ECO1_TARGETS := \
   TARGETS_TOP_FINAL=build/eco1/final.odb \
   TARGETS_TOP_REPORT=build/signoff/cpr_top_eco1/report.json \
+  TARGETS_TOP_NAME=cpr_top_eco1 \
   TARGETS_LATENCY_SWAPS='$(foreach file,$(ECO1_PATCHED_RTL),$(file)=build/eco1/src/$(file))'
 
 # Run a step's command $(1), and write PASS or FAIL into the step's file.

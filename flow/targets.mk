@@ -13,6 +13,8 @@ TARGETS_TOP_FINAL ?= build/top/final.odb
 TARGETS_TOP_CHANNELS ?= $(firstword $(wildcard $(TARGETS_TOP_FINAL)) build/top/2_floorplan.odb)
 TARGETS_TRIBUTARY_REPORT ?= build/signoff/cpr_tributary/report.json
 TARGETS_TOP_REPORT ?= build/signoff/cpr_top/report.json
+# the configuration name that the top's report must carry
+TARGETS_TOP_NAME ?= cpr_top
 TARGETS_FLAT ?= build/flat/flat_timing.json
 
 # Give gate netlists here to run the latency bench on them, e.g. build/top/final.v build/tributary/final.v.
@@ -36,7 +38,7 @@ targets:
 	-$(TARGETS_ODB) slvt --key slvt_share_top --odb $(TARGETS_TOP_FINAL) \
 	  --max 0.35 --record $(TARGETS_DIR)/slvt_share_top.txt 2>&1 | tee $(TARGETS_DIR)/slvt_share_top.log
 	-$(PYTHON) scripts/check_targets.py drop --key combined_drop \
-	  --partition $(TARGETS_TRIBUTARY_REPORT) --top $(TARGETS_TOP_REPORT) \
+	  --partition $(TARGETS_TRIBUTARY_REPORT) --top $(TARGETS_TOP_REPORT) --top-name $(TARGETS_TOP_NAME) \
 	  --max 3 --record $(TARGETS_DIR)/combined_drop.txt 2>&1 | tee $(TARGETS_DIR)/combined_drop.log
 	-$(PYTHON) scripts/check_targets.py ports --key port_registers --flat $(TARGETS_FLAT) \
 	  --max-skew 44.4 --max-spread 44.4 --record $(TARGETS_DIR)/port_registers.txt 2>&1 | tee $(TARGETS_DIR)/port_registers.log

@@ -142,3 +142,11 @@ sig-top-base-1,top,signoff,0.0207,,0.0045,,0,280406,582c300,"signoff run -j 6 on
 eco1-4,top,eco1-repair,-0.0004,,0.0045,,,,e5929b6,"extraction in a session of its own (eco1-3's repair had written its database after extract_parasitics, which drops the router's patches: its second route found 981528 violations and broken released nets); repair figures as eco1-3's; second route of 15 nets started with 3 to 39 violations, not finished in this session"
 eco1-5,top,eco1-final,,,,,0,,5a9dac1,"make eco1-gds resumed on eco1-4's repair database: second route of the repair's 15 nets in one session 14:53-15:21 (28 min, 0 violations, no DRT-1231), fill, final database and GDS at 15:23"
 seed-check-1,top,7_2_eco,,,,,0,,5a9dac1,"the top's ECO route session on base-1's 7_2_eco_grt.odb with capture_data[234]/SE in the fresh-pin file from the start, 8 threads, 14:53-15:22: no DRT-1231, 0 violations, 7_2_eco.odb byte for byte base-1's (which its second session made)"
+sig-top-eco1-1,top,signoff,-0.00007,,0.0038,,0,280406,5a9dac1,"signoff run -j 10 on eco1-5's ECO top (15:28-16:34, drc 3909 s): SIGNOFF FAIL, 28 passed; electrical port_buffers (ahb_wdata[31:24] meet logic with no buffer) and setup -0.07 ps (released dsp_reset_n to count[17], two nets 2 fF heavier after the ECO route); record had no row; frozen 7 of 7, 747 added, 8 removed, 1521 rerouted"
+eco1-6,top,eco1-final,0.0194,,0.0045,,0,,6ecc1b6,"ECO again from the netlist stage: 8 BUFx2 port buffers at their ports (611 cells from the netlist stage, 755 placed, 1429 nets to route); route 34 min beside sig-top-eco1-1, 0 violations; repair: extracted setup -10.2 ps -> +19.4 ps (8 ECO cells resized, 23 cells to SLVT twins on 7 paths within 5 ps), hold +4.5 ps; second route 30 min, 0 violations; GDS 16:45"
+steps-eco1-6,top,handoff+scan,,,,,,,32cd927,"make steps on eco1-6's top: handoff PASS 19 views (16:51-16:52); top scan flush PASS 9 of 9 chains in 2072 s (16:52-17:27), chain 8 126 flip-flops"
+sig-top-eco1-2,top,signoff,0.0198,,0.0038,,0,280406,32cd927,"signoff run -j 12 --record on eco1-6's top (16:52-17:45, drc 3196 s): SIGNOFF FAIL, 29 passed, goals: nets_rerouted 1579 over the first bound 1560 (the router's rip-up of released nets, 300 with unchanged connections, had been left out of the derivation); frozen 755 added 8 removed 23 resized 0 moved; 601.64 mW"
+flat-eco1-1,both,flat,-0.0043,,0.0038,,,,f11419e,"make flat-timing on sig-tributary-base-1 and sig-top-eco1-2: FAIL, SS setup u_tributary_n3 -4.3 ps and u_tributary_s3 -0.2 ps on the reset input (release 1.0 +0.9 ps; the top's Liberty view reads +35.8 ps); FF hold inside +6.9 ps"
+flat-released-base-1,both,flat,0.0009,,0.0045,,,,c85ff82,"make flat-timing FLAT_DIR=build/flat_released on sig-tributary-base-1 and sig-top-base-1 (release 1.0's layout): PASS, u_tributary_n3 reset input +0.9 ps as in flat-rel-3; net1943 16.6 fF against 18.0 fF after the ECO, launch clock 0.9 ps sooner"
+eco1-7,top,eco1-final,0.0194,,0.0045,,0,,ad28258,"repair stage again on eco1-6's routed database with paths into partition input pins held to 45 ps: 31 cells to SLVT twins (the 23 and the reset path's launching register and 7 repeaters), 8 ECO cells resized; second route 30 min, 0 violations; GDS 18:35"
+flat-eco1-2,both,flat,0.0062,,0.0038,,,,ad28258,"make flat-timing on sig-tributary-base-1 and sig-top-eco1-3 (run beside it from its parasitics): PASS in all eight contexts; SS setup least +6.2 ps inside, interface least +39.9 ps (u_tributary_s2 scan_in[3]), u_tributary_n3's inputs least +138.3 ps; FF hold +6.9 ps inside, +13.2 ps on the interface, top +3.8 ps"
