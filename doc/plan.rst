@@ -934,4 +934,7 @@ bounded at 25%.
 
 On the routed database of eco1-3, before fill, ``signoff run --only
 frozen,goals`` found 747 cells added, 8 removed, 0 resized or moved and
-1,519 nets rerouted, and the frozen table passed with its exceptions.
+1,519 nets rerouted, and the frozen table passed with its exceptions. On
+the final ECO top (eco1-7), sig-top-eco1-3 found 755 cells added, 8
+removed, 31 resized (the SLVT twins of the repair stage), 0 moved and
+1,584 nets rerouted.

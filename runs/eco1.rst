@@ -251,9 +251,13 @@ thinnest flat path (+0.9 ps in flat-rel-3). The top's own sign-off reads it
 through the partition's Liberty view, about 40 ps more optimistic: +40.9 ps
 in sig-top-base-1, +35.8 ps in sig-top-eco1-2 for ``u_tributary_n3``
 (+43.6 and +38.4 ps for ``u_tributary_s3``). None of the path's nets was
-routed again by the ECO (their DEF entries are unchanged), so the 5.2 ps
-that both lost come from around them: the nets beside them and the clock
-leaves that gained the ECO's registers.
+routed again by the ECO (their DEF entries are unchanged). The same path
+timed flat on release 1.0's top (flat-released-base-1, on
+sig-top-base-1; +0.9 ps, as in flat-rel-3) shows where the 5.2 ps went:
+the launching register's clock arrives 0.9 ps later, and ``net1943``
+behind ``wire1952`` carries 1.4 fF more (16.6 to 18.0 fF), which costs
+4.2 ps in ``wire1952`` and ``wire1951``. Its own wire is unchanged, so the
+added capacitance is coupling to an ECO wire routed beside it.
 
 The repair stage's SLVT step only looked at paths within 5 ps in the
 flow's timing, which uses the same Liberty view. Fix (c85ff82, ad28258):

@@ -22,11 +22,11 @@ cpr_top_eco1,core_area_um2,279171
 cpr_top_eco1,die_area_um2,280406
 cpr_top_eco1,excepted_endpoints,1452
 cpr_top_eco1,exceptions,16
-cpr_top_eco1,hold_slack_ns,0.003757
+cpr_top_eco1,hold_slack_ns,0.003759
 cpr_top_eco1,lane_occupancy,1
 cpr_top_eco1,max_delays_ns,10.888
 cpr_top_eco1,period_ns,0.888
-cpr_top_eco1,power_mw,601.636
+cpr_top_eco1,power_mw,601.637
 cpr_top_eco1,setup_slack_ns,0.019792
 cpr_top_eco1,synth_cells,11878
 cpr_top_eco1,timed_endpoints,18752

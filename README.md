@@ -26,6 +26,13 @@ target reads (fixed in 082fba9). The release note is
 `runs/release_1_0.rst`, the runs' record `runs/release_run.rst`. The top's
 clock tree is in `runs/top_clock.png`.
 
+Release 1.1 adds ECO 1 (a per-tributary FEC output disable) to the released
+top. Its ECO top is signed off (sig-top-eco1-3, SIGNOFF PASS with its
+`[frozen]` table and goals) and passes flat timing, scan flush, the
+hand-off views and `make targets` on this machine, but its release run
+from a clean checkout is still to come (Status). The ECO's cells are
+highlighted in `runs/eco1_cells.png`.
+
 ## Targets and results
 
 Every figure comes from the run `release-3` (commit fec9b04, one `make
@@ -61,6 +68,31 @@ The partition's cells go mostly to its six lanes (55,469 of 75,178 in a
 synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
 632,493 cells against the estimated 252,000 (implementation plan, section
 Size; release-2).
+
+### Release 1.1 candidate: the ECO top
+
+ECO 1 changes only the top. Its figures below come from the ECO top of
+eco1-7 (commit ad28258, on base-1, a build of release 1.0's sources on
+this machine) and its runs; the partition's are release 1.0's above, which
+sig-tributary-base-1 gave again on base-1. No release run of 1.1 has been
+made yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| DSP clock | 1.125 GHz (0.888 ns) at SS | top +19.8 ps; flat: every instance met, +6.2 ps inside and +39.9 ps at least on the interface | sig-top-eco1-3, flat-eco1-2 |
+| hold, both modes | no negative slack at any corner | top +3.8 ps at FF; flat: +6.9 ps inside and +13.2 ps on the interface at FF | sig-top-eco1-3, flat-eco1-2 |
+| top cells | about 12,000 (limit 24,000) | 11,878 at synthesis | sig-top-eco1-3 |
+| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.0's top | kept, with the 8 removed cells and 32 new clock sinks as exceptions; 755 cells added (bound 795), 8 removed, 31 resized, 0 moved, 1,584 nets rerouted (bound 1,918) | sig-top-eco1-3 |
+| top power | no figure given | 601.6 mW on the workload at TT | sig-top-eco1-3 |
+| static IR drop | 2.4% per rail at the top, 3% combined | top 2.10% and 2.09%; combined 2.35% per rail | sig-top-eco1-3, targets-eco1-1 |
+| port register skew | 44.4 ps at the sign-off corners | top 38.7 ps at SS, 33.0 at TT and 30.5 at FF; flat 21.0 ps per instance | sig-top-eco1-3, targets-eco1-1 |
+| clock slew | at most 60 ps at TT | top 37.6 ps | sig-top-eco1-3 |
+| SLVT share | at most 35% at each level | top 7.6% (2,032 of 26,912 cells) | targets-eco1-1 |
+| coverage | 90% of lines and branches | top 99.6% and 99.5% on the patched RTL | sig-top-eco1-3 |
+| mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 18 of 20 | sig-top-eco1-3 |
+| DRC, LVS, routing | clean | clean (the deck on 576 of 2,880 windows) | sig-top-eco1-3 |
+| scan | every chain shifts | 9 of 9 top chains, chain 8 with 126 flip-flops | steps of eco1-7 |
+| targets | the eight of `make targets` | 8 of 8 (port register skew at most 21.0 ps per instance, combined drop 2.35% per rail, SLVT share 7.6% at the top); its first try read the ECO report under the released top's name and left `combined_drop` NOT RUN, so the name is now a setting (9558288) | targets-eco1-1 |
 
 ## Documents
 
@@ -156,12 +188,18 @@ of it.
 - `make eco1`: ECO 1 (FEC output disable) on the released top's final
   database, in `build/eco1` (implementation plan, section ECO 1): the
   patched copy of the sources, its synthesis, the endpoint cone comparison
-  (`scripts/eco_cones.py`), the netlist change, placement with every
-  released cell locked, scan stitching and repair on placement estimates,
-  the detailed route of the touched nets with the released restart, repair
-  on the extracted wires, fill and GDS (`flow/top_eco1.mk`,
-  `flow/eco1/*.tcl`), and the released slack at the two candidate gating
-  points (`make eco1-gating-point`).
+  (`scripts/eco_cones.py`), the netlist change (with a port buffer on each
+  newly read input), placement with every released cell locked, scan
+  stitching and repair on placement estimates, the detailed route of the
+  touched nets with the released restart, extraction in a session of its
+  own, repair on the extracted wires (the ECO's cells sized, and the cells
+  of paths still short, released ones too, swapped to their SLVT twins in
+  place) with a second route of the nets it touched, fill and GDS
+  (`flow/top_eco1.mk`, `flow/eco1/*.tcl`), and the released slack at the
+  two candidate gating points (`make eco1-gating-point`). `make
+  eco1-picture` draws `runs/eco1_cells.png`, and `make eco1-slack-table
+  ECO1_SLACK_TITLE=...` writes `runs/eco1_slack.txt` from the two tops'
+  sign-off reports.
 - `make signoff`: both levels from a clean checkout to GDS, ECO 1 on the
   released top, the hand-off views of the partition and the ECO top, the
   sign-off command on the partition and on the ECO top
@@ -171,8 +209,9 @@ of it.
   with make's own prerequisites (`flow/signoff_run.mk` gives the schedule
   and the cores of each step), and each step's log is in
   `build/steps/logs`. It fails if any step failed or could not run. Start
-  it early in a session: the steps on its critical path took about 6 hours
-  on this machine (runs/release_run.rst, section Schedule of release 1.1).
+  it at the beginning of a session: the steps on its critical path add up
+  to about 5 h 45 min on this machine (runs/release_run.rst, section
+  Schedule of release 1.1).
   `make signoff-top` signs off release 1.0's top on its own.
 
 Every stage writes a checkpoint under `build/` and is redone only when the
@@ -232,43 +271,76 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
   fix (`ci-9`): 12 passed, 0 failed in 1,280 s. On c33951c, after the
   release-3 records (`ci-10`): 12 passed, 0 failed in 1,330 s.
 
-Release 1.1 (ECO 1, FEC output disable) is in progress, and is not
-signed off:
+Release 1.1 (ECO 1, FEC output disable) is built and signed off on this
+machine, but not released: the release run of `make signoff` from a clean
+checkout, its release note `runs/release_1_1.rst` and the tag `v1.1` are
+still to come. The ECO was made on base-1, a build of release 1.0's
+sources on this machine whose two sign-offs gave release 1.0's figures
+exactly (sig-tributary-base-1, sig-top-base-1), by `make eco1` at ad28258
+(`runs/eco1.rst`, the picture `runs/eco1_cells.png`):
 
-- Done: the field `CONTROL[31:24]` `fec_disable` in the interface, the
-  plan's section ECO 1 with the gating point read from the released
-  slacks (station D at least 94.0 ps, east alignment D 25.3 ps at column
-  0), the design review's rows E1 to E5, the reference model, the RTL and
-  bench patches in `eco/`, and the ECO's sign-off configuration
-  `signoff/cpr_top_eco1.toml`. On the patched copy, `signoff run --only
-  design,bench,coverage,mutants` passed (bench 12 of 12, coverage 99.6% and
-  99.5%, mutants 29 of 30 and 18 of 20, the released top's survivors), and
-  CI runs these checks (`ci-11`: 13 passed, 0 failed). Six faulty copies of
-  the patched RTL each fail the new runs (tests/README.rst).
-- Done: the cone comparison (528 endpoints changed, 32 new, 460 only
-  restructured and proved equal, 0 undecided), the netlist change on the
-  released database (603 cells added, 8 removed, every repeater kept) and
-  the placement stage (eco1-2, eco1-3), on the build base-1 of release
-  1.0's sources on this machine (`runs/eco1.rst`). Both levels of base-1
-  signed off again with release 1.0's figures (sig-tributary-base-1 and
-  sig-top-base-1: SIGNOFF PASS, 29 and 30 checks).
-- Done: eco1-3 routed the touched nets with 0 violations in one session
-  (28 min, no DRT-1231 stop), and its repair on the extracted wires mended
-  the column 0 stations' valid inputs (-10.8 ps) by sizing eight of the
-  ECO's own cells. The `[frozen]` table and the goals, derived in the plan,
-  passed a probe on the routed database before fill (747 cells added, 8
-  removed, 0 moved, 1,519 nets rerouted).
-- Open: the second route of the 15 repaired nets, fill and GDS of the ECO
-  top (still running when this was written), its sign-off, the hand-off
-  views, scan flush, flat timing and targets on the ECO top, the release
-  run of `make signoff` from a clean checkout with ECO 1, the release note
-  and the tag `v1.1`. The sign-off bars for the ECO top's mutants hold on
-  sign-off's own draw only (another draw caught 25 of 30, tests/README.rst,
-  Not covered).
-- Open: `make signoff` is now scheduled side by side
-  (`flow/signoff_run.mk`), but on this machine its critical path takes
-  about 6 hours, not the 5 that are wanted (runs/release_run.rst, section
-  Schedule of release 1.1), and the schedule has not yet run as a whole.
+- Specification and tests: the field `CONTROL[31:24]` `fec_disable` in the
+  interface, the plan's section ECO 1 (logic, gating point, method, frozen
+  table and goals), the design review's rows E1 to E5, the reference
+  model, the RTL and bench patches in `eco/`. On the patched copy the bench
+  passes 12 of 12 runs, coverage is 99.6% and 99.5%, mutants 29 of 30 and
+  18 of 20 (the released top's survivors), and CI runs these checks. Six
+  faulty copies of the patched RTL each fail the new runs
+  (tests/README.rst).
+- Gating point (eco1-2, `make eco1-gating-point`): station D inputs at
+  least +94.0 ps against +25.3 ps at the east alignment registers of column
+  0, so the gates sit at the station D inputs.
+- The ECO (eco1-6, eco1-7): 755 cells added (603 of the cone copy, 8 port
+  buffers on `ahb_wdata[31:24]`, 144 repair buffers), 8 removed, 31
+  released and ECO cells resized to their SLVT twins in place, 0 moved;
+  every detailed route in one session with 0 violations and no DRT-1231.
+- ECO top sign-off, sig-top-eco1-3 (ad28258, `signoff run -j 12
+  --record`, 18:38 to 19:35 UTC, 57 min): SIGNOFF PASS, 30 checks passed with lock, frozen, goals and levels (record: its figures written to runs/signoff.csv, as a `--record` run does). Setup +19.8 ps at SS, hold
+  +3.8 ps at FF (release 1.0: +20.7 and +4.5), port register skew
+  38.7 ps at SS (33.0 at TT, 30.5 at FF), drop 2.10% and 2.09%, 601.6 mW; frozen 7 of 7 and
+  1,584 nets rerouted (bound 1,918). The slack items against release
+  1.0's sign-off are in `runs/eco1_slack.txt`, the excerpt in
+  `runs/signoff_top_eco1.txt`.
+- Two sign-offs before it failed and were mended (`runs/eco1.rst`):
+  sig-top-eco1-1 on eco1-5 (no port buffer on the newly read
+  `ahb_wdata[31:24]`; a released counter path 0.07 ps short after the ECO's
+  route made two of its nets heavier), and sig-top-eco1-2 on eco1-6, which
+  passed every check but the goal `nets_rerouted` (1,579 against 1,560).
+  That bound's derivation had left out the released nets that the detailed
+  router rips up and routes again beside the new ones (246 and 300 in the
+  two routes); the plan now carries that term, measured, not derived.
+- Flat timing, flat-eco1-2: PASS in all eight contexts: SS setup +6.2 ps inside the partitions and +39.9 ps at least on the interface (`u_tributary_s2`'s `scan_in[3]`), FF hold +6.9 ps inside and +13.2 ps on the interface; `u_tributary_n3`'s reset input now +138.3 ps. Before the last repair, flat-eco1-1
+  found u_tributary_n3's reset input at -4.3 ps (coupling to an ECO wire
+  and a later launch clock took 5.2 ps from release 1.0's +0.9 ps), and
+  the repair stage now holds paths into the partitions' inputs to 45 ps.
+- Hand-off views (19, 4 estimates) and the top's scan flush (9 of 9
+  chains, chain 8 now 126 flip-flops) passed on the ECO top;
+  `make targets` (targets-eco1-1): 8 of 8 (port register skew at most 21.0 ps per instance, combined drop 2.35% per rail, SLVT share 7.6% at the top); its first try read the ECO report under the released top's name and left `combined_drop` NOT RUN, so the name is now a setting (9558288).
+- `make signoff` now runs as steps side by side with make's own
+  prerequisites (`flow/signoff_run.mk`), and the top's ECO route starts
+  with the pin that stopped the first session of every release 1.0 build,
+  which gives the same layout byte for byte 22 minutes sooner
+  (seed-check-1). Its critical path still adds up to about 5 h 45 min on
+  this machine by the steps' times (runs/release_run.rst, section Schedule
+  of release 1.1), not the 5 hours wanted, and it has not run whole from a
+  clean checkout.
+
+Open in release 1.1:
+
+- The release run: one `make signoff` from a clean checkout of the release
+  commit, which must give release 1.0's netlists and DEFs byte for byte
+  (their SHA-256 are in `runs/eco1.rst`) and the ECO top above; then the
+  release note `runs/release_1_1.rst` and the tag `v1.1`. It needs about
+  5 h 45 min on this machine and must start at the beginning of a session.
+- Thin margins on the ECO top: hold +3.8 ps at FF (release 1.0: +4.5 ps),
+  port register skew 5.7 ps under its limit at SS.
+- The `nets_rerouted` bound's term for the router's rip-ups is measured
+  from two routes, not derived from the patch.
+- Every ECO run so far needed the repair's second detailed route (30
+  minutes for the 16 nets of eight resized ECO cells): after the first
+  route the column 0 station valid paths come out about 10 ps short
+  (-10.2 ps in eco1-6), which the placement stage's repair on estimates
+  does not foresee.
 
 Open in release 1.0:
 
