@@ -264,3 +264,72 @@ flow's timing, which uses the same Liberty view. Fix (c85ff82, ad28258):
 paths into the partitions' input pins are held to 45 ps there, the
 Liberty view's optimism on this path and a few ps more. eco1-7 repeats
 the repair stage and what follows it on eco1-6's routed database.
+
+eco1-7 and sig-top-eco1-3: signed off
+-------------------------------------
+
+eco1-7 (ad28258) repeated the repair stage on eco1-6's routed database and
+everything after it, 18:01 to 18:35 UTC: one SLVT round swapped 31 cells on
+nine paths (the 23 of eco1-6, and on the reset path the launching register
+``tributary[0].u_station_in.tributary_rst_n``, ``load_slew1955`` and
+``wire1949`` to ``wire1954``); the same eight ECO cells were resized, and
+the second route of their 16 nets took 30 minutes to 0 violations.
+
+``signoff run signoff/cpr_top_eco1.toml -j 12 --record`` on it
+(sig-top-eco1-3), 18:38 to 19:35 UTC beside the top's scan flush, gave::
+
+    SIGNOFF PASS cpr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a ``--record`` run, which writes the run's
+figures to ``runs/signoff.csv``; a later run compares itself with them.
+The excerpt is ``runs/signoff_top_eco1.txt``.
+
+The ECO in figures (sig-top-eco1-3 against release 1.0's final database):
+
+============================  ==========================================
+figure                        value
+============================  ==========================================
+cells added                   755 (bound 795): 528 AND2 at the station D
+                              inputs, 43 other gates, 32 scan flip-flops,
+                              8 port buffers, 144 repair buffers
+cells removed                 8 (bound 8), the NOR2 cells that ended
+                              ``ahb_rdata[31:24]``
+cells resized                 31, each to its SLVT twin in place (23 on
+                              the ``count`` path, 8 on the reset path)
+cells moved                   0
+nets rerouted                 1,584 (bound 1,918)
+frozen table                  7 of 7 with its exceptions
+gating point (eco1-2)         station D at least +94.0 ps, east alignment
+                              D +25.3 to +28.8 ps at column 0
+============================  ==========================================
+
+Setup and hold at each corner, release 1.0's top (sig-top-base-1, the
+figures of sig-top-rel-3) against the ECO top, from
+``runs/eco1_slack.txt`` (``make eco1-slack-table``):
+
+======================  ==========  ==========
+item (mode func)        release 1.0  ECO top
+======================  ==========  ==========
+setup SS                +20.7 ps    +19.8 ps
+setup TT                +151.7 ps   +150.9 ps
+setup FF                +191.0 ps   +194.8 ps
+hold SS                 +22.7 ps    +23.8 ps
+hold TT                 +12.3 ps    +12.3 ps
+hold FF                 +4.5 ps     +3.8 ps
+======================  ==========  ==========
+
+The other checks on the ECO top: flat timing (flat-eco1-2, run beside the
+sign-off from its parasitics) PASS in all eight contexts, SS setup +6.2 ps
+inside the partitions and +39.9 ps at least on the interface, the reset
+inputs now +138.3 ps, FF hold +6.9 ps inside and +13.2 ps on the
+interface; the top's scan flush PASS, 9 of 9 chains (2,374 s); the hand-off
+views PASS, 19 views; ``make targets`` (targets-eco1-1) 8 of 8. Its first
+try, a minute before, read the ECO's report under the released top's name
+and left ``combined_drop`` NOT RUN; the name is now a setting that
+``make signoff`` passes (9558288).
+
+``runs/eco1_cells.png`` (``make eco1-picture``) shows the ECO top with the
+ECO's cells: the AND2 gates in green along the stations at the partitions'
+edges and in the east fence, the new flip-flops in red, other gates in
+orange, buffers in cyan, the cells swapped to SLVT in yellow, and the
+removed cells as white crosses by the register slave.

@@ -150,3 +150,7 @@ flat-eco1-1,both,flat,-0.0043,,0.0038,,,,f11419e,"make flat-timing on sig-tribut
 flat-released-base-1,both,flat,0.0009,,0.0045,,,,c85ff82,"make flat-timing FLAT_DIR=build/flat_released on sig-tributary-base-1 and sig-top-base-1 (release 1.0's layout): PASS, u_tributary_n3 reset input +0.9 ps as in flat-rel-3; net1943 16.6 fF against 18.0 fF after the ECO, launch clock 0.9 ps sooner"
 eco1-7,top,eco1-final,0.0194,,0.0045,,0,,ad28258,"repair stage again on eco1-6's routed database with paths into partition input pins held to 45 ps: 31 cells to SLVT twins (the 23 and the reset path's launching register and 7 repeaters), 8 ECO cells resized; second route 30 min, 0 violations; GDS 18:35"
 flat-eco1-2,both,flat,0.0062,,0.0038,,,,ad28258,"make flat-timing on sig-tributary-base-1 and sig-top-eco1-3 (run beside it from its parasitics): PASS in all eight contexts; SS setup least +6.2 ps inside, interface least +39.9 ps (u_tributary_s2 scan_in[3]), u_tributary_n3's inputs least +138.3 ps; FF hold +6.9 ps inside, +13.2 ps on the interface, top +3.8 ps"
+sig-top-eco1-3,top,signoff,0.0198,,0.0038,,0,280406,ad28258,"signoff run -j 12 --record on eco1-7's ECO top (18:38-19:35, drc 3417 s): SIGNOFF PASS, 30 passed with lock, frozen, goals and levels; 755 added (bound 795), 8 removed, 31 resized, 0 moved, 1584 rerouted (bound 1918); port skew 38.7 ps at SS; drop 2.10/2.09%; 601.64 mW; coverage 99.6/99.5%; mutants 29/30 and 18/20"
+steps-eco1-7,top,handoff+scan,,,,,,,ad28258,"make steps on eco1-7's top: handoff PASS 19 views (18:36-18:38); top scan flush PASS 9 of 9 chains in 2374 s (18:38-19:17) beside sig-top-eco1-3"
+targets-eco1-0,both,targets,,,,,,,ad28258,"make targets on the ECO top with TARGETS_TOP_REPORT=build/signoff/cpr_top_eco1/report.json: FAIL 7 of 8, combined_drop NOT RUN (the report's name cpr_top_eco1, not cpr_top); name made a setting in 9558288"
+targets-eco1-1,both,targets,,,,,,,9558288,"make targets TARGETS_TOP_NAME=cpr_top_eco1 with the ECO inputs of make signoff: PASS 8 of 8; port register skew 21.0 ps, combined drop 2.35% per rail, SLVT share top 7.6%"
