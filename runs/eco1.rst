@@ -307,16 +307,16 @@ Setup and hold at each corner, release 1.0's top (sig-top-base-1, the
 figures of sig-top-rel-3) against the ECO top, from
 ``runs/eco1_slack.txt`` (``make eco1-slack-table``):
 
-======================  ==========  ==========
-item (mode func)        release 1.0  ECO top
-======================  ==========  ==========
-setup SS                +20.7 ps    +19.8 ps
-setup TT                +151.7 ps   +150.9 ps
-setup FF                +191.0 ps   +194.8 ps
-hold SS                 +22.7 ps    +23.8 ps
-hold TT                 +12.3 ps    +12.3 ps
-hold FF                 +4.5 ps     +3.8 ps
-======================  ==========  ==========
+======================  ============  ============
+item (mode func)        release 1.0   ECO top     
+======================  ============  ============
+setup SS                +20.7 ps      +19.8 ps    
+setup TT                +151.7 ps     +150.9 ps   
+setup FF                +191.0 ps     +194.8 ps   
+hold SS                 +22.7 ps      +23.8 ps    
+hold TT                 +12.3 ps      +12.3 ps    
+hold FF                 +4.5 ps       +3.8 ps     
+======================  ============  ============
 
 The other checks on the ECO top: flat timing (flat-eco1-2, run beside the
 sign-off from its parasitics) PASS in all eight contexts, SS setup +6.2 ps
