@@ -123,6 +123,17 @@ figures as above, and the second route started with 3 to 39 violations in
 its first iteration, as a route of 15 nets should. It was stopped unfinished
 at the end of this session.
 
+A probe of the sign-off configuration on the routed database before fill
+(``signoff run --only frozen,goals``, frozen-probe-2) passed the frozen
+table with its exceptions: ports, pins, pin order and outline unchanged,
+the 8 removed cells and the 32 new clock sinks allowed, 747 cells added
+(bound 787), 8 removed (bound 8), 0 resized or moved and 1,519 nets
+rerouted (bound 1,552). The probe without the exceptions (frozen-probe-1)
+failed as it must::
+
+    fail placement: 8 changes: _08040_ (removed), _08041_ (removed), ...
+    fail clock_tree: 32 changes: control_fec_disable[0]$_SDFF_PN0_ (added), ...
+
 eco1-5: the second route, fill and GDS
 --------------------------------------
 
@@ -166,18 +177,6 @@ had finished, but two failed::
 Both fixes change the ECO from its netlist stage on, so the goals were
 derived again for the 8 buffers and their nets (plan, section ECO 1,
 Sign-off): ``cells_added`` at most 795, ``nets_rerouted`` at most 1,560.
-
-
-A probe of the sign-off configuration on the routed database before fill
-(``signoff run --only frozen,goals``, frozen-probe-2) passed the frozen
-table with its exceptions: ports, pins, pin order and outline unchanged,
-the 8 removed cells and the 32 new clock sinks allowed, 747 cells added
-(bound 787), 8 removed (bound 8), 0 resized or moved and 1,519 nets
-rerouted (bound 1,552). The probe without the exceptions (frozen-probe-1)
-failed as it must::
-
-    fail placement: 8 changes: _08040_ (removed), _08041_ (removed), ...
-    fail clock_tree: 32 changes: control_fec_disable[0]$_SDFF_PN0_ (added), ...
 
 eco1-6: port buffers and SLVT twins
 -----------------------------------
