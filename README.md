@@ -342,6 +342,11 @@ Open in release 1.1:
   (-10.2 ps in eco1-6), which the placement stage's repair on estimates
   does not foresee.
 
+- CI takes longer than the half hour wanted: 2,472 s in ci-12 (13 passed,
+  0 failed), of which the partition flow through global placement takes
+  1,261 s and the three levels' function checks 958 s. No check has been
+  moved out of CI yet.
+
 Open in release 1.0:
 
 - `make signoff` of the release commit 8787f9a itself fails: it runs `make
