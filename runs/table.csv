@@ -155,3 +155,4 @@ steps-eco1-7,top,handoff+scan,,,,,,,ad28258,"make steps on eco1-7's top: handoff
 targets-eco1-0,both,targets,,,,,,,ad28258,"make targets on the ECO top with TARGETS_TOP_REPORT=build/signoff/cpr_top_eco1/report.json: FAIL 7 of 8, combined_drop NOT RUN (the report's name cpr_top_eco1, not cpr_top); name made a setting in 9558288"
 targets-eco1-1,both,targets,,,,,,,9558288,"make targets TARGETS_TOP_NAME=cpr_top_eco1 with the ECO inputs of make signoff: PASS 8 of 8; port register skew 21.0 ps, combined drop 2.35% per rail, SLVT share top 7.6%"
 ci-12,both,ci,,,,,,,9558288,"clean clone with an empty HOME, beside nothing heavy after sig-top-eco1-3: .ci/run 13 passed 0 failed (eco1_function 410 s, tributary_flow 1261 s)"
+ci-13,both,ci,,,,,,,b748015,"clean clone with an empty HOME, at nice 19 beside the partition stages of release-4: .ci/run 13 passed 0 failed in 1469 s, the partition flow group (tributary_flow 1298 s, tributary_scan, tributary_early) beside the function checks"

@@ -137,10 +137,13 @@ bench at six and seven lanes; the four-state Icarus run; the low-confidence
 counter at all ones; the equal-latency check on the top's RTL; the partition
 flow through global placement with the floorplan and scan target check; a
 shift through every chain of the globally placed partition; and `signoff run
---early` on each level. It
-prints a PASS or FAIL line for each check and ends with `N passed, M
-failed`. The whole flow and the whole sign-off take hours and are not part
-of it.
+--early` on each level. The
+partition flow and the two checks that follow it (about 23 minutes on
+eight threads) run beside the function checks, each group's makes on
+targets of their own, so that CI takes about 25 minutes (`ci-13`: 1,469 s
+on a clean clone with an empty HOME). It prints a PASS or FAIL line for
+each check and ends with `N passed, M failed`. The whole flow and the whole
+sign-off take hours and are not part of it.
 
 ## Build
 
@@ -342,10 +345,13 @@ Open in release 1.1:
   (-10.2 ps in eco1-6), which the placement stage's repair on estimates
   does not foresee.
 
-- CI takes longer than the half hour wanted: 2,472 s in ci-12 (13 passed,
-  0 failed), of which the partition flow through global placement takes
-  1,261 s and the three levels' function checks 958 s. No check has been
-  moved out of CI yet.
+- CI took longer than the half hour wanted, 2,472 s in ci-12 (13 passed,
+  0 failed), of which the partition flow through global placement took
+  1,261 s and the three levels' function checks 958 s, one after the
+  other. Since b748015 the partition flow's three checks run beside the
+  function checks, and CI on a clean clone of b748015 with an empty HOME
+  (ci-13, run beside the partition stages of the release run at a lower
+  priority) passed 13 of 13 in 1,469 s. No check was moved out of CI.
 
 Open in release 1.0:
 
