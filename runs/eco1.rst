@@ -332,3 +332,42 @@ ECO's cells: the AND2 gates in green along the stations at the partitions'
 edges and in the east fence, the new flip-flops in red, other gates in
 orange, buffers in cyan, the cells swapped to SLVT in yellow, and the
 removed cells as white crosses by the register slave.
+
+eco-margin-1 and eco-margin-2: one detailed route instead of two
+-----------------------------------------------------------------
+
+Every ECO run above needed the repair's second detailed route (28 to 30
+minutes for the 15 or 16 nets of eight resized ECO cells), because the
+placement stage's repair on estimates, held to 10 ps, does not foresee
+the column 0 station valid paths: 715 um across the spine through about
+twenty wire buffers, which came out of the route at -10.2 ps (eco1-6). Two
+probes on 2026-12-26, in a scratch worktree of b748015 on base-1's
+released top (the ECO's netlist stage as in eco1-7), changed only the
+placement stage's setup margin (``ECO_SETUP_MARGIN`` of ``ECO1_PLACE``)
+and stopped after the repair stage. Both ran beside the release run's
+partition stages at a lower priority, so their routes took longer than on
+a quiet machine.
+
+* eco-margin-1, 30 ps: the placement stage sized 63 ECO cells (eco1-7:
+  55), among them five of the eight that the repair had sized after the
+  route. The route took one session to 0 violations (21:36 to 22:00 UTC).
+  On the extracted wires ``tributary[0]``'s station valid path was +6.9 ps
+  (eco1-6: -10.2 ps), so the placement estimate reads this path about
+  23 ps too short. The repair, held to 10 ps, still sized one wire buffer
+  on it (``wire14233``, BUFx4f to BUFx6f), which would have cost the second
+  route.
+* eco-margin-2, 40 ps (the 10 ps that the repair holds, the 23 ps of the
+  estimate and some ps more): the placement stage sized 66 ECO cells, the
+  route took one session to 0 violations (22:05 to 22:40 UTC, 34 minutes
+  beside the release run), and the repair sized no cell. It swapped the
+  same 31 cells to their SLVT twins in place, which needs no new wire, so
+  the stage keeps the repair's database without a second route. Setup in
+  the flow's timing was +17.0 ps after the swaps (eco1-7: +19.4 ps), hold
+  +4.5 ps.
+
+A 40 ps margin would thus take about 30 minutes off the ECO and off
+``make signoff``. It gives an ECO top other than release 1.1's, so it is
+not in the flow: the change needs its own sign-off with ``--record``
+(the ``record`` check compares a run's main figures with
+``runs/signoff.csv`` within 2%), flat timing and targets before a release
+run can use it. Neither probe was taken to fill, GDS or sign-off.

@@ -156,3 +156,5 @@ targets-eco1-0,both,targets,,,,,,,ad28258,"make targets on the ECO top with TARG
 targets-eco1-1,both,targets,,,,,,,9558288,"make targets TARGETS_TOP_NAME=cpr_top_eco1 with the ECO inputs of make signoff: PASS 8 of 8; port register skew 21.0 ps, combined drop 2.35% per rail, SLVT share top 7.6%"
 ci-12,both,ci,,,,,,,9558288,"clean clone with an empty HOME, beside nothing heavy after sig-top-eco1-3: .ci/run 13 passed 0 failed (eco1_function 410 s, tributary_flow 1261 s)"
 ci-13,both,ci,,,,,,,b748015,"clean clone with an empty HOME, at nice 19 beside the partition stages of release-4: .ci/run 13 passed 0 failed in 1469 s, the partition flow group (tributary_flow 1298 s, tributary_scan, tributary_early) beside the function checks"
+eco-margin-1,top,eco1 repair,0.0025,,0.0045,,0,,b748015,"probe: ECO placement setup margin 30 ps (flow 10) on base-1's top, stopped after repair; 63 ECO cells sized at placement; route one session 0 violations; tributary[0] station valid +6.9 ps after the route; repair still sized wire14233, so a second route would follow; flow timing, not sign-off"
+eco-margin-2,top,eco1 repair,0.0170,,0.0045,,0,,b748015,"probe: ECO placement setup margin 40 ps on base-1's top, stopped after repair; 66 ECO cells sized at placement; route one session 0 violations (34 min beside release-4); repair sized no cell, 31 SLVT twins, so no second route; flow timing after the swaps, not sign-off"
