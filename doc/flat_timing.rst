@@ -24,7 +24,9 @@ The target reads ``layout/final.v`` and ``parasitics/SS.spef`` and
 runs, and ``FLAT_SLOW`` and ``FLAT_FAST`` other corner names
 (``NAME=TAG`` where the SPEF name is not the Liberty tag).
 ``scripts/flat_timing.py`` checks its inputs, runs ``sta`` with
-``scripts/flat_timing.tcl`` once for each corner on three threads, and writes
+``scripts/flat_timing.tcl`` once for each corner on three threads, the two
+sessions side by side (about 6 minutes in all at 632,000 cells; flat-par-1),
+and writes
 ``build/flat/flat_timing.txt`` (the tables), ``build/flat/flat_timing.json``
 (the figures) and the worst paths of each instance under
 ``build/flat/paths``. Each session reads the corner's cell libraries as the

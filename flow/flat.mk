@@ -9,7 +9,8 @@ FLAT_THREADS ?= 3
 
 .PHONY: flat-timing flat-budgets
 
-# time the signed-off layouts of both levels flat, one corner per session
+# time the signed-off layouts of both levels flat, one corner per session,
+# the two sessions side by side (FLAT_THREADS each)
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py \
 	  --partition-netlist $(FLAT_SIGNOFF)/cpr_tributary/layout/final.v \

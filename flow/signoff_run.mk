@@ -12,7 +12,7 @@
 #   top flow (8), partition sign-off (4), partition scan flush (3)
 #   ECO 1 flow (8)
 #   hand-off views (2), then ECO top sign-off (12) and top scan flush (3)
-#   flat timing (3), then targets (3)
+#   flat timing (two sessions of 3, side by side), then targets (3)
 #
 # The released top's own sign-off (make signoff-top) is left out: release
 # 1.1's top is the ECO top, and the released top was signed off in release

@@ -364,6 +364,8 @@ hand-off views                        1.5 min (2)     steps of eco1-6
 ECO top sign-off                      53 min (12)     sig-top-eco1-2 (drc 3,196 s)
 top scan flush, beside the sign-off   35 min (3)      steps of eco1-6
 flat timing, two corners in turn      12 min (3)      flat-eco1-1
+flat timing, the corners side by      6.3 min (6)     flat-par-1 (below)
+side
 targets                               about 2 min     targets-rel-3
 ====================================  ==============  ===============================
 
@@ -382,6 +384,21 @@ their routes' settings and thread counts fix the layouts; the ECO's two
 detailed routes take an hour, because the router walks the whole die
 however few nets it is given; the rest is sign-off. The schedule has not
 run whole from a clean checkout yet.
+
+Flat timing's corners side by side (flat-par-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.py`` now starts the SS and the FF session at once,
+each on its three threads, and reads their results in corner order.
+flat-par-1 ran it on base-1's partition run and sig-top-eco1-3 (the inputs
+of flat-eco1-2), on 2026-12-26 from 22:59 UTC beside the release run's
+partition route, at a lower priority: 376 s in all, the sessions 6.3 and
+5.8 minutes, against 12 minutes one after the other. Its table
+(``flat_timing.txt``) is flat-eco1-2's line for line. Its figures in
+``flat_timing.json`` equal flat-eco1-2's but for four FF hold slacks of
+partition inputs, which differ by at most 0.0001 ps (123.312943 against
+123.312836 ps on ``u_tributary_s1``'s ``in_data[22]``): the multi-threaded
+timer does not sum in a fixed order, and the table rounds to 0.1 ps.
 
 The top's known restart (seed-check-1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 # Flat timing of the top with its partitions
 
 import argparse
+import concurrent.futures
 import itertools
 import json
 import os
@@ -121,7 +122,7 @@ def run_corner(args, corner, tag, delays, spef):
         for line in process.stdout:
             log.write(line)
             if line.startswith("flat_timing:"):
-                print(line, end="", flush=True)
+                print(f"{corner}: {line}", end="", flush=True)
             elif line.startswith("Error"):
                 errors.append(line.strip())
             elif line.startswith("Warning") and re.search(r"spef|parasitic", line, re.IGNORECASE):
@@ -348,8 +349,14 @@ def main():
             "parasitics": not args.no_parasitics,
             "corners": {},
         }
-        for role, name, tag, delays, spef in corners:
-            rows = run_corner(args, name, tag, delays, spef)
+        # Both corners run side by side, each in a session of its own on
+        # args.threads threads; their results are taken in corner order.
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(corners)) as pool:
+            sessions = [pool.submit(run_corner, args, name, tag, delays, spef)
+                        for role, name, tag, delays, spef in corners]
+            concurrent.futures.wait(sessions)
+        for (role, name, tag, delays, spef), session in zip(corners, sessions):
+            rows = session.result()
             instances = sorted({fields[1] for fields in rows if fields[0] == "clock_pin"})
             if not instances:
                 raise Failure(f"{name}: no partition instance in the results")
