@@ -158,4 +158,4 @@ ci-12,both,ci,,,,,,,9558288,"clean clone with an empty HOME, beside nothing heav
 ci-13,both,ci,,,,,,,b748015,"clean clone with an empty HOME, at nice 19 beside the partition stages of release-4: .ci/run 13 passed 0 failed in 1469 s, the partition flow group (tributary_flow 1298 s, tributary_scan, tributary_early) beside the function checks"
 eco-margin-1,top,eco1 repair,0.0025,,0.0045,,0,,b748015,"probe: ECO placement setup margin 30 ps (flow 10) on base-1's top, stopped after repair; 63 ECO cells sized at placement; route one session 0 violations; tributary[0] station valid +6.9 ps after the route; repair still sized wire14233, so a second route would follow; flow timing, not sign-off"
 eco-margin-2,top,eco1 repair,0.0170,,0.0045,,0,,b748015,"probe: ECO placement setup margin 40 ps on base-1's top, stopped after repair; 66 ECO cells sized at placement; route one session 0 violations (34 min beside release-4); repair sized no cell, 31 SLVT twins, so no second route; flow timing after the swaps, not sign-off"
-flat-par-1,both,flat timing,,,,,,,a077973,"scripts/flat_timing.py with both corners side by side (3 threads each) on base-1 and sig-top-eco1-3, beside release-4 at nice 10: PASS, 376 s against about 12 min in turn; table equal to flat-eco1-2, four FF hold figures 0.0001 ps apart"
+flat-par-1,both,flat timing,,,,,,,f55b1f8,"scripts/flat_timing.py with both corners side by side (3 threads each) on base-1 and sig-top-eco1-3, beside release-4 at nice 10: PASS, 376 s against about 12 min in turn; table equal to flat-eco1-2, four FF hold figures 0.0001 ps apart"
