@@ -391,7 +391,7 @@ Flat timing's corners side by side (flat-par-1)
 ``scripts/flat_timing.py`` now starts the SS and the FF session at once,
 each on its three threads, and reads their results in corner order.
 flat-par-1 ran it on base-1's partition run and sig-top-eco1-3 (the inputs
-of flat-eco1-2), on 2026-12-26 from 22:59 UTC beside the release run's
+of flat-eco1-2), on 2026-12-26 from 22:51 to 22:57 UTC beside the release run's
 partition route, at a lower priority: 376 s in all, the sessions 6.3 and
 5.8 minutes, against 12 minutes one after the other. Its table
 (``flat_timing.txt``) is flat-eco1-2's line for line. Its figures in
