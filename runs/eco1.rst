@@ -281,7 +281,8 @@ the second route of their 16 nets took 30 minutes to 0 violations.
 
 ``record`` is not applicable in a ``--record`` run, which writes the run's
 figures to ``runs/signoff.csv``; a later run compares itself with them.
-The excerpt is ``runs/signoff_top_eco1.txt``.
+The excerpt ``runs/signoff_top_eco1.txt`` now holds release-4's sign-off of the
+same layout, with the same checks and figures (record now applicable).
 
 The ECO in figures (sig-top-eco1-3 against release 1.0's final database):
 

@@ -419,3 +419,93 @@ with the file seeded, at eight threads beside the ECO's second route
 ``7_2_eco.odb`` equal byte for byte to base-1's, which came from base-1's
 second session. The top's flow is therefore 22 minutes shorter with the
 same layout.
+
+release-4: cab8ce7, release 1.1
+-------------------------------
+
+A fresh clone of cab8ce7 beside the specification's lock, with an empty
+build folder (``build`` a link to a new folder under /var/cache), ran
+``make signoff`` from 21:00:43 UTC on 2026-12-26 to 03:42:21 on
+2026-12-27, 6 h 42 min, with exit status 0::
+
+    SIGNOFF PASS cpr_tributary: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpr_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    check_targets: PASS 8 of 8 targets met
+    make signoff: every step passed
+
+Beside it ran, at a lower priority and only while the partition was being
+built: CI of b748015 (ci-13, 21:02 to 21:27), the two probes of the ECO's
+placement margin (eco-margin-1 and eco-margin-2, eight threads each, 21:27
+to 22:41, runs/eco1.rst) and flat-par-1 (six threads, 22:51 to 22:57).
+From 22:57 on nothing else ran. The run's names for its steps are
+sig-tributary-rel-4, sig-top-eco1-rel-4, scan-rel-4, flat-rel-4 and
+targets-rel-4.
+
+==============================  ===========  ========  ==========================================
+step                            ended (UTC)  verdict   figures
+==============================  ===========  ========  ==========================================
+partition, sources to GDS       23:57:45     done      2 h 57 min (global route 32 min, detailed
+                                                       route 52 min, ECO stage 58 min); final.v
+                                                       and final.def identical to base-1's
+partition scan flush            23:57:55     PASS      8 of 8 chains (24 s)
+partition sign-off (4 cores)    00:32:14     PASS      29 checks, lock and record among them;
+                                                       every figure equal to
+                                                       sig-tributary-base-1's but the RTL
+                                                       simulation time
+top, floorplan to GDS           01:34:23     done      1 h 37 min (detailed route 42 min; ECO
+                                                       route in one session of 28 min,
+                                                       started with ``capture_data[234]/SE``'s
+                                                       net afresh, no DRT-1231); final.v and
+                                                       final.def identical to base-1's
+bumps on the released top       01:34:30     PASS
+ECO 1, netlist to GDS           02:33:34     done      59 min (first route 30 min, repair as in
+                                                       eco1-7: 8 cells resized and 31 SLVT
+                                                       twins, second route 25 min, both one
+                                                       session with 0 violations); final.v and
+                                                       final.def identical to eco1-7's, and the
+                                                       SPEF but for its date line
+make handoff                    02:34:04     PASS      19 views, 4 marked as estimates
+top scan flush (3 cores)        03:12:46     PASS      9 of 9 chains, chain 8 126 flip-flops
+                                                       (2,376 s)
+ECO top sign-off (12 cores)     03:30:23     PASS      31 checks, frozen, goals, levels and
+                                                       record among them (drc 3,371 s); every
+                                                       figure equal to sig-top-eco1-3's but the
+                                                       RTL simulation time
+make flat-timing                03:41:43     PASS      all eight contexts, the table equal to
+                                                       flat-eco1-2's line for line (the two
+                                                       corners one after the other, as at
+                                                       cab8ce7)
+make targets                    03:42:21     PASS      8 of 8 (runs/targets.txt)
+==============================  ===========  ========  ==========================================
+
+What the run showed:
+
+* Release 1.1 builds and signs off from a clean checkout in one ``make
+  signoff``: the partition and the ECO top SIGNOFF PASS, and the project's
+  hand-off, scan, flat timing and target checks pass in the same run.
+* Both levels of release 1.0 came out byte for byte in their netlists and
+  DEFs (the SHA-256 in runs/eco1.rst), so release 1.0 still builds from the
+  same sources, and the ECO top is eco1-7's byte for byte. The top's ECO
+  route, started with the known pin's net afresh, gave release 1.0's top
+  in one session, as seed-check-1 had shown.
+* The run took 6 h 42 min, not the five hours wanted nor the 5 h 45 min
+  that base-1's step times added up to. The partition took 2 h 57 min
+  against base-1's 2 h 12 min and release-3's 1 h 43 min, with the same
+  work: its ECO route's second and third iterations, when nothing else
+  ran, took 34% and 44% more CPU time than in base-1, and its placement
+  and detailed route shared the machine with the probes for 70 minutes.
+  The top took 1 h 37 min (6% more CPU time in its detailed route than in
+  base-1), the ECO 59 min, its sign-off 56 min, flat timing and targets
+  12 min.
+* The critical path is the partition, the top, the ECO, the ECO's sign-off
+  and flat timing, one after the other; the steps beside them (partition
+  sign-off and scan flush, the top's scan flush, the hand-off views) ended
+  before the step they ran beside. What is left to cut without changing a
+  layout of release 1.0: flat timing's corners side by side (about 6
+  minutes, since f55b1f8) and the ECO's second route (about 30 minutes,
+  eco-margin-2, which needs a new ECO top and its own sign-off first).
+
+Committed excerpts from this run: runs/signoff_tributary.txt,
+runs/signoff_top_eco1.txt and runs/targets.txt. runs/signoff_tributary.txt
+held release-3's partition sign-off until this run; its checks and figures
+are the same.

@@ -159,3 +159,9 @@ ci-13,both,ci,,,,,,,b748015,"clean clone with an empty HOME, at nice 19 beside t
 eco-margin-1,top,eco1 repair,0.0025,,0.0045,,0,,b748015,"probe: ECO placement setup margin 30 ps (flow 10) on base-1's top, stopped after repair; 63 ECO cells sized at placement; route one session 0 violations; tributary[0] station valid +6.9 ps after the route; repair still sized wire14233, so a second route would follow; flow timing, not sign-off"
 eco-margin-2,top,eco1 repair,0.0170,,0.0045,,0,,b748015,"probe: ECO placement setup margin 40 ps on base-1's top, stopped after repair; 66 ECO cells sized at placement; route one session 0 violations (34 min beside release-4); repair sized no cell, 31 SLVT twins, so no second route; flow timing after the swaps, not sign-off"
 flat-par-1,both,flat timing,,,,,,,f55b1f8,"scripts/flat_timing.py with both corners side by side (3 threads each) on base-1 and sig-top-eco1-3, beside release-4 at nice 10: PASS, 376 s against about 12 min in turn; table equal to flat-eco1-2, four FF hold figures 0.0001 ps apart"
+release-4,both,make signoff,,,,,,,cab8ce7,"make signoff from a clean clone of cab8ce7 with an empty build folder, 2026-12-26 21:00:43 to 2026-12-27 03:42:21 (6 h 42 min), exit 0, every step passed; partition 2 h 57 min, top 1 h 37 min, ECO 59 min, ECO sign-off 56 min, flat and targets 12 min; both levels' final.v and final.def equal to base-1's, the ECO top's to eco1-7's"
+sig-tributary-rel-4,tributary,signoff,0.0062,,0.0069,,0,25648,cab8ce7,"release-4's partition sign-off (-j 4, 23:57-00:32): SIGNOFF PASS, 29 passed; figures equal to sig-tributary-base-1's but the RTL simulation time"
+sig-top-eco1-rel-4,top,signoff,0.0198,,0.0038,,0,280406,cab8ce7,"release-4's ECO top sign-off (-j 12, 02:34-03:30, drc 3371 s): SIGNOFF PASS, 31 passed with lock, frozen, goals, levels and record; figures equal to sig-top-eco1-3's but the RTL simulation time"
+scan-rel-4,both,scan flush,,,,,,,cab8ce7,"release-4: partition 8 of 8 chains (24 s), top 9 of 9 chains, chain 8 126 flip-flops (2376 s)"
+flat-rel-4,both,flat timing,,,,,,,cab8ce7,"release-4: PASS in all eight contexts, table equal to flat-eco1-2's; SS +6.2 ps inside, +39.9 ps at least on the interface; FF hold +6.9 / +13.2 ps"
+targets-rel-4,both,targets,,,,,,,cab8ce7,"release-4: 8 of 8; port register skew 21.0 ps, combined drop 2.35% per rail, SLVT 21.2% and 7.6%"

@@ -26,12 +26,16 @@ target reads (fixed in 082fba9). The release note is
 `runs/release_1_0.rst`, the runs' record `runs/release_run.rst`. The top's
 clock tree is in `runs/top_clock.png`.
 
-Release 1.1 adds ECO 1 (a per-tributary FEC output disable) to the released
-top. Its ECO top is signed off (sig-top-eco1-3, SIGNOFF PASS with its
-`[frozen]` table and goals) and passes flat timing, scan flush, the
-hand-off views and `make targets` on this machine, but its release run
-from a clean checkout is still to come (Status). The ECO's cells are
-highlighted in `runs/eco1_cells.png`.
+Release 1.1 (commit cab8ce7, tag `v1.1`) adds ECO 1 (a per-tributary FEC
+output disable) to the released top. One `make signoff` from a clean
+checkout of cab8ce7 (`release-4`, 6 h 42 min) passed as a whole: `cpr_tributary`
+SIGNOFF PASS with 29 checks, the ECO top SIGNOFF PASS with 31 checks, its
+`[frozen]` table and goals among them, and `make handoff`, `make
+scan-flush`, `make flat-timing` and `make targets` (8 of 8) passed in it.
+Both levels of release 1.0 came out byte for byte in their netlists and
+DEFs, and so did the ECO top first built on base-1 (eco1-7). The release
+note is `runs/release_1_1.rst`. The ECO's cells are highlighted in
+`runs/eco1_cells.png`.
 
 ## Targets and results
 
@@ -69,30 +73,31 @@ synthesis with the hierarchy kept, 9,245 a lane), and the placed chip holds
 632,493 cells against the estimated 252,000 (implementation plan, section
 Size; release-2).
 
-### Release 1.1 candidate: the ECO top
+### Release 1.1: the ECO top
 
-ECO 1 changes only the top. Its figures below come from the ECO top of
-eco1-7 (commit ad28258, on base-1, a build of release 1.0's sources on
-this machine) and its runs; the partition's are release 1.0's above, which
-sig-tributary-base-1 gave again on base-1. No release run of 1.1 has been
-made yet.
+ECO 1 changes only the top. Its figures below come from the release run
+`release-4` (commit cab8ce7): the ECO top's sign-off `sig-top-eco1-rel-4`,
+`flat-rel-4`, `scan-rel-4` and `targets-rel-4`. The same ECO top, byte for
+byte, was first built and signed off on base-1 (eco1-7 and sig-top-eco1-3
+at ad28258, `runs/eco1.rst`), with the same figures. The partition's
+figures are release 1.0's above, which `sig-tributary-rel-4` gave again.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DSP clock | 1.125 GHz (0.888 ns) at SS | top +19.8 ps; flat: every instance met, +6.2 ps inside and +39.9 ps at least on the interface | sig-top-eco1-3, flat-eco1-2 |
-| hold, both modes | no negative slack at any corner | top +3.8 ps at FF; flat: +6.9 ps inside and +13.2 ps on the interface at FF | sig-top-eco1-3, flat-eco1-2 |
-| top cells | about 12,000 (limit 24,000) | 11,878 at synthesis | sig-top-eco1-3 |
-| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.0's top | kept, with the 8 removed cells and 32 new clock sinks as exceptions; 755 cells added (bound 795), 8 removed, 31 resized, 0 moved, 1,584 nets rerouted (bound 1,918) | sig-top-eco1-3 |
-| top power | no figure given | 601.6 mW on the workload at TT | sig-top-eco1-3 |
-| static IR drop | 2.4% per rail at the top, 3% combined | top 2.10% and 2.09%; combined 2.35% per rail | sig-top-eco1-3, targets-eco1-1 |
-| port register skew | 44.4 ps at the sign-off corners | top 38.7 ps at SS, 33.0 at TT and 30.5 at FF; flat 21.0 ps per instance | sig-top-eco1-3, targets-eco1-1 |
-| clock slew | at most 60 ps at TT | top 37.6 ps | sig-top-eco1-3 |
-| SLVT share | at most 35% at each level | top 7.6% (2,032 of 26,912 cells) | targets-eco1-1 |
-| coverage | 90% of lines and branches | top 99.6% and 99.5% on the patched RTL | sig-top-eco1-3 |
-| mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 18 of 20 | sig-top-eco1-3 |
-| DRC, LVS, routing | clean | clean (the deck on 576 of 2,880 windows) | sig-top-eco1-3 |
-| scan | every chain shifts | 9 of 9 top chains, chain 8 with 126 flip-flops | steps of eco1-7 |
-| targets | the eight of `make targets` | 8 of 8 (port register skew at most 21.0 ps per instance, combined drop 2.35% per rail, SLVT share 7.6% at the top); its first try read the ECO report under the released top's name and left `combined_drop` NOT RUN, so the name is now a setting (9558288) | targets-eco1-1 |
+| DSP clock | 1.125 GHz (0.888 ns) at SS | top +19.8 ps; flat: every instance met, +6.2 ps inside and +39.9 ps at least on the interface | sig-top-eco1-rel-4, flat-rel-4 |
+| hold, both modes | no negative slack at any corner | top +3.8 ps at FF; flat: +6.9 ps inside and +13.2 ps on the interface at FF | sig-top-eco1-rel-4, flat-rel-4 |
+| top cells | about 12,000 (limit 24,000) | 11,878 at synthesis | sig-top-eco1-rel-4 |
+| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.0's top | kept (7 of 7), with the 8 removed cells and 32 new clock sinks as exceptions; 755 cells added (bound 795), 8 removed, 31 resized, 0 moved, 1,584 nets rerouted (bound 1,918) | sig-top-eco1-rel-4 |
+| top power | no figure given | 601.6 mW on the workload at TT | sig-top-eco1-rel-4 |
+| static IR drop | 2.4% per rail at the top, 3% combined | top 2.10% and 2.09%; combined 2.35% per rail | sig-top-eco1-rel-4, targets-rel-4 |
+| port register skew | 44.4 ps at the sign-off corners | top 38.7 ps at SS, 33.0 at TT and 30.5 at FF; flat 21.0 ps per instance | sig-top-eco1-rel-4, targets-rel-4 |
+| clock slew | at most 60 ps at TT | top 37.6 ps | sig-top-eco1-rel-4 |
+| SLVT share | at most 35% at each level | top 7.6% (2,032 of 26,912 cells) | targets-rel-4 |
+| coverage | 90% of lines and branches | top 99.6% and 99.5% on the patched RTL | sig-top-eco1-rel-4 |
+| mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 18 of 20 | sig-top-eco1-rel-4 |
+| DRC, LVS, routing | clean | clean (the deck on 576 of 2,880 windows) | sig-top-eco1-rel-4 |
+| scan | every chain shifts | 9 of 9 top chains, chain 8 with 126 flip-flops | scan-rel-4 |
+| targets | the eight of `make targets` | 8 of 8 (port register skew at most 21.0 ps per instance, combined drop 2.35% per rail, SLVT share 7.6% at the top) | targets-rel-4 |
 
 ## Documents
 
@@ -211,10 +216,11 @@ sign-off take hours and are not part of it.
   which reads the flat timing record). Independent steps run side by side
   with make's own prerequisites (`flow/signoff_run.mk` gives the schedule
   and the cores of each step), and each step's log is in
-  `build/steps/logs`. It fails if any step failed or could not run. Start
-  it at the beginning of a session: the steps on its critical path add up
-  to about 5 h 45 min on this machine (runs/release_run.rst, section
-  Schedule of release 1.1).
+  `build/steps/logs`. It fails if any step failed or could not run. It
+  took 6 h 42 min from a clean checkout in release-4 on this machine
+  (runs/release_run.rst, sections Schedule of release 1.1 and release-4),
+  more than the five hours wanted: start it at the very beginning of a
+  session, with nothing else running.
   `make signoff-top` signs off release 1.0's top on its own.
 
 Every stage writes a checkpoint under `build/` and is redone only when the
@@ -274,12 +280,23 @@ Release 1.0 is 8787f9a (`runs/release_1_0.rst`). Closed:
   fix (`ci-9`): 12 passed, 0 failed in 1,280 s. On c33951c, after the
   release-3 records (`ci-10`): 12 passed, 0 failed in 1,330 s.
 
-Release 1.1 (ECO 1, FEC output disable) is built and signed off on this
-machine, but not released: the release run of `make signoff` from a clean
-checkout, its release note `runs/release_1_1.rst` and the tag `v1.1` are
-still to come. The ECO was made on base-1, a build of release 1.0's
-sources on this machine whose two sign-offs gave release 1.0's figures
-exactly (sig-tributary-base-1, sig-top-base-1), by `make eco1` at ad28258
+Release 1.1 (ECO 1, FEC output disable) is cab8ce7, tag `v1.1`
+(`runs/release_1_1.rst`). Closed:
+
+- One `make signoff` from a clean checkout of cab8ce7 (`release-4`,
+  2026-12-26 21:00:43 to 2026-12-27 03:42:21 UTC, 6 h 42 min) passed as a whole with exit
+  status 0: `cpr_tributary` SIGNOFF PASS (29 checks), the ECO top SIGNOFF
+  PASS (31 checks, `frozen`, `goals`, `levels` and `record` among them),
+  `make handoff` (19 views), `make scan-flush` (8 of 8 and 9 of 9 chains),
+  `make flat-timing` (all eight contexts) and `make targets` (8 of 8).
+  Both levels of release 1.0 came out byte for byte in their netlists and
+  DEFs (the SHA-256 in `runs/eco1.rst`), and so did the ECO top of eco1-7;
+  every sign-off figure equals base-1's and sig-top-eco1-3's but the RTL
+  simulation times (`runs/release_run.rst`, section release-4).
+
+The ECO was first made on base-1, a build of release 1.0's sources on this
+machine whose two sign-offs gave release 1.0's figures exactly
+(sig-tributary-base-1, sig-top-base-1), by `make eco1` at ad28258
 (`runs/eco1.rst`, the picture `runs/eco1_cells.png`):
 
 - Specification and tests: the field `CONTROL[31:24]` `fec_disable` in the
@@ -303,7 +320,7 @@ exactly (sig-tributary-base-1, sig-top-base-1), by `make eco1` at ad28258
   38.7 ps at SS (33.0 at TT, 30.5 at FF), drop 2.10% and 2.09%, 601.6 mW; frozen 7 of 7 and
   1,584 nets rerouted (bound 1,918). The slack items against release
   1.0's sign-off are in `runs/eco1_slack.txt`, the excerpt in
-  `runs/signoff_top_eco1.txt`.
+  `runs/signoff_top_eco1.txt` (since release-4 that run's output, with the same checks and figures).
 - Two sign-offs before it failed and were mended (`runs/eco1.rst`):
   sig-top-eco1-1 on eco1-5 (no port buffer on the newly read
   `ahb_wdata[31:24]`; a released counter path 0.07 ps short after the ECO's
@@ -323,35 +340,37 @@ exactly (sig-tributary-base-1, sig-top-base-1), by `make eco1` at ad28258
   prerequisites (`flow/signoff_run.mk`), and the top's ECO route starts
   with the pin that stopped the first session of every release 1.0 build,
   which gives the same layout byte for byte 22 minutes sooner
-  (seed-check-1). Its critical path still adds up to about 5 h 45 min on
-  this machine by the steps' times (runs/release_run.rst, section Schedule
-  of release 1.1), not the 5 hours wanted, and it has not run whole from a
-  clean checkout.
+  (seed-check-1). The flat timing's two corners run side by side since
+  f55b1f8 (376 s against about 12 minutes, flat-par-1).
 
 Open in release 1.1:
 
-- The release run: one `make signoff` from a clean checkout of the release
-  commit, which must give release 1.0's netlists and DEFs byte for byte
-  (their SHA-256 are in `runs/eco1.rst`) and the ECO top above; then the
-  release note `runs/release_1_1.rst` and the tag `v1.1`. It needs about
-  5 h 45 min on this machine and must start at the beginning of a session.
+- `make signoff` took 6 h 42 min in release-4, not the five hours wanted:
+  partition 2 h 57 min, top 1 h 37 min, ECO 59 min, ECO sign-off 56 min, flat
+  timing and targets 12 min. The same work took more CPU time than in
+  base-1: 34% and 44% more in the second and third iterations of the
+  partition's ECO route, when nothing else ran, 6% more in the top's
+  detailed route. Part of the partition's time also went to the probes
+  run beside it at a lower priority. The ECO's second route (about 30
+  minutes) falls away with a placement margin of 40 ps (eco-margin-2), but
+  that gives another ECO top, which needs its own sign-off first
+  (`runs/eco1.rst`).
 - Thin margins on the ECO top: hold +3.8 ps at FF (release 1.0: +4.5 ps),
   port register skew 5.7 ps under its limit at SS.
 - The `nets_rerouted` bound's term for the router's rip-ups is measured
   from two routes, not derived from the patch.
-- Every ECO run so far needed the repair's second detailed route (30
+- Every ECO run of the flow needs the repair's second detailed route (30
   minutes for the 16 nets of eight resized ECO cells): after the first
   route the column 0 station valid paths come out about 10 ps short
-  (-10.2 ps in eco1-6), which the placement stage's repair on estimates
-  does not foresee.
+  (-10.2 ps in eco1-6), because the placement stage's estimates read them
+  about 23 ps too short (eco-margin-1).
+- CI took longer than the half hour wanted, 2,472 s in ci-12. Since
+  b748015 the partition flow's three checks run beside the function
+  checks, and CI on a clean clone of b748015 with an empty HOME (ci-13,
+  beside the partition stages of the release run at a lower priority)
+  passed 13 of 13 in 1,469 s. No check was moved out of CI. CI of the
+  tagged commit itself runs them one after the other (about 41 minutes).
 
-- CI took longer than the half hour wanted, 2,472 s in ci-12 (13 passed,
-  0 failed), of which the partition flow through global placement took
-  1,261 s and the three levels' function checks 958 s, one after the
-  other. Since b748015 the partition flow's three checks run beside the
-  function checks, and CI on a clean clone of b748015 with an empty HOME
-  (ci-13, run beside the partition stages of the release run at a lower
-  priority) passed 13 of 13 in 1,469 s. No check was moved out of CI.
 
 Open in release 1.0:
 
