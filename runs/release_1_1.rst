@@ -79,16 +79,16 @@ The netlists and DEFs that the run made, against those of base-1 (release
 1.0's sources built on this machine, whose sign-offs gave release 1.0's
 figures) and of eco1-7 (the ECO top first signed off, sig-top-eco1-3):
 
-===================  ===============================================================  =========
-file                 SHA-256                                                          equal to
-===================  ===============================================================  =========
+===================  ================================================================  =========
+file                 SHA-256                                                           equal to
+===================  ================================================================  =========
 tributary/final.v    e5e6855bb247d2007e942c16bafab0d04b3649b48ef4a34cc53b239802036580  base-1
 tributary/final.def  36aad9c25984797ad34562f44e0b23b29a4c86d463e3ff75bfb8cf81fc3200a1  base-1
 top/final.v          9d5ed226bcefc8c1558df4c5a2d1cb00fe1a28505a0d598c7099bbcfc3d37724  base-1
 top/final.def        84cae49edfc5adcbc77c302922b0fcb84efbf3d5e563a12022e593d275097c0c  base-1
 eco1/final.v         dd6cde053b0e354a0403769497c1a8adcd2307f6cd9c4f42b7fe554b2a105c7e  eco1-7
 eco1/final.def       faa9644ffae134b1eccc08401988073af74a712b64a8573f1a26c67560f5b80d  eco1-7
-===================  ===============================================================  =========
+===================  ================================================================  =========
 
 Sign-off state of each configuration
 ------------------------------------
