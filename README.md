@@ -368,7 +368,8 @@ Open in release 1.1:
   b748015 the partition flow's three checks run beside the function
   checks, and CI on a clean clone of b748015 with an empty HOME (ci-13,
   beside the partition stages of the release run at a lower priority)
-  passed 13 of 13 in 1,469 s. No check was moved out of CI. CI of the
+  passed 13 of 13 in 1,469 s; on 4316b96 with nothing beside it
+  (ci-14), 13 of 13 in 1,480 s. No check was moved out of CI. CI of the
   tagged commit itself runs them one after the other (about 41 minutes).
 
 
