@@ -229,7 +229,8 @@ tributary, which at eight lanes allows every pattern. Because the partition
 sees every ``eq_`` beat exactly two edges later, the window applies to the
 ``eq_`` edges unchanged. A beat that breaks the rule is dropped by its
 partition, never appears at ``fec_``, and sets the tributary's overflow flag,
-which reads 1 in ``STATUS`` within 6 cycles of ``fab_clk``.
+which reads 1 in ``STATUS`` within 6 cycles of ``fab_clk`` of the ``eq_``
+edge that sampled the dropped beat.
 
 Register slave
 --------------
@@ -244,8 +245,8 @@ without ``ahb_sel``, get no data phase.
   anything but ``CONTROL`` and ``STATUS``, complete with no wait state.
 * A write to ``CONTROL`` or ``STATUS`` completes with no wait state unless a
   configuration transfer is in flight (see `Configuration transfer`_).
-* A counter read waits until its snapshot arrives, typically four to seven
-  wait states, and up to eleven right after another counter read.
+* A counter read waits until its snapshot arrives, four to seven wait
+  states, and up to eleven right after another counter read.
 * A counter read that cannot be served ends with the two-cycle ERROR response:
   ``ahb_readyout`` low and ``ahb_resp`` high in the first cycle, both high in
   the second.
@@ -274,7 +275,7 @@ Register map
    * - 0x004
      - ``STATUS``
      - read, write 1 to clear
-     - 0x0000_0100
+     - 0x0000_0100 once the resend after a reset is complete
      - overflow flags and crossing state
    * - 0x010 + 4t
      - ``LOWCONF_t``
@@ -361,8 +362,8 @@ A transfer runs as a four-phase handshake:
    request. The transfer is complete when it sees the acknowledge fall, and
    only then can the next transfer start.
 
-``STATUS[9]`` is 1 from the write until the transfer is complete, about 8 to
-12 cycles of ``fab_clk``. When it reads 0 again, the DSP domain holds the new
+``STATUS[9]`` is 1 from the write until the transfer is complete, at most 12
+cycles of ``fab_clk``. When it reads 0 again, the DSP domain holds the new
 values, and you can rely on the following:
 
 * A half whose last ``eq_`` beat is sampled after ``STATUS[9]`` returns to 0
@@ -421,14 +422,18 @@ Where requests meet
    * - Write of 1 to an overflow bit and a dropped beat on the same
        tributary
      - In the partition the drop wins at the same edge, and the flag stays
-       set. An earlier drop is cleared.
+       set. An earlier drop is cleared. The clear meets the ``eq_`` beat
+       sampled one edge after the DSP configuration register loads the
+       transfer, the first edge at which a half's last beat takes the new
+       ``forget`` and ``soft_shift``: a beat dropped at that edge or later
+       keeps the flag set, and an earlier one is cleared.
    * - Counter read while the DSP domain is in reset
      - Ends with the ERROR response and clears nothing. This holds for a read
        that starts while ``STATUS[8]`` is 0 and for a read already waiting
-       when the DSP reset arrives. A waiting read gets the ERROR response
-       within 5 ``fab_clk`` cycles of ``dsp_rst_n`` falling. Any count that
-       its snapshot might already have taken is cleared by the DSP reset
-       anyway.
+       when the DSP reset arrives. A waiting read sees the first cycle of
+       the ERROR response within 5 ``fab_clk`` cycles of ``dsp_rst_n``
+       falling. Any count that its snapshot might already have taken is
+       cleared by the DSP reset anyway.
    * - Counter read right after another counter read
      - The second waits until the first one's acknowledge has fallen, then
        runs as usual.
@@ -467,7 +472,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Hold either reset low for at least 10 ns, which is five cycles of ``fab_clk``
-or twelve of ``dsp_clk``. Both clocks must run during the reset.
+and about 11.3 of ``dsp_clk``. Both clocks must run during the reset.
 
 The bound comes from the handshakes. A reset reaches one side of a crossing
 up to four cycles of that side's clock after it is asserted (two synchronizer
@@ -518,7 +523,7 @@ change meets the setup window.
    * - ``CONTROL``
      - Keeps its value. When ``STATUS[8]`` returns to 1, the fabric side
        sends the whole configuration again, with ``STATUS[9]`` set until it
-       arrives, within about 12 cycles of ``fab_clk``. This is well before
+       arrives, at most 12 cycles of ``fab_clk``. This is well before
        the first half after the reset ends, so that half and every later one
        use the values in ``CONTROL``.
    * - ``STATUS``
@@ -538,8 +543,10 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Let ``r`` be the first ``fab_clk`` edge at which the synchronizer samples
-``fab_rst_n`` high, and ``f`` the first ``dsp_clk`` edge at which the
-synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low.
+``fab_rst_n`` high, ``f`` the first ``dsp_clk`` edge at which the
+synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low, and ``g`` the first
+``dsp_clk`` edge at which the synchronizer of ``dsp_clk`` samples
+``fab_rst_n`` high again.
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +556,15 @@ synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low.
      - Outcome
    * - Register slave
      - From the third or fourth ``fab_clk`` edge after ``fab_rst_n`` falls
-       until edge ``r + 1``, ``ahb_readyout`` is high, ``ahb_resp`` is OKAY,
-       ``ahb_rdata`` is zero, and address phases are ignored: no transfer is
-       accepted, a write has no effect and a read returns 0.
+       until edge ``r + 1`` inclusive, ``ahb_readyout`` is high,
+       ``ahb_resp`` is OKAY, ``ahb_rdata`` is zero, and address phases are
+       ignored: no transfer is accepted, a write has no effect and a read
+       returns 0.
    * - ``CONTROL``
      - Returns to its reset value, and ``STATUS`` to 0x0000_0100 once the
        resend below is complete. The overflow flags stay as the partitions
-       hold them.
+       hold them, and a read from edge ``r + 2`` on shows them and
+       ``STATUS[8]``.
    * - DSP configuration
      - Returns to the reset values at edge ``f + 2``. A half whose last
        ``eq_`` beat is sampled at edge ``f + 3`` or later uses them, and an
@@ -566,15 +575,15 @@ synchronizer of ``dsp_clk`` samples ``fab_rst_n`` low.
        of a tributary that was off can be driven on ``fec_`` from edge
        ``f + 5``. Write ``fec_disable`` again after a fabric reset.
    * - Counters
-     - Cleared. Beats driven on ``fec_`` within about three ``dsp_clk``
-       cycles of the reset's start or end in the DSP domain may or may not
-       be counted, so keep ``fec_`` idle around a fabric reset if you need
-       exact counts.
+     - Cleared. Counting restarts with the beat driven at edge ``g + 1``;
+       earlier beats are not counted. Edge ``g`` is one of the two
+       ``dsp_clk`` edges after ``fab_rst_n`` rises, so keep ``fec_`` idle
+       around a fabric reset if you need exact counts.
    * - Data path and partitions
      - Not reset. Traffic continues.
    * - First access after the reset
      - An address phase at edge ``r + 2`` or later is served as usual. A
-       write is held until the resend is complete, about 8 to 12 cycles of
+       write is held until the resend is complete, at most 12 cycles of
        ``fab_clk``. A counter read is served if the DSP domain is out of
        reset.
 
