@@ -166,3 +166,4 @@ scan-rel-4,both,scan flush,,,,,,,cab8ce7,"release-4: partition 8 of 8 chains (24
 flat-rel-4,both,flat timing,,,,,,,cab8ce7,"release-4: PASS in all eight contexts, table equal to flat-eco1-2's; SS +6.2 ps inside, +39.9 ps at least on the interface; FF hold +6.9 / +13.2 ps"
 targets-rel-4,both,targets,,,,,,,cab8ce7,"release-4: 8 of 8; port register skew 21.0 ps, combined drop 2.35% per rail, SLVT 21.2% and 7.6%"
 ci-14,both,ci,,,,,,,4316b96,"clean clone with an empty HOME, nothing else running: .ci/run 13 passed 0 failed in 1480 s (tributary_flow 1302 s beside the function checks)"
+ci-15,both,ci,,,,,,,cdbd076,"clean clone with an empty HOME, nothing else running, on a replaced machine: .ci/run 13 passed 0 failed in 1336 s (tributary_flow 1168 s beside the function checks)"

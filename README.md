@@ -369,7 +369,8 @@ Open in release 1.1:
   checks, and CI on a clean clone of b748015 with an empty HOME (ci-13,
   beside the partition stages of the release run at a lower priority)
   passed 13 of 13 in 1,469 s; on 4316b96 with nothing beside it
-  (ci-14), 13 of 13 in 1,480 s. No check was moved out of CI. CI of the
+  (ci-14), 13 of 13 in 1,480 s, and on cdbd076 (ci-15), 13 of 13 in
+  1,336 s. No check was moved out of CI. CI of the
   tagged commit itself runs them one after the other (about 41 minutes).
 
 
